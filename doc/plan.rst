@@ -1,0 +1,416 @@
+==========================
+Achernar-PFE specification
+==========================
+
+Achernar-PFE is the digital front end of the intensity-interferometer readout chip. It takes four ADC
+lanes on the south edge, restores the baseline of each photomultiplier signal, filters and resolves its
+pulses, and sends two 8-bit photon estimates per channel per core cycle to the correlator on the north
+edge. It is built in IHP SG13G2 at 140 MHz.
+
+This document is the specification. The ports and registers are in the interface description
+(Achernar-PFE interface, in this folder), which also states every outcome where requests meet on one
+address or resource. The bit-exact reference model (``model/pfe_model.py``) follows this document.
+
+Levels and units
+================
+
+The top ``achernar_pfe`` holds the AXI4-Lite slave, the global registers, the register bus, the rate
+counters, four delay lines and the clock and reset unit. The partition ``pfe_channel`` is hardened once
+and placed four times (``u_channel0`` to ``u_channel3``). Nothing stalls: every stage takes one word per
+core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - depth (core cycles)
+   * - lane receiver (capture, 16-entry FIFO, alignment)
+     - ``pfe_lane_rx``
+     - partition
+     - FIFO residence, see below
+   * - baseline restorer
+     - ``pfe_baseline``
+     - partition
+     - 3
+   * - matched filter
+     - ``pfe_matched_filter``
+     - partition
+     - 4
+   * - template registers and autocorrelation unit
+     - ``pfe_template``
+     - partition
+     - off the data path
+   * - pile-up resolver, two iterations
+     - ``pfe_pileup``
+     - partition
+     - 12
+   * - photon estimator
+     - ``pfe_photon_est``
+     - partition
+     - 2
+   * - snapshot control and 256x48 memory
+     - ``pfe_snapshot``
+     - partition
+     - off the data path
+   * - pulse-height histogram and 256x32 memory
+     - ``pfe_histogram``
+     - partition
+     - off the data path
+   * - channel registers and read mux
+     - ``pfe_channel_regs``
+     - partition
+     -
+   * - band pipeline, partition to delay line
+     - ``achernar_pfe``
+     - top
+     - 2
+   * - delay line at zero programmed delay, with the correlator output register
+     - ``pfe_delay_line``
+     - top
+     - 4 + 1
+   * - AXI4-Lite slave, global registers, bridge
+     - ``pfe_axi_regs``
+     - top
+     -
+   * - register bus pipeline stage
+     - ``pfe_reg_pipe``
+     - top
+     -
+   * - rate counters
+     - ``pfe_rate_counters``
+     - top
+     -
+   * - clock divider, test clock muxes, reset synchronizers
+     - ``pfe_clock_reset``
+     - top
+     -
+
+Wrappers hide every kit cell or macro: ``pfe_sram_1p256x48``, ``pfe_sram_2p256x32``,
+``pfe_sram_2p256x16``, ``pfe_clock_gate`` (``sg13g2_slgcp_1``), ``pfe_clock_mux``, ``pfe_sync`` (two-stage
+synchronizer) and ``pfe_reset_sync`` (asynchronous assertion, synchronous release).
+
+The sizing parameter ``TEMPLATE_TAPS`` (written L below) is planned at 8 and may be set from 6 to 10. It
+changes the filter, the autocorrelation length and the resolver's look-ahead, never the throughput.
+
+Number formats
+==============
+
+All arithmetic is two's complement. ``x >>> k`` is an arithmetic shift right (rounding toward minus
+infinity). ``sat_s16(x)`` clamps x to [-32768, 32767], ``sat_u8(x)`` to [0, 255]. A word carries two
+samples, the older in the low half. Sample positions are numbered n = 2t (older) and n = 2t + 1 in word
+t, where t counts the words of the channel's stream from its first word after the start strobe (t = 0).
+
+Lane receiver
+=============
+
+Each lane delivers a 20-bit word and a frame flag FRM on every lclk cycle. They are launched on the
+falling edge of lclk and captured on the rising edge into scan flops next to the south pins.
+
+Write side (lclk domain):
+
+- The write side leaves reset through a reset synchronizer of the channel's reset on lclk.
+- After reset it discards words until the first word with FRM set. That word is written at address 0,
+  and every later word at the next address (4-bit address, 16 entries, 5-bit Gray write pointer).
+- An FRM on a word whose write address is not 0 marks a slipped lane. Each such event toggles a bit
+  that the core side synchronizes and turns into the sticky ``slip`` flag.
+
+FRM must repeat with a period that is a multiple of 16 words (and at most 2,048 words), on the same
+sample on all four lanes. Two lanes that leave reset around an FRM can then lock to different FRM words,
+and still hold the same samples at the same FIFO addresses, because the addresses differ by a multiple
+of 16.
+
+Read side (core_clk domain):
+
+- The Gray write pointer crosses through a two-stage synchronizer. The core side sets ``frm_seen`` once
+  the synchronized pointer leaves 0, and drives it out registered on ``sync_frm_seen``.
+- On ``sync_start`` (registered at the partition input) the read pointer is loaded with
+  ``K + sync_trim``, where K = 5 and ``sync_trim`` is a signed 2-bit value from -2 to 1. The words of the
+  round trip before that address are skipped, not read.
+- From then on one word is read every cycle while the FIFO is not empty. The occupancy is the
+  synchronized write pointer less the read pointer. If the FIFO is empty the read side repeats its last
+  word and sets the sticky ``underflow`` flag. An occupancy of 16 sets the sticky ``overflow`` flag.
+- The lowest and highest occupancy seen since the start strobe are kept for software (``occ_min``,
+  ``occ_max``). They measure where the start fell against the lclk phase.
+
+K follows from the round trip. The FRM word's pointer change is seen by the core side after the two
+synchronizer stages and the ``frm_seen`` register. The strobe then passes the partition's output
+register, two band stages, the top's start register, two band stages and the partition's input
+register, and the read pointer is loaded one cycle later. About 9 words have been written by the first
+read, so K = 9 - 4 for a target occupancy of 4. The bench prints the occupancy of every lane.
+
+A resynchronizer can resolve the pointer one core cycle later after one reset than after another. The
+whole block then reads one word later and its latency grows by one cycle. ``occ_min`` and ``occ_max``
+show it, and ``sync_trim`` (a global register that a core reset does not clear) moves the read address of
+all lanes together to restore the calibrated latency.
+
+Baseline restorer
+=================
+
+The restorer subtracts a leaky-integrator estimate of the pedestal. The baseline b is unsigned with 10
+integer and 8 fraction bits (18 bits). Its time constant is set by k = ``bl_shift`` + 1 (1 to 8).
+
+For word t with samples s0 (older) and s1:
+
+- Word 0 loads the baseline: b0 = (s0 + s1) << 7.
+- For t >= 1, with e0 = (s0 << 8) - b(t-1) and e1 = (s1 << 8) - b(t-1), both signed:
+
+  b(t) = b(t-1) + (e0 >>> k) + (e1 >>> k) - (e0 >>> 2k),  unless the word is vetoed, when b(t) = b(t-1).
+
+  This is the two-sample recursion b + a(s0 - b) followed by b + a(s1 - b) with a = 2^-k, unrolled so
+  that both differences come from b(t-1). The result is kept to 18 bits. It stays within [0, 2^18)
+  because each step moves b toward a sample by less than the distance to it, and the model asserts this.
+- The restored samples of word t are ri = si - (b(t-1) >> 8), signed 11-bit, in [-1023, 1023]. Word 0
+  uses b0.
+
+Pulse veto. The compare uses the baseline of the previous cycle, b(t-2), so that it stays out of the
+one-cycle loop:
+
+- over(t) is set when s0 or s1 exceeds (b(t-2) >> 8) + ``veto_thr``, for t >= 2. Words 0 and 1 are
+  never over and never vetoed.
+- A hold counter extends the veto: on over(t) the counter loads ``bl_hold`` and the word is marked;
+  otherwise a non-zero counter counts down by one and the word is marked.
+- A veto that lasts is released so that a pedestal above the threshold cannot freeze the baseline. A
+  run counter (8 bits, saturating at 255) counts consecutive marked words and clears on an unmarked word.
+  A marked word is vetoed only while the run counter, before this word, is below ``veto_max``. With
+  ``veto_max`` = 0 the veto is off.
+
+Hold and run counters clear on the start strobe. The depth of the restorer is 3 cycles: veto compare,
+baseline update with the restored samples, output register.
+
+Matched filter
+==============
+
+The filter correlates the restored samples with the active template h[0..L-1] of 6-bit signed taps:
+
+  acc(n) = sum over j = 0..L-1 of h[j] * r(n - L + 1 + j),    y(n) = sat_s16(acc(n) >>> 2)
+
+Restored samples before the start strobe count as 0. A pulse shaped like the template therefore peaks
+at the position of its last sample. acc(n) needs 21 bits at 10 taps. Two outputs are made per cycle, in 4
+pipeline cycles.
+
+Each word leaves the filter with the bank bit of the template that filtered it (see Template and
+autocorrelation).
+
+Template and autocorrelation
+============================
+
+Software writes the shadow template ``tmpl_shadow[j]`` one tap at a time, or by broadcast to all
+channels. After each write a small sequential unit computes the normalized autocorrelation of the shadow
+template:
+
+  R[m] = sum over j = 0..L-1-m of h[j] * h[j+m],    rho[m] = trunc(R[m] * 1024 / R[0]),  m = 1..L-1
+
+trunc rounds toward zero, and rho[m] = 0 for every m when R[0] = 0. Since |R[m]| <= R[0], rho lies in
+[-1024, 1024] (12-bit signed). ``rho[0]`` is 1024 by definition and is not stored. The unit clears
+``tmpl_ready`` when a tap is written and sets it when rho matches the shadow template, within 256 cycles
+of the last write.
+
+A commit copies the shadow template into the active template and the shadow rho into the idle rho
+bank, and toggles the active bank bit. It comes on ``sync_commit``, a strobe from the global COMMIT
+register with the same pipeline depth to every partition, so a broadcast commit takes effect in the same
+cycle on every channel. A commit is refused, and ``commit_refused`` set, while ``tmpl_ready`` is clear.
+``tmpl_ready`` also stays clear for 64 cycles after a commit, so that the bank that words in flight
+still use is never overwritten.
+
+The filter switches at the commit cycle. The resolver keeps both rho banks and chooses, for each peak,
+the bank of the word that holds the peak. A subtraction therefore always pairs a peak with the
+autocorrelation of the template that produced it. Samples within L - 1 positions of the switch can
+still be corrected by a peak of the other template: the filter output there mixes the two templates
+anyway, and the error is confined to that window (design review, cases from the second review, case 3).
+
+After reset both templates are zero, both rho banks are zero, the bank bit is 0 and ``tmpl_ready`` is
+set.
+
+Pile-up resolver
+================
+
+The resolver runs two iterations on the filter output. Iteration i (i = 1, 2) takes y_i, with
+y_1 = y:
+
+- Peak find. Position p is a peak when y_i(p) > ``peak_thr``, y_i(p) > y_i(p - 1) and
+  y_i(p) >= y_i(p + 1). Values before position 0 count as 0. Two neighbours can never both be peaks, so a
+  word holds at most one peak per iteration.
+- Amplitude estimate. The amplitude is the filter value at the peak, a_i(p) = y_i(p), an unsigned
+  15-bit number. At positions that are not peaks a_i = 0. The filter gain R[0] is left in the amplitude
+  and taken out by the photon estimator's gain.
+- Subtraction. Each peak contributes q_i,p[0] = a_i(p) and q_i,p[m] = (a_i(p) * rho_b[m]) >>> 10 for
+  m = 1..L-1, where b is the bank of the peak's word. The next signal is
+
+  y_{i+1}(j) = sat_s16( y_i(j) - sum over peaks p with |j - p| <= L-1 of q_i,p[|j - p|] )
+
+  The sum is exact (20 bits), and saturation is applied once.
+
+The amplitude of position n is A(n) = a_1(n) + a_2(n), unsigned 16-bit. A position with A(n) > 0 is a
+peak of the word. The resolver also flags a word whose residual after the second iteration, y_3, exceeds
+``peak_thr`` at either position: that word holds a pile-up that two iterations did not resolve, and it
+is counted as a rate event (``evt_resid``). y_3 is not on the data path.
+
+The look-ahead sets the depth. Position j of y_2 is final once the first iteration has judged every
+peak up to j + L - 1, which needs y_1 up to j + L. The second iteration's peak find at p then needs y_2
+at p + 1. At L = 8 this is 5 words of look-ahead and 5 cycles of peak find, multiply and subtraction,
+within the resolver's 12 cycles. At L = 10 the look-ahead grows by one word, which the 2 spare cycles of
+the latency budget cover.
+
+Photon estimator
+================
+
+Each position's amplitude is scaled by the channel gain:
+
+  est(n) = sat_u8( (A(n) * ``gain`` + 2^(s-1)) >> s ),  s = ``gain_shift`` + 8
+
+``gain`` is 8-bit unsigned and ``gain_shift`` 4-bit, so s runs from 8 to 23. The estimate word is
+est(2t) in bits 7:0 and est(2t+1) in bits 15:8, registered at ``est_data`` with ``est_valid``. Before
+the start strobe's first word reaches the port, ``est_data`` and ``est_valid`` are 0.
+
+Rate events
+===========
+
+For each estimate word the partition drives, in the same cycle as ``est_data``:
+
+- ``evt_peaks``: the number of positions with A(n) > 0 (0 to 2).
+- ``evt_lost``: 1 when a peak of the word was not counted in the histogram (see below) while the
+  histogram is enabled.
+- ``evt_resid``: 1 for an unresolved pile-up, aligned with the word it belongs to as far as the residual
+  allows; its exact cycle is not part of the data path and is given in the interface description.
+
+The top's rate counters add each event per channel over a programmable window and latch the totals.
+
+Histogram
+=========
+
+The histogram counts peaks by bin = min(255, A(n) >> ``hist_shift``). It takes at most one peak per
+cycle: the older position of a word when it is a peak, else the newer one. When both positions are
+peaks the newer is lost. Counts are 32-bit and saturate at 2^32 - 1.
+
+The memory is two-port: A reads, B writes. A peak's read-modify-write takes three cycles (read,
+increment, write). A later operation on the same bin takes its value from the stages in flight, or from
+the write of the same cycle, never from the memory, so no increment is lost.
+
+Register operations use the same pipeline: a bin read, a bin write (which sets the count, used to test
+saturation) and each of the 256 steps of a clear. A register operation takes the cycle's slot, and the
+peak it displaces is lost. A clear's zero is forwarded like an increment's result, so an increment that
+read a bin before the clear wrote it cannot restore the old count.
+
+Snapshot
+========
+
+The snapshot memory records 256 consecutive words at the restorer's output: the raw word in bits 19:0,
+r0 in bits 30:20, r1 in bits 41:31, the veto of the word in bit 42, and zeros in bits 47:43. Arming
+starts a capture at the next word (mode 0) or at the next word that is over the veto threshold (mode 1).
+The capture writes addresses 0 to 255 and then sets ``done``. Software reads a word through
+``snap_addr`` and two data registers. The memory has one port, so a read during a capture is answered
+with zero and sets the sticky ``collision`` flag.
+
+Delay line and correlator port
+==============================
+
+Each channel's estimate words pass two band stages to its delay line in the north band. The delay
+line holds them for ``delay`` cycles (0 to 255), set per channel in a global register, and the correlator
+output register then drives ``corrN_est``. The fixed part is 4 register cycles outside the macro plus the
+output register. A word spends exactly ``delay`` cycles in the memory, so a delay of 255 fits its 256
+words. The memory is never read and written at one address in one cycle. Delays below the memory's
+turnaround are served from registers.
+
+The port shows 0 until a channel's stream has delivered ``delay`` words past the delay line input.
+After a change of ``delay`` the port shows the word written ``delay`` cycles earlier, from the next
+cycle on. Words are skipped when the delay shrinks and repeated from the memory when it grows, and a
+position that the stream has not yet filled reads 0.
+
+Latency
+=======
+
+Latency is counted from the lclk edge that captures a word at the lane pins to the core_clk edge that
+drives its estimate on the correlator port, in whole core cycles, at zero programmed delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - capture and FIFO residence at occupancy 4 (worst lclk phase)
+     - 6
+   * - FIFO read register
+     - included above
+   * - baseline restorer
+     - 3
+   * - matched filter
+     - 4
+   * - pile-up resolver
+     - 12
+   * - photon estimator and partition output register
+     - 2
+   * - band pipeline
+     - 2
+   * - delay line at zero delay
+     - 4
+   * - correlator output register
+     - 1
+   * - total
+     - 34
+
+The limit is 36. Every lane reads the same word index in the same core cycle, so the latency is equal on
+all channels. The bench prints the measured latency of each channel.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - domain
+   * - core_clk
+     - top pin, west edge
+     - 7.143
+     - pipeline, memories, register bus, band logic
+   * - axi_clk
+     - core_clk divided by two in ``pfe_clock_reset``, forwarded on ``axi_clk_out``
+     - 14.286
+     - AXI4-Lite slave and global registers
+   * - lclk0 to lclk3 (lclk in the partition)
+     - top pins, south edge
+     - 7.143
+     - lane capture and FIFO write side
+
+lclk has the frequency of core_clk but an unknown phase and 45 to 55% duty.
+
+The divider is a toggle register on core_clk. It has no asynchronous reset. When both reset pins have
+been seen asserted (through core_clk synchronizers), the divider is cleared for exactly one core cycle.
+That can only lengthen a low phase of axi_clk_out: it never shortens a high phase and never stops the
+clock, and it fixes the phase after a full reset.
+
+Resets. Both reset pins pass through two-stage synchronizers on core_clk, and both domain resets are
+asserted and released synchronously, from registers. Every signal that crosses between the axi_clk and
+core_clk domains therefore changes only on a timed clock edge, also when one domain alone is reset.
+Inside each domain the registers use the synchronized reset on their asynchronous clear pins, timed by
+recovery and removal checks. The lclk write side is reset through ``pfe_reset_sync`` on lclk (assertion
+asynchronous, release synchronous): the read side is in reset whenever it is.
+
+- ``core_rst_n`` resets all core_clk logic of the top and of every partition, and through each
+  partition the lane write side. The top sends it to the partitions through a pipeline of equal depth, so
+  all channels leave reset in the same cycle.
+- ``axi_rst_n`` resets the axi_clk logic: the AXI slave and the global registers. The divider keeps
+  running.
+- Minimum assertion: 16 core cycles for ``core_rst_n`` and 8 core cycles for ``axi_rst_n``. Both are
+  long enough for the synchronizers, the reset pipeline to the partitions, the lclk reset synchronizer
+  and the AXI handshake to clear.
+
+What one domain's reset does to the other, and what each port does during it, is in the interface
+description.
+
+Modes
+=====
+
+- ``func``: ``scan_mode`` = 0, ``scan_en`` = 0.
+- ``shift``: ``scan_mode`` = 1, ``scan_en`` = 1. Every clock is the core_clk pin at 25 MHz. A clock mux
+  bypasses the axi_clk divider, and a clock mux in each lane receiver replaces lclk by core_clk.
+
+Every register is a scan flop. Register banks with a common enable sit behind ``pfe_clock_gate``, whose
+test enable is ``scan_en``. In ``scan_mode`` every reset is held inactive after the last register on its
+path, so shifting through the reset pipeline cannot reset anything (design review DR-4). The partition has
+4 chains and the top 4 of its own. Chains stay within one clock domain or are joined by a lockup latch,
+and never end on a synchronizer's first stage.
