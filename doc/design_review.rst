@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete
+cases through it: ordinary traffic, limits and mode changes, and the timing, area and latency budgets.
+A second review of the plan and the requirements added five cases (R2-1 to R2-5). Each row gives the
+failing case, its severity, the change made, and the bench run (``+test=NAME``), script or flow run that
+covers it. Bench runs are those of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The first lane's FRM word waits 8 to 14 cycles for the start strobe while words keep arriving.
+       An 8-entry FIFO loses it, a deeper one breaks the 36-cycle latency, and a lane whose FRM never
+       comes blocks all four.
+     - high
+     - The write side discards words until FRM and writes it at address 0. The start strobe loads every
+       read pointer with one constant K, so the round trip's words are skipped. 16 entries, lane mask,
+       sticky overflow, underflow, slip and missing-FRM flags.
+     - ``lanes``, ``workload`` (occupancy and latency per channel), ``frm``
+   * - DR-2
+     - The processor builds its own 70 MHz from core_clk in the opposite phase, and its inputs arrive
+       after our axi_clk edge.
+     - high
+     - The divided clock is driven out on ``axi_clk_out`` and the AXI budgets count from it. The
+       divider's phase is fixed after a full reset.
+     - every run (the bench's AXI master runs on ``axi_clk_out``), func SDC
+   * - DR-3
+     - A channel read is in the register bus when the core reset asserts and the answer never comes; a
+       late answer after an AXI reset is taken for the next read.
+     - high
+     - The slave sees the core reset, holds AWREADY and ARREADY low for channel addresses, answers an
+       outstanding request with SLVERR and drops an answer with nothing outstanding. The core side
+       takes a request only after two cycles of valid.
+     - ``reset_core``, ``reset_axi``, ``reset_min``
+   * - DR-4
+     - In shift mode a zero shifted through the reset pipeline resets a partition and clears its chains.
+     - medium
+     - Every reset is held inactive in ``scan_mode`` after the last register on its path; each
+       partition gates ``rst_n`` after its input register.
+     - scan shift simulation through every chain (planned with scan stitching)
+   * - DR-5
+     - At one peak per cycle a histogram register read waits forever, and an increment that read a bin
+       before a clear writes the old count back.
+     - medium
+     - Register reads, writes and clear steps are operations of the read-modify-write pipeline; a
+       clear's zero is forwarded; a register operation takes the slot and the displaced peak is lost.
+     - ``histogram``
+   * - DR-6
+     - On a commit the filter switches at once while the autocorrelation is computed afterwards.
+     - medium
+     - The autocorrelation is computed after each tap write with a ready bit, a commit is refused while
+       it is busy, and the autocorrelation is double-buffered.
+     - ``commit``
+   * - DR-7
+     - The divider on a leaf tap brings axi_clk 1.1 to 1.4 ns after the core_clk mean, and balancing
+       the bridge to it breaks the core_clk skew.
+     - medium
+     - The divider register is clocked from the root stage, about 1.2 ns early, and left out of the
+       skew population with its reason.
+     - clock tree build and the flat skew script (with the clock tree)
+   * - DR-8
+     - The correlator budget counted from our mean insertion, which may lie 0.25 ns from the
+       correlator's 5.1 ns.
+     - medium
+     - The correlator output delays carry the tolerance: -max 2.75 and -min -0.25 ns.
+     - func SDC, insertion delay script (with the clock tree)
+   * - DR-9
+     - The locked cell ceilings are twice the estimates, so 54,000 partition cells would pass.
+     - medium
+     - No change: synthesis settings alone move the count by half. The size is held by
+       ``TEMPLATE_TAPS`` and the count recorded at each synthesis.
+     - synthesis run records
+   * - DR-L1
+     - The bridge has no core_clk view of the axi_clk phase.
+     - low
+     - The divider gives the bridge a core_clk phase bit.
+     - ``regs``, ``reset_min``
+   * - DR-L2
+     - At 10 taps each resolver iteration needs one more word of look-ahead.
+     - low
+     - The latency budget keeps 2 spare cycles for it.
+     - latency figure of ``workload``
+   * - DR-L3
+     - A delay of 255 fits 256 words only if the fixed cycles are outside the macro.
+     - low
+     - The 4 fixed cycles are registers outside the macro.
+     - ``delay``
+   * - DR-L4
+     - A pedestal above the veto threshold after reset freezes the baseline.
+     - low
+     - The baseline loads from the first word after the start strobe, and a long veto is released.
+     - ``workload``, ``saturation``
+   * - DR-L5
+     - The lane port buffers need top-level rows under the partitions.
+     - low
+     - A 20 um strip of top rows runs along the south edge.
+     - top floorplan check
+   * - DR-L6
+     - The area derivation divided by the outline instead of the core.
+     - low
+     - The partition outline is derived from the core area plus margins.
+     - floorplan check, the derivation in the specification
+   * - DR-L7
+     - The delay lines' Metal4 supplies are not reached by the band's grid.
+     - low
+     - Metal5 straps over the delay lines.
+     - grid check of the top
+   * - R2-1
+     - An asynchronous core reset clears the bridge's answer registers bit by bit within the setup
+       window of an axi_clk edge, so the slave can take a half-cleared answer; the same in the other
+       direction.
+     - high
+     - Both reset pins pass through core_clk synchronizers, and both domain resets are asserted and
+       released from registers, so every signal across the bridge changes on a timed edge.
+     - ``reset_min`` (reset at every cycle of a transfer), sign-off timing of the reset paths
+   * - R2-2
+     - The start strobe moves by one cycle from one reset to the next when a pointer bit resolves late,
+       and the latency grows by one with nothing visible.
+     - medium
+     - Occupancy minimum and maximum since start are readable per lane, and a read-address trim in a
+       global register, which a core reset does not clear, moves all lanes together.
+     - ``lanes``
+   * - R2-3
+     - After a commit, words filtered with the old template are corrected with the new autocorrelation.
+     - medium
+     - Each word carries its template bank, and each peak is subtracted with the autocorrelation of its
+       own word's bank. The mixed zone is at most L - 1 positions round the switch.
+     - ``commit`` (every cycle against the model)
+   * - R2-4
+     - Resetting the divider asynchronously sends a runt pulse on ``axi_clk_out`` and then stops it.
+     - medium
+     - The divider has no asynchronous reset; it is cleared for one core cycle when both resets are seen
+       asserted, which can only lengthen a low phase.
+     - ``reset_min`` (checks every high phase of ``axi_clk_out``), ``reset_axi``
+   * - R2-5
+     - Lanes leaving reset around an FRM lock to different FRM words; with an unspecified FRM spacing
+       their data is misaligned.
+     - medium
+     - The lane interface requires FRM every multiple of 16 words on the same sample of all lanes, so
+       lanes locked to different FRMs still hold equal samples at equal addresses.
+     - ``frm``
