@@ -1,0 +1,16 @@
+// Clock multiplexer for the test clock, kept as one kit cell.
+module pfe_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0 (func_clk),
+    .A1 (test_clk),
+    .S  (select_test),
+    .X  (clk_out)
+  );
+
+endmodule
