@@ -373,7 +373,8 @@ Histogram bin. Every peak and every register operation passes the same read-modi
 order, one per cycle, and each sees the result of all that entered before it. A register operation (bin
 read, bin write, clear step) takes its cycle's slot and the peak of that cycle is lost (``evt_lost``). A
 bin read therefore returns the count including every peak that entered before it, and a clear step sets
-its bin to 0 after every earlier peak and before every later one. A HIST_DATA access during a clear
+its bin to 0 after every earlier peak and before every later one. A clear takes bins 0 to 255 in 256
+consecutive cycles. A HIST_DATA access during a clear
 waits until the clear has finished.
 
 Snapshot. A SNAP_DATA read during a capture is answered with 0 and sets ``collision``; the capture is

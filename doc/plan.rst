@@ -128,9 +128,13 @@ Read side (core_clk domain):
 - On ``sync_start`` (registered at the partition input) the read pointer is loaded with
   ``K + sync_trim``, where K = 5 and ``sync_trim`` is a signed 2-bit value from -2 to 1. The words of the
   round trip before that address are skipped, not read.
+- The read pointer's wrap bit is loaded so that the occupancy starts between 0 and 15. A lane that
+  locked to an earlier FRM has written 16 m more words, and this keeps its occupancy equal to the others'.
 - From then on one word is read every cycle while the FIFO is not empty. The occupancy is the
-  synchronized write pointer less the read pointer. If the FIFO is empty the read side repeats its last
-  word and sets the sticky ``underflow`` flag. An occupancy of 16 sets the sticky ``overflow`` flag.
+  synchronized write pointer less the read pointer, modulo 32. If the FIFO is empty the read side repeats its last
+  word and sets the sticky ``underflow`` flag. An occupancy of 16 or more sets the sticky ``overflow``
+  flag. Both flags are armed by the start strobe, since the FIFO wraps freely before it.
+- A masked lane is read like the others. Its channel processes whatever its lane delivered.
 - The lowest and highest occupancy seen since the start strobe are kept for software (``occ_min``,
   ``occ_max``). They measure where the start fell against the lclk phase.
 
@@ -203,7 +207,7 @@ template:
   R[m] = sum over j = 0..L-1-m of h[j] * h[j+m],    rho[m] = trunc(R[m] * 1024 / R[0]),  m = 1..L-1
 
 trunc rounds toward zero, and rho[m] = 0 for every m when R[0] = 0. Since |R[m]| <= R[0], rho lies in
-[-1024, 1024] (12-bit signed). ``rho[0]`` is 1024 by definition and is not stored. The unit clears
+[-1024, 1024] (12-bit signed; a non-zero template gives at most 1023 in magnitude for m >= 1). ``rho[0]`` is 1024 by definition and is not stored. The unit clears
 ``tmpl_ready`` when a tap is written and sets it when rho matches the shadow template, within 256 cycles
 of the last write.
 
@@ -214,7 +218,9 @@ cycle on every channel. A commit is refused, and ``commit_refused`` set, while `
 ``tmpl_ready`` also stays clear for 64 cycles after a commit, so that the bank that words in flight
 still use is never overwritten.
 
-The filter switches at the commit cycle. The resolver keeps both rho banks and chooses, for each peak,
+The filter switches at the commit cycle: every output word is computed entirely with one template,
+the older samples' products included, and the first word filtered with the new template is the first
+word that enters the filter after the commit. The resolver keeps both rho banks and chooses, for each peak,
 the bank of the word that holds the peak. A subtraction therefore always pairs a peak with the
 autocorrelation of the template that produced it. Samples within L - 1 positions of the switch can
 still be corrected by a peak of the other template: the filter output there mixes the two templates
@@ -297,7 +303,7 @@ Snapshot
 ========
 
 The snapshot memory records 256 consecutive words at the restorer's output: the raw word in bits 19:0,
-r0 in bits 30:20, r1 in bits 41:31, the veto of the word in bit 42, and zeros in bits 47:43. Arming
+r0 in bits 30:20, r1 in bits 41:31, the word's vetoed bit (after the run-counter release) in bit 42, and zeros in bits 47:43. Arming
 starts a capture at the next word (mode 0) or at the next word that is over the veto threshold (mode 1).
 The capture writes addresses 0 to 255 and then sets ``done``. Software reads a word through
 ``snap_addr`` and two data registers. The memory has one port, so a read during a capture is answered
