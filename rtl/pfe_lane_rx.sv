@@ -57,14 +57,12 @@ module pfe_lane_rx (
   logic [19:0] capture_data;
   logic        capture_frm;
 
-  always_ff @(posedge lane_clk) begin
-    capture_data <= lane_data;
-  end
-
   always_ff @(posedge lane_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      capture_data <= '0;
       capture_frm <= 1'b0;
     end else begin
+      capture_data <= lane_data;
       capture_frm <= lane_frm;
     end
   end
@@ -113,8 +111,13 @@ module pfe_lane_rx (
 
     logic [19:0] stored;
 
-    always_ff @(posedge entry_clk) begin
-      stored <= capture_data;
+    // Reset so that a lane which never framed is read as zeros, not unknowns.
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= capture_data;
+      end
     end
 
     assign fifo[entry] = stored;
@@ -149,7 +152,6 @@ module pfe_lane_rx (
   logic [4:0] start_ptr;
   logic [4:0] current_ptr;
   logic [4:0] occupancy;
-  logic       start_taken;
   logic       active;
   logic       not_empty;
 
@@ -162,10 +164,8 @@ module pfe_lane_rx (
   assign start_addr = START_OFFSET + {{2{trim[1]}}, trim};
   assign start_ptr = {sync_ptr[4] ^ (sync_ptr[3:0] < start_addr), start_addr};
 
-  // A start before the FRM was seen is ignored, since the FIFO holds no aligned word yet.
-  assign start_taken = start && frm_seen;
-  assign active = start_taken || started;
-  assign current_ptr = start_taken ? start_ptr : read_ptr;
+  assign active = start || started;
+  assign current_ptr = start ? start_ptr : read_ptr;
   assign occupancy = sync_ptr - current_ptr;
   assign not_empty = occupancy != 5'd0;
 
@@ -178,7 +178,7 @@ module pfe_lane_rx (
     end else begin
       frm_seen <= frm_seen || (sync_gray != 5'd0);
       started <= active;
-      word_first <= start_taken;
+      word_first <= start;
       if (active && not_empty) begin
         read_ptr <= current_ptr + 5'd1;
       end else begin
@@ -212,7 +212,7 @@ module pfe_lane_rx (
       occ_max <= '0;
     end else begin
       occ_valid <= active;
-      occ_restart <= start_taken;
+      occ_restart <= start;
       occ_sample <= occupancy;
       if (occ_restart) begin
         occ_min <= occ_sample;
