@@ -81,8 +81,11 @@ module pfe_histogram (
       if (clear_busy) begin
         issue_kind <= OP_CLEAR;
         issue_bin <= clear_bin;
+      end else if (op_req && op_write) begin
+        issue_kind <= OP_WRITE;
+        issue_bin <= op_bin;
       end else if (op_req) begin
-        issue_kind <= op_write ? OP_WRITE : OP_READ;
+        issue_kind <= OP_READ;
         issue_bin <= op_bin;
       end else begin
         issue_kind <= OP_COUNT;

@@ -104,7 +104,7 @@ module pfe_lane_rx (
 
     pfe_clock_gate u_entry_gate (
       .clk         (lane_clk),
-      .enable      (write_en && (write_ptr[3:0] == 4'(entry))),
+      .enable      ((write_en && (write_ptr[3:0] == 4'(entry))) || !write_rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
