@@ -1,0 +1,6 @@
+# Achernar-PFE build. Flow outputs go under build/flow/LEVEL.
+
+.PHONY: all
+all: place
+
+include flow/flow.mk

@@ -1,0 +1,67 @@
+# ORFS runs for both levels, staged by content: each stage's inputs are hashed into a
+# stamp, and a stage is redone only when its stamp or an earlier stage changes.
+# Every stage reads the level's own SDC, never one that OpenSTA wrote back: scan
+# replacement makes new flops, and a written SDC then loses the exceptions' objects.
+
+FLOW_BUILD = $(CURDIR)/build/flow
+RTL_DIR ?= $(CURDIR)/rtl
+NUM_CORES ?= 4
+export RTL_DIR NUM_CORES
+LEVELS = pfe_channel achernar_pfe
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)
+results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+stamp = flow/scripts/stamp.sh
+
+FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
+  flow/scripts/cut_rows.tcl flow/scripts/post_floorplan.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/gate.tcl
+
+.PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
+  $(addprefix place-,$(LEVELS)) FORCE
+FORCE:
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+define level_rules
+# SYNTHESIS
+synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
+$(FLOW_BUILD)/$(1)/synth.hash: FORCE
+	@$(stamp) $$@ $$(sort $$(wildcard $$(RTL_DIR)/*.sv)) flow/scripts/synth.tcl \
+	  flow/scripts/abc_delay.script flow/common.mk flow/$(1)/config.mk
+$(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
+	rm -rf $(call results,$(1))/1_* $(FLOW_BUILD)/$(1)/*/ihp-sg13g2/$(1)/base/1_*
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	grep -E "cells|Chip area" $(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt | tail -3
+	touch $$@
+
+# FLOORPLAN
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.done
+$(FLOW_BUILD)/$(1)/floorplan.hash: FORCE
+	@$(stamp) $$@ $(FLOORPLAN_SCRIPTS) $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc) flow/$(1)/config.mk \
+	  $$(LEVEL_INPUTS_$(1))
+$(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$(1)/floorplan.hash
+	$(call orfs,$(1)) clean_floorplan clean_place
+	cp flow/$(1)/func.sdc $(call results,$(1))/1_synth.sdc
+	$(call orfs,$(1)) do-2_1_floorplan
+	cp flow/$(1)/func.sdc $(call results,$(1))/2_1_floorplan.sdc
+	$(call orfs,$(1)) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan
+	cp flow/$(1)/func.sdc $(call results,$(1))/2_floorplan.sdc
+	touch $$@
+
+# PLACEMENT
+place-$(1): $(FLOW_BUILD)/$(1)/place.done
+$(FLOW_BUILD)/$(1)/place.hash: FORCE
+	@$(stamp) $$@ $(PLACE_SCRIPTS) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.sdc)
+$(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
+	$(call orfs,$(1)) clean_place
+	$(call orfs,$(1)) do-place
+	for mode in func shift; do \
+	  $(call orfs,$(1)) FLOW_GATE_DB=3_place.odb GATE_SDC=$(CURDIR)/flow/$(1)/$$$$mode.sdc \
+	    RUN_LOG_NAME_STEM=gate_$$$$mode run RUN_SCRIPT=$(CURDIR)/flow/scripts/gate.tcl || exit 1; \
+	done
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
