@@ -99,7 +99,7 @@ module pfe_photon_est (
   function automatic logic [7:0] estimate(input logic [23:0] scaled, input logic [3:0] amount);
     logic [16:0] halves;
     logic [8:0]  rounded;
-    halves = 17'(scaled >> (amount + 4'd7));
+    halves = 17'(scaled >> (5'(amount) + 5'd7));
     rounded = 9'((10'(halves[8:0]) + 10'd1) >> 1);
     if (halves[16:9] != '0 || rounded[8]) begin
       return 8'd255;
