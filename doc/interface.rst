@@ -419,7 +419,7 @@ Each reset alone, and what the ports do:
    * - ``axi_rst_n`` released
      - The slave is idle and accepts the first request in the first cycle after release.
    * - both low
-     - As both rows above. In addition the axi_clk divider is cleared for one core cycle, which fixes
+     - As both rows above. In addition the axi_clk divider is cleared for one core cycle when the state ends, which fixes
        the phase of axi_clk_out and can only lengthen one of its low phases.
 
 The core side takes a request from the AXI side only when its valid has been set for two core cycles,

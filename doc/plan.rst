@@ -384,10 +384,12 @@ Clocks and resets
 
 lclk has the frequency of core_clk but an unknown phase and 45 to 55% duty.
 
-The divider is a toggle register on core_clk. It has no asynchronous reset. When both reset pins have
-been seen asserted (through core_clk synchronizers), the divider is cleared for exactly one core cycle.
-That can only lengthen a low phase of axi_clk_out: it never shortens a high phase and never stops the
-clock, and it fixes the phase after a full reset.
+The divider is a toggle register on core_clk. It has no asynchronous reset. Both reset pins are seen
+through core_clk synchronizers, and when the state in which both are asserted ends, the divider is
+cleared for exactly one core cycle. That can only lengthen a low phase of axi_clk_out: it never shortens
+a high phase and never stops the clock, and it fixes the phase after a full reset. The clear comes at
+the end rather than the start of the state so that it also acts when both pins are low from power-up,
+where the register's earlier value is unknown.
 
 Resets. Both reset pins pass through two-stage synchronizers on core_clk, and both domain resets are
 asserted and released synchronously, from registers. Every signal that crosses between the axi_clk and
