@@ -11,7 +11,11 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
-export ADDITIONAL_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# Synthesis knows every memory of the design at both levels, since the sources of
+# the other level's wrappers are read too.
+ALL_SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_LIBS += $(foreach m,$(ALL_SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
 # CORNERS
 # Synthesis maps against the slow corner. Repair sees slow and fast at once.
@@ -20,7 +24,9 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_SLOW_VIEWS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(BLOCK_FAST_VIEWS)
-export LIB_FILES = $(SLOW_LIB_FILES)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -35,7 +41,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7143
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/cut_rows.tcl
-export MACRO_HALO_UM = 10
+export MACRO_HALO_UM ?= 10
+export ROW_MIN_WIDTH_UM ?= 10
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/post_floorplan.tcl
 export FLOW_SCAN_EN_FREE = 1
 

@@ -65,3 +65,42 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# The top places against the placed partition: abstract LEF and Liberty, one corner
+# per session.
+PARTITION_VIEWS = $(FLOW_BUILD)/pfe_channel/views
+.PHONY: views-pfe_channel
+views-pfe_channel: $(PARTITION_VIEWS)/views.done
+$(PARTITION_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/place.done flow/scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=3_place.odb VIEWS_DIR=$(PARTITION_VIEWS) \
+	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
+	done
+	touch $@
+
+LEVEL_INPUTS_achernar_pfe = $(PARTITION_VIEWS)/pfe_channel.lef $(PARTITION_VIEWS)/pfe_channel_slow.lib \
+  $(PARTITION_VIEWS)/pfe_channel_fast.lib
+$(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(PARTITION_VIEWS)/views.done
+
+# FLOORPLAN CHECK
+# Holds the placed partition to its floorplan and scan targets. The bad-input test
+# turns the snapshot memory R90 and passes only if the check then fails on it.
+CHECK_RESULTS = $(call results,pfe_channel)
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_BUILD)/pfe_channel/place.done
+	$(call orfs,pfe_channel) CHECK_DB=$(CHECK_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done
+	mkdir -p $(FLOW_BUILD)/pfe_channel/bad
+	$(call orfs,pfe_channel) CHECK_SOURCE_DB=$(CHECK_RESULTS)/3_place.odb \
+	  CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb RUN_LOG_NAME_STEM=rotate_snapshot \
+	  run RUN_SCRIPT=$(CURDIR)/flow/tests/rotate_snapshot.tcl
+	if $(call orfs,pfe_channel) CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb \
+	    RUN_LOG_NAME_STEM=check_floorplan_bad run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/pfe_channel/bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
+	fi
+	grep "CHECK-FAIL: .* is R90" $(FLOW_BUILD)/pfe_channel/bad/check.log

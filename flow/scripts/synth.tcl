@@ -39,6 +39,15 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# BLACK BOXES
+# The hardened partition is written without its parameters, which the netlist reader
+# of the later stages does not take. Its RTL is instantiated with the defaults.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  foreach parameter [env_var_or_empty SYNTH_BLACKBOX_PARAMETERS] {
+    yosys setparam -unset $parameter t:$module
+  }
+}
+
 # REPORTS
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args

@@ -1,0 +1,38 @@
+export DESIGN_NAME = achernar_pfe
+export DESIGN_NICKNAME = achernar_pfe
+SRAM_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(PROJECT_ROOT)/flow/achernar_pfe
+
+# PARTITION
+# pfe_channel is synthesized as a black box and placed from the views of its own
+# placed run.
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/pfe_channel/views
+export SYNTH_BLACKBOXES = pfe_channel
+export SYNTH_BLACKBOX_PARAMETERS = TEMPLATE_TAPS
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/pfe_channel.lef
+BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/pfe_channel_slow.lib
+BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/pfe_channel_fast.lib
+
+# CONSTRAINTS
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+
+# FLOORPLAN
+# A 5:1 strip: the partitions in a row on a 18.9 um strip of rows along the south
+# edge, and a band of rows and delay lines above them.
+export DIE_AREA = 0 0 5400 1080
+export CORE_AREA = 4.8 3.78 5395.2 1077.3
+export MACRO_HALO_UM = 0
+# The channels between partitions carry no rows, only wires.
+export ROW_MIN_WIDTH_UM = 40
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export SCAN_CHAIN_PORTS = 16 17 18 19
+export PLACE_DENSITY = 0.55

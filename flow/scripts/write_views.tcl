@@ -1,0 +1,22 @@
+# Views of a placed partition for the top: its Liberty at one corner per session (with
+# several loaded, every view gets the slow clock-to-output) and, with the slow one,
+# its abstract LEF.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEWS_DB)
+read_sdc $::env(VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The top drives and loads the ports itself. A driving cell left on the clock pins
+# would be counted into every arc of the model.
+set_drive 0 [all_inputs]
+set_load 0 [all_outputs]
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEWS_DIR)
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+}

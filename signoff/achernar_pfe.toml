@@ -1,0 +1,56 @@
+include = "signoff/achernar_pfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/1_2_yosys.v"
+odb = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.odb"
+gds = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/achernar_pfe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/achernar_pfe/shift.sdc"]
+
+# PARTITION AND MEMORIES
+[[macro]]
+name = "pfe_channel"
+lef = "build/flow/pfe_channel/views/pfe_channel.lef"
+gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.gds"
+lib = { slow = "build/flow/pfe_channel/views/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/views/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/views/pfe_channel_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# PORT BUDGETS
+# Scan ports carry data only in shift mode. In func they keep the partition's scan
+# budget, counted from the core_clk mean.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+reason = "outside pins, each taken by a two-stage synchronizer on core_clk"

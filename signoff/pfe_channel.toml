@@ -1,0 +1,65 @@
+include = "signoff/pfe_channel.limits.toml"
+design = "designs/pfe_channel.json"
+
+[files]
+synth = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/1_2_yosys.v"
+odb = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.odb"
+gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/pfe_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pfe_channel/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# PORT BUDGETS
+# Set from the top: every port but the lane inputs is registered on both sides, and
+# the top's band register and wire take the outside half of the period.
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [1.9, 5.243]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
