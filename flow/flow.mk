@@ -3,7 +3,7 @@
 # Every stage reads the level's own SDC, never one that OpenSTA wrote back: scan
 # replacement makes new flops, and a written SDC then loses the exceptions' objects.
 
-FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
 RTL_DIR ?= $(CURDIR)/rtl
 NUM_CORES ?= 4
 export RTL_DIR NUM_CORES
@@ -16,7 +16,7 @@ stamp = flow/scripts/stamp.sh
 
 FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
   flow/scripts/cut_rows.tcl flow/scripts/post_floorplan.tcl
-PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/gate.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/gate.tcl
 
 .PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
   $(addprefix place-,$(LEVELS)) FORCE
@@ -58,8 +58,9 @@ $(FLOW_BUILD)/$(1)/place.hash: FORCE
 $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
 	$(call orfs,$(1)) clean_place
 	$(call orfs,$(1)) do-place
+	$(call orfs,$(1)) RUN_LOG_NAME_STEM=3_6_place_repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_repair.tcl
 	for mode in func shift; do \
-	  $(call orfs,$(1)) FLOW_GATE_DB=3_place.odb GATE_SDC=$(CURDIR)/flow/$(1)/$$$$mode.sdc \
+	  $(call orfs,$(1)) FLOW_GATE_DB=3_6_place_repaired.odb GATE_SDC=$(CURDIR)/flow/$(1)/$$$$mode.sdc \
 	    RUN_LOG_NAME_STEM=gate_$$$$mode run RUN_SCRIPT=$(CURDIR)/flow/scripts/gate.tcl || exit 1; \
 	done
 	touch $$@
@@ -74,7 +75,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/pfe_channel/views
 views-pfe_channel: $(PARTITION_VIEWS)/views.done
 $(PARTITION_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/place.done flow/scripts/write_views.tcl
 	for corner in slow typ fast; do \
-	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=3_place.odb VIEWS_DIR=$(PARTITION_VIEWS) \
+	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=3_6_place_repaired.odb VIEWS_DIR=$(PARTITION_VIEWS) \
 	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_$$corner \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
 	done
@@ -90,12 +91,12 @@ $(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(PARTITION_VIEWS)/views.done
 CHECK_RESULTS = $(call results,pfe_channel)
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(FLOW_BUILD)/pfe_channel/place.done
-	$(call orfs,pfe_channel) CHECK_DB=$(CHECK_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan \
+	$(call orfs,pfe_channel) CHECK_DB=$(CHECK_RESULTS)/3_6_place_repaired.odb RUN_LOG_NAME_STEM=check_floorplan \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done
 	mkdir -p $(FLOW_BUILD)/pfe_channel/bad
-	$(call orfs,pfe_channel) CHECK_SOURCE_DB=$(CHECK_RESULTS)/3_place.odb \
+	$(call orfs,pfe_channel) CHECK_SOURCE_DB=$(CHECK_RESULTS)/3_6_place_repaired.odb \
 	  CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb RUN_LOG_NAME_STEM=rotate_snapshot \
 	  run RUN_SCRIPT=$(CURDIR)/flow/tests/rotate_snapshot.tcl
 	if $(call orfs,pfe_channel) CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb \

@@ -63,3 +63,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.write_gray", "u_lane_rx.slip_toggle"]
+reason = "the lane FIFO's Gray write pointer and slip toggle, each bit through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx.g_entry*.stored"]
+reason = "FIFO words, read only at addresses that the synchronized Gray pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_q"]
+to = ["u_lane_rx.u_write_reset*"]
+reason = "the core reset clears the lclk write side through its reset synchronizer"

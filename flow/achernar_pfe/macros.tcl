@@ -8,8 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set strip_top [expr {[$core yMin] / double($dbu) + 5 * 3.78}]
-set partition_pitch 1350.24
 set partition_x0 10.08
+set partition_master [[ord::get_db] findMaster pfe_channel]
+set partition_width [expr {[$partition_master getWidth] / double([$block getDbUnitsPerMicron])}]
+# Channels of 20 um at least, so that every partition stays on the 0.48 um grid.
+set partition_pitch [expr {ceil(($partition_width + 20.0) / 0.48) * 0.48}]
 set delay_line_offset 40.32
 set keep_out 10.0
 

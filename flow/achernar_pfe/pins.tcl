@@ -5,8 +5,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set partition_pitch 1350.24
 set partition_x0 10.08
+set partition_master [[ord::get_db] findMaster pfe_channel]
+set partition_width [expr {[$partition_master getWidth] / double([$block getDbUnitsPerMicron])}]
+# Channels of 20 um at least, so that every partition stays on the 0.48 um grid.
+set partition_pitch [expr {ceil(($partition_width + 20.0) / 0.48) * 0.48}]
 
 proc bus {name width} {
   set bits {}
@@ -47,7 +50,8 @@ set west [concat \
   [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready \
   [bus s_axi_araddr 16] s_axi_arvalid s_axi_arready \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
-place_pin_column $west 862.26 1.26
+set band_bottom [expr {[[$block getCoreArea] yMin] / double($dbu) + 5 * 3.78 + [$partition_master getHeight] / double($dbu)}]
+place_pin_column $west [expr {ceil(($band_bottom + 8.0) / 0.42) * 0.42}] 1.26
 
 foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {
