@@ -234,9 +234,9 @@ module pfe_pileup #(
           // Three operands: compressed first, with the negation's +1 in the
           // free low bit of the carry row, so that one adder remains.
           logic [WIDTH-1:0] sum;
+          logic [WIDTH-1:0] majority;
           logic [WIDTH-1:0] carry;
           assign sum = line[i][k-1][b] ^ enter[i][b] ^ ~correction;
-          logic [WIDTH-1:0] majority;
           assign majority = (line[i][k-1][b] & enter[i][b]) | (line[i][k-1][b] & ~correction) | (enter[i][b] & ~correction);
           assign carry = {majority[WIDTH-2:0], 1'b1};
           assign next[i][k][b] = sum + carry;
