@@ -255,9 +255,10 @@ is counted as a rate event (``evt_resid``). y_3 is not on the data path.
 
 The look-ahead sets the depth. Position j of y_2 is final once the first iteration has judged every
 peak up to j + L - 1, which needs y_1 up to j + L. The second iteration's peak find at p then needs y_2
-at p + 1. At L = 8 this is 5 words of look-ahead and 5 cycles of peak find, multiply and subtraction,
-within the resolver's 12 cycles. At L = 10 the look-ahead grows by one word, which the 2 spare cycles of
-the latency budget cover.
+at p + 1. The resolver's depth is floor((L - 1) / 2) + 6 cycles: 8 at L = 6, 9 at L = 8 and 10 at
+L = 10, within the 12 cycles that the latency budget gives it. The residual flag of a word comes
+floor((L - 1) / 2) + 4 cycles after its amplitudes (7 at L = 8), since y_3 needs the second iteration's
+own look-ahead.
 
 Photon estimator
 ================
@@ -266,7 +267,9 @@ Each position's amplitude is scaled by the channel gain:
 
   est(n) = sat_u8( (A(n) * ``gain`` + 2^(s-1)) >> s ),  s = ``gain_shift`` + 8
 
-``gain`` is 8-bit unsigned and ``gain_shift`` 4-bit, so s runs from 8 to 23. The estimate word is
+``gain`` is 8-bit unsigned and ``gain_shift`` 4-bit, so s runs from 8 to 23. The two are applied in
+different pipeline stages, so the one word in flight when either changes may see the old value of one
+and the new value of the other. They are meant to be set while the channel is quiet. The estimate word is
 est(2t) in bits 7:0 and est(2t+1) in bits 15:8, registered at ``est_data`` with ``est_valid``. Before
 the start strobe's first word reaches the port, ``est_data`` and ``est_valid`` are 0.
 
@@ -278,8 +281,8 @@ For each estimate word the partition drives, in the same cycle as ``est_data``:
 - ``evt_peaks``: the number of positions with A(n) > 0 (0 to 2).
 - ``evt_lost``: 1 when a peak of the word was not counted in the histogram (see below) while the
   histogram is enabled.
-- ``evt_resid``: 1 for an unresolved pile-up, aligned with the word it belongs to as far as the residual
-  allows; its exact cycle is not part of the data path and is given in the interface description.
+- ``evt_resid``: 1 for an unresolved pile-up. It comes floor((L - 1) / 2) + 4 cycles after the
+  estimate word that it belongs to, and only the rate counters use it.
 
 The top's rate counters add each event per channel over a programmable window and latch the totals.
 
