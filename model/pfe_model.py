@@ -5,7 +5,7 @@ import os
 import sys
 
 K = 5
-TAPS_DEFAULT = 8
+TAPS_DEFAULT = 6
 TAPS_MIN = 6
 TAPS_MAX = 10
 

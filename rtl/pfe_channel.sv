@@ -1,6 +1,6 @@
 // One channel partition: lane receiver to photon estimates.
 module pfe_channel #(
-  parameter int TEMPLATE_TAPS = 8
+  parameter int TEMPLATE_TAPS = 6
 ) (
   // CLOCKS AND RESET
   input  logic        core_clk,

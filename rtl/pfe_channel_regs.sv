@@ -1,6 +1,6 @@
 // Channel registers, their read mux and the register bus answer.
 module pfe_channel_regs #(
-  parameter int TEMPLATE_TAPS = 8
+  parameter int TEMPLATE_TAPS = 6
 ) (
   input  logic                            core_clk,
   input  logic                            rst_n,

@@ -1,6 +1,6 @@
 // Matched filter of the restored samples, two outputs per word.
 module pfe_matched_filter #(
-  parameter int TEMPLATE_TAPS = 8
+  parameter int TEMPLATE_TAPS = 6
 ) (
   input  logic                         core_clk,
   input  logic                         rst_n,

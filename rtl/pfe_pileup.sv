@@ -1,6 +1,6 @@
 // Pile-up resolver, two iterations of peak find and subtraction.
 module pfe_pileup #(
-  parameter int TEMPLATE_TAPS = 8
+  parameter int TEMPLATE_TAPS = 6
 ) (
   input  logic                            core_clk,
   input  logic                            rst_n,

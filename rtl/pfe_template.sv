@@ -1,6 +1,6 @@
 // Shadow and active templates with their normalized autocorrelation banks.
 module pfe_template #(
-  parameter int TEMPLATE_TAPS = 8
+  parameter int TEMPLATE_TAPS = 6
 ) (
   input  logic                            core_clk,
   input  logic                            rst_n,
