@@ -88,14 +88,16 @@
    "+test=snapshot",
    "+test=saturation",
    "+test=regs"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/pfe_model.py",
  "macros": [
   "RM_IHPSG13_1P_256x48_c2_bm_bist",
   "RM_IHPSG13_2P_256x32_c2_bm_bist",
-  "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  "RM_IHPSG13_2P_256x16_c2_bm_bist",
+  "pfe_channel"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -67,7 +67,8 @@
    "+test=saturation",
    "+test=regs"
   ],
-  "instance": "dut.u_channel0"
+  "instance": "dut.u_channel0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/pfe_model.py",
