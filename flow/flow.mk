@@ -69,13 +69,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
 # The top places against the placed partition: abstract LEF and Liberty, one corner
-# per session.
+# per session, from a quick clock tree that gives the views their insertion delay.
 PARTITION_VIEWS = $(FLOW_BUILD)/pfe_channel/views
 .PHONY: views-pfe_channel
 views-pfe_channel: $(PARTITION_VIEWS)/views.done
-$(PARTITION_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/place.done flow/scripts/write_views.tcl
+$(PARTITION_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/place.done flow/scripts/write_views.tcl \
+  flow/scripts/views_tree.tcl
+	$(call orfs,pfe_channel) RUN_LOG_NAME_STEM=3_7_views_tree run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_tree.tcl
 	for corner in slow typ fast; do \
-	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=3_6_place_repaired.odb VIEWS_DIR=$(PARTITION_VIEWS) \
+	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=3_7_views_tree.odb VIEWS_DIR=$(PARTITION_VIEWS) \
 	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_$$corner \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
 	done
@@ -105,3 +107,26 @@ check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done
 	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
 	fi
 	grep "CHECK-FAIL: .* is R90" $(FLOW_BUILD)/pfe_channel/bad/check.log
+
+# PLACEMENT GATE CHECK
+# The gate must fail on a constraint that matches nothing and on a rotated memory.
+.PHONY: check-gate-bad
+check-gate-bad: check-floorplan-bad
+	if $(call orfs,pfe_channel) FLOW_GATE_DB=3_6_place_repaired.odb GATE_SDC=$(CURDIR)/flow/tests/unmatched.sdc \
+	    RUN_LOG_NAME_STEM=gate_unmatched run RUN_SCRIPT=$(CURDIR)/flow/scripts/gate.tcl \
+	    > $(FLOW_BUILD)/pfe_channel/bad/gate_unmatched.log 2>&1; then \
+	  echo "check-gate-bad: the gate passed an unmatched constraint"; exit 1; \
+	fi
+	grep "GATE: sdc: .*lane_data_missing" $(FLOW_BUILD)/pfe_channel/bad/gate_unmatched.log
+	if $(call orfs,pfe_channel) FLOW_GATE_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb GATE_SDC=$(CURDIR)/flow/pfe_channel/func.sdc \
+	    RUN_LOG_NAME_STEM=gate_rotated run RUN_SCRIPT=$(CURDIR)/flow/scripts/gate.tcl \
+	    > $(FLOW_BUILD)/pfe_channel/bad/gate_rotated.log 2>&1; then \
+	  echo "check-gate-bad: the gate passed a rotated memory"; exit 1; \
+	fi
+	grep "GATE: macro .* is R90" $(FLOW_BUILD)/pfe_channel/bad/gate_rotated.log
+
+# CI
+# The partition's flow through placement with its gate, the floorplan check, and the
+# proof that both checks refuse bad inputs.
+.PHONY: ci-flow
+ci-flow: place-pfe_channel check-floorplan check-gate-bad

@@ -20,10 +20,10 @@ export SDC_FILE = $(LEVEL_DIR)/func.sdc
 # FLOORPLAN
 # A 5:1 strip: the partitions in a row on a 18.9 um strip of rows along the south
 # edge, and a band of rows and delay lines above them.
-# Four 1,720 um partitions at a 1,740.48 um pitch, and a 229.5 um band over their
-# 1,120 um: 6,960 x 1,376 um, 5.1:1.
-export DIE_AREA = 0 0 6960 1376
-export CORE_AREA = 4.8 3.78 6955.2 1372.14
+# Four 1,570 um partitions at a 1,590.24 um pitch, and a 230 um band over their
+# 1,005 um: 6,365 x 1,262 um, 5.0:1.
+export DIE_AREA = 0 0 6365 1262
+export CORE_AREA = 4.8 3.78 6360.0 1258.74
 export MACRO_HALO_UM = 0
 # The channels between partitions carry no rows, only wires.
 export ROW_MIN_WIDTH_UM = 40

@@ -84,8 +84,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both reset pins are asynchronous and enter through two-stage synchronizers on
-# core_clk. Their wire to the first stage is held to one core period.
+# core_clk. Their wire to the first stage is held to one core period; the input
+# delay only gives the bound a start.
 set resets [get_ports {core_rst_n axi_rst_n}]
+set_input_delay 0.0 -clock core_clk $resets
 set_max_delay 7.143 -ignore_clock_latency -from $resets
 # Hold means nothing for an asynchronous pin ahead of its synchronizer.
 set_false_path -hold -from $resets

@@ -8,12 +8,13 @@ LEVEL_DIR = $(PROJECT_ROOT)/flow/pfe_channel
 export SDC_FILE = $(LEVEL_DIR)/func.sdc
 
 # FLOORPLAN
-# Outline 1,720 x 1,120 um, from the first synthesis of the full RTL: 770,000 um2 of
-# cells with scan, 8% more for the tree and repair, and 167,000 um2 of memories give
-# 52% of a 1.90 mm2 core. The core keeps one row (3.78 um) and ten tracks (4.8 um)
+# Outline 1,570 x 1,005 um. The first timing-driven placement of the full RTL holds
+# 782,000 um2 of cells (scan and setup repair in) and memories. The tree and hold
+# repair add about 6% of the cells, and 52% of the core is then 1.55 mm2; the top's
+# 5:1 strip sets the aspect. The core keeps one row (3.78 um) and ten tracks (4.8 um)
 # from the edge for pin access, and sits on the cells' grid.
-export DIE_AREA = 0 0 1720 1120
-export CORE_AREA = 4.8 3.78 1714.56 1115.1
+export DIE_AREA = 0 0 1570 1005
+export CORE_AREA = 4.8 3.78 1564.8 997.92
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

@@ -3,26 +3,49 @@
 # reach the grid.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(FLOW_GATE_DB)
+read_db [file join $::env(RESULTS_DIR) $::env(FLOW_GATE_DB)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set faults 0
 
 # CONSTRAINTS AS SIGN-OFF READS THEM
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-tee -variable sdc_log [list read_sdc $::env(GATE_SDC)]
+# Warnings come through the logger, so its output is captured while the SDC is read.
+utl::teeStringBegin
+set read_fault [catch { read_sdc $::env(GATE_SDC) } message]
+set sdc_log [utl::teeStringEnd]
+if {$read_fault} {
+  puts "GATE: sdc: $message"
+  incr faults
+}
 foreach line [split $sdc_log "\n"] {
-  if {[regexp {(Warning|Error)} $line]} {
+  if {[regexp -nocase {warning|error} $line]} {
     puts "GATE: sdc: $line"
     incr faults
   }
 }
 
-tee -variable setup_log { check_setup -verbose }
-foreach line [split [string trim $setup_log] "\n"] {
-  if {$line ne ""} {
-    puts "GATE: check_setup: $line"
-    incr faults
+# A forwarded clock's output port carries a clock, not data: it has no output delay
+# and is no endpoint. Every other item that check_setup lists is a fault.
+set ports [lmap port [all_outputs] { get_full_name $port }]
+set forwarded {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] in $ports} { lappend forwarded [get_full_name $source] }
   }
+}
+utl::teeStringBegin
+check_setup -verbose
+set setup_log [utl::teeStringEnd]
+set heading ""
+foreach line [split [string trim $setup_log] "\n"] {
+  if {$line eq ""} continue
+  if {![string match " *" $line]} {
+    set heading $line
+    continue
+  }
+  if {[string trim $line] in $forwarded} continue
+  puts "GATE: check_setup: $heading [string trim $line]"
+  incr faults
 }
 
 # PLACEMENT

@@ -2,6 +2,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
+# Figures as sign-off sees the mode: scan_en held by the SDC, not left free.
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

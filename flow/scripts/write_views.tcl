@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_DB)
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The top drives and loads the ports itself. A driving cell left on the clock pins
