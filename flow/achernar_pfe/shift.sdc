@@ -10,7 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Shift mode: the test clock muxes pass core_clk and the resets are held off.
 set_case_analysis 1 [get_ports scan_mode]
+# Every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # ON-CHIP VARIATION

@@ -8,6 +8,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Functional mode: the test clock muxes select the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
 # The flow leaves scan_en free so that repair also sees the shift paths into the
 # scan inputs of the flops. Sign-off holds it at 0 in this mode.
