@@ -32,6 +32,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # PORT BUDGETS
+# Clock, reset and forwarded clock pins take the same driver and load as the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Scan ports carry data only in shift mode. In func they keep the partition's scan
 # budget, counted from the core_clk mean.
 [[timing.port]]

@@ -3,6 +3,14 @@
 # as axi_clk, and each partition's lane receiver replaces its lclk by core_clk.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_generated_clock -name axi_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports axi_clk_out]
+
+# The partitions' timing views hang their lane registers on the lclk pins, though in
+# this mode those registers shift on core_clk through the partition's own clock mux.
+# Clocks of the shift period on the lane clock pins keep the views' lane arcs timed;
+# each partition's own shift run times the real path.
+foreach lane {0 1 2 3} {
+  create_clock -name lclk$lane -period 40.0 [get_ports lclk$lane]
+}
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -28,10 +36,8 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PORTS (core_clk)
-# lclk is an ordinary input here: it reaches only the unselected side of the
-# lane receiver's clock mux.
 set core_outside [at_mean_arrival core_clk]
-set inputs [get_ports {core_rst_n axi_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready lclk* lane*_data[*] lane*_frm scan_in[*]}]
+set inputs [get_ports {core_rst_n axi_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready lane*_data[*] lane*_frm scan_in[*]}]
 set_input_delay {*}$core_outside -max 10.0 $inputs
 set_input_delay {*}$core_outside -min 0.0 $inputs
 set outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid corr*_est[*] scan_out[*]}]
