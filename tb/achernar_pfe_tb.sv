@@ -435,6 +435,12 @@ module achernar_pfe_tb;
     s_axi_bready = (b_delay == 0);
     n = 0;
     while (!(aw_done && w_done)) begin
+      // a master holds its VALIDs low in reset, also when the reset fell after the last edge
+      if (!axi_rst_n) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        return;
+      end
       if (!aw_done) s_axi_awvalid = (aw_lead >= 0 || n >= -aw_lead);
       if (!w_done) s_axi_wvalid = (aw_lead <= 0 || n >= aw_lead);
       @(posedge axi_clk_out);
@@ -2055,6 +2061,7 @@ module achernar_pfe_tb;
     logic [31:0] r_val [4][2];
     int c_clear;
     int c_cleared;
+    int c_post;
     int ops_alt [4];
     int early_lo;
     int early_hi;
@@ -2116,6 +2123,8 @@ module achernar_pfe_tb;
         fail($sformatf("histogram: bin %0d of channel %0d holds only %0d, %0d cycles after the clear ended", bx[ch], ch, data, cyc - c_cleared));
       note($sformatf("histogram: channel %0d bin %0d holds %0d after a clear in traffic (%0d cycles since it began)", ch, bx[ch], data, cyc - c_clear));
     end
+    // these reads take slots too, so the window of uncertain peaks runs to their end
+    c_post = cyc;
 
     // reads of the alternating bins; each takes the slot of one peak
     ops_alt = '{0, 0, 0, 0};
@@ -2153,7 +2162,7 @@ module achernar_pfe_tb;
       note($sformatf("histogram: channel %0d bins %0d and %0d hold %0d + %0d after %0d reads, the model %0d + %0d with none",
                      ch, by[ch], bz[ch], vy, vz, ops_alt[ch], want[by[ch]], want[bz[ch]]));
       early_lo = offered(ch, by[ch], c_clear - rec_o0[ch] - 40) + offered(ch, bz[ch], c_clear - rec_o0[ch] - 40);
-      early_hi = offered(ch, by[ch], c_cleared - rec_o0[ch] + 40) + offered(ch, bz[ch], c_cleared - rec_o0[ch] + 40);
+      early_hi = offered(ch, by[ch], c_post - rec_o0[ch] + 40) + offered(ch, bz[ch], c_post - rec_o0[ch] + 40);
       if (vy + vz + ops_alt[ch] > want[by[ch]] + want[bz[ch]] - early_lo ||
           vy + vz + ops_alt[ch] < want[by[ch]] + want[bz[ch]] - early_hi)
         fail($sformatf("histogram: bins %0d and %0d of channel %0d hold %0d + %0d after %0d reads, the model %0d + %0d with none",
