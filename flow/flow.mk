@@ -129,4 +129,11 @@ check-gate-bad: check-floorplan-bad
 # The partition's flow through placement with its gate, the floorplan check, and the
 # proof that both checks refuse bad inputs.
 .PHONY: ci-flow
-ci-flow: place-pfe_channel check-floorplan check-gate-bad
+ci-flow: place-pfe_channel check-floorplan check-gate-bad early-pfe_channel
+
+# EARLY SIGN-OFF
+# The locked checks that need no routing (lock, sdc, constrained, exceptions) on the
+# placed database of each level.
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
+	signoff run signoff/$*.toml --early $(call results,$*)/3_6_place_repaired.odb
