@@ -43,8 +43,14 @@ module pfe_template #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_taps <= '0;
-    end else if (tap_accepted) begin
-      shadow_taps[6*tap_index +: 6] <= tap_data;
+    end else begin
+      // Each tap has its own decoded write. A part-select at a variable offset is lowered to a shift by
+      // a negative amount, which simulators evaluate differently once the design is a word-level netlist.
+      for (int tap = 0; tap < L; tap++) begin
+        if (tap_write && (tap_index == 4'(tap))) begin
+          shadow_taps[6*tap +: 6] <= tap_data;
+        end
+      end
     end
   end
 
@@ -143,7 +149,12 @@ module pfe_template #(
           if (bit_count != '0) begin
             bit_count <= bit_count - 4'd1;
           end else begin
-            shadow_rho[12*(lag-1) +: 12] <= rho;
+            // decoded like the taps
+            for (int m = 1; m < L; m++) begin
+              if (lag == 4'(m)) begin
+                shadow_rho[12*(m-1) +: 12] <= rho;
+              end
+            end
             if (lag == 4'(L - 1)) begin
               state <= IDLE;
               rho_current <= 1'b1;
