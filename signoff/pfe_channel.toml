@@ -22,6 +22,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's delay lines, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 # PORT BUDGETS
 # Set from the top: every port but the lane inputs is registered on both sides, and
 # the top's band register and wire take the outside half of the period.
