@@ -20,10 +20,10 @@ export SDC_FILE = $(LEVEL_DIR)/func.sdc
 # FLOORPLAN
 # A 5:1 strip: the partitions in a row on a 18.9 um strip of rows along the south
 # edge, and a band of rows and delay lines above them.
-# Four 1,425 um partitions at a 1,445.28 um pitch, and a 230 um band over their
-# 890 um: 5,776 x 1,149 um, 5.0:1.
-export DIE_AREA = 0 0 5776 1149
-export CORE_AREA = 4.8 3.78 5771.04 1145.34
+# Four 1,465 um partitions at a 1,485.12 um pitch, and a 230 um band over their
+# 920 um: 5,936 x 1,179 um, 5.0:1.
+export DIE_AREA = 0 0 5936 1179
+export CORE_AREA = 4.8 3.78 5931.36 1175.58
 export MACRO_HALO_UM = 0
 # The channels between partitions carry no rows, only wires.
 export ROW_MIN_WIDTH_UM = 40

@@ -8,14 +8,13 @@ LEVEL_DIR = $(PROJECT_ROOT)/flow/pfe_channel
 export SDC_FILE = $(LEVEL_DIR)/func.sdc
 
 # FLOORPLAN
-# Outline 1,425 x 890 um, for TEMPLATE_TAPS = 6. Synthesis gives 450,000 um2 of cells;
-# placement of the 8-tap channel held 1.024 times its synthesized cell area (scan in,
-# buffers out), and the tree and hold repair add about 6%. With 167,000 um2 of
-# memories, 52% of the core is then 1.25 mm2; the top's 5:1 strip sets the aspect.
-# The core keeps one row (3.78 um) and ten tracks (4.8 um) from the edge for pin
-# access, and sits on the cells' grid.
-export DIE_AREA = 0 0 1425 890
-export CORE_AREA = 4.8 3.78 1420.32 884.52
+# Outline 1,465 x 920 um, for TEMPLATE_TAPS = 6. Its first placement held 500,000 um2
+# of cells (scan and setup repair in), and the tree and hold repair add about 6%.
+# With 167,000 um2 of memories, 52% of the core is then 1.34 mm2; the top's 5:1
+# strip sets the aspect. The core keeps one row (3.78 um) and ten tracks (4.8 um)
+# from the edge for pin access, and sits on the cells' grid.
+export DIE_AREA = 0 0 1465 920
+export CORE_AREA = 4.8 3.78 1460.16 914.76
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
