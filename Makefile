@@ -4,3 +4,4 @@
 all: place
 
 include flow/flow.mk
+include signoff.mk

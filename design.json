@@ -103,8 +103,7 @@
  "flow": {
   "config": "flow/achernar_pfe/config.mk",
   "sdc": [
-   "flow/achernar_pfe/func.sdc",
-   "flow/achernar_pfe/shift.sdc"
+   "flow/achernar_pfe/func.sdc"
   ]
  },
  "goal": {

@@ -80,8 +80,7 @@
  "flow": {
   "config": "flow/pfe_channel/config.mk",
   "sdc": [
-   "flow/pfe_channel/func.sdc",
-   "flow/pfe_channel/shift.sdc"
+   "flow/pfe_channel/func.sdc"
   ]
  },
  "goal": {

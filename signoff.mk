@@ -1,0 +1,33 @@
+# Model checks, bench, sign-off runs and the landing check.
+
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+TOP_SYNTH = $(call results,achernar_pfe)/1_2_yosys.v
+
+.PHONY: model bench ci ci-function
+
+# MODEL
+# Unit checks of the reference model, then the committed vectors against a fresh
+# generation.
+model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# BENCH
+bench:
+	signoff run signoff/achernar_pfe.toml --only design,bench --out $(SIGNOFF_OUT)/bench
+
+# LANDING CHECK
+# Function at both levels, the partition through placement with its gate, the
+# floorplan check and their bad-input tests, and the early sign-off of both levels
+# (the top on its synthesized netlist).
+ci: model ci-function ci-flow early-achernar_pfe-synth
+
+ci-function:
+	signoff run signoff/pfe_channel.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/ci_pfe_channel
+	signoff run signoff/achernar_pfe.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/ci_achernar_pfe
+
+.PHONY: early-achernar_pfe-synth
+early-achernar_pfe-synth: synth-achernar_pfe
+	signoff run signoff/achernar_pfe.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/early_achernar_pfe_synth
