@@ -45,7 +45,7 @@ core cycle.
    * - pile-up resolver, two iterations
      - ``pfe_pileup``
      - partition
-     - 12
+     - 8 at L = 6 (budget 12)
    * - photon estimator
      - ``pfe_photon_est``
      - partition
@@ -91,8 +91,9 @@ Wrappers hide every kit cell or macro: ``pfe_sram_1p256x48``, ``pfe_sram_2p256x3
 ``pfe_sram_2p256x16``, ``pfe_clock_gate`` (``sg13g2_slgcp_1``), ``pfe_clock_mux``, ``pfe_sync`` (two-stage
 synchronizer) and ``pfe_reset_sync`` (asynchronous assertion, synchronous release).
 
-The sizing parameter ``TEMPLATE_TAPS`` (written L below) is planned at 8 and may be set from 6 to 10. It
-changes the filter, the autocorrelation length and the resolver's look-ahead, never the throughput.
+The sizing parameter ``TEMPLATE_TAPS`` (written L below) was planned at 8 and may be set from 6 to 10.
+It changes the filter, the autocorrelation length and the resolver's look-ahead, never the throughput.
+It is set to 6, the value whose partition comes nearest the planned 18,000 cells (see Sizing).
 
 Number formats
 ==============
@@ -338,29 +339,48 @@ drives its estimate on the correlator port, in whole core cycles, at zero progra
 
    * - stage
      - cycles
-   * - capture and FIFO residence at occupancy 4 (worst lclk phase)
-     - 6
-   * - FIFO read register
-     - included above
+   * - capture, FIFO residence at occupancy 4 and the read register (worst lclk phase)
+     - 7
    * - baseline restorer
      - 3
    * - matched filter
      - 4
-   * - pile-up resolver
-     - 12
-   * - photon estimator and partition output register
+   * - pile-up resolver at L = 6 (9 at L = 8, 10 at L = 10)
+     - 8
+   * - photon estimator
      - 2
+   * - partition output register
+     - 1
    * - band pipeline
      - 2
    * - delay line at zero delay
      - 4
    * - correlator output register
      - 1
-   * - total
-     - 34
+   * - total at L = 6
+     - 32
+
+The capture to read-register time is 6 cycles plus the lclk phase, so 7 whole cycles at the worst
+phase, and one more when a synchronizer resolves late (which SYNC_TRIM corrects).
 
 The limit is 36. Every lane reads the same word index in the same core cycle, so the latency is equal on
 all channels. The bench prints the measured latency of each channel.
+
+Sizing
+======
+
+Trial synthesis of the partition gave 22,081 cells at 6 taps, 27,531 at 8 and 33,152 at 10 (a plain
+delay map, memories as black boxes, before scan). Every value lies above the planned 18,000: the two
+resolver iterations need a multiplier for every lag of the autocorrelation in each iteration, since a
+peak can come every word, and the exact correction windows behind them. We set L = 6. The flow's
+delay-oriented map gives 37,785 cells at L = 6, with scan flops; the top has 8,834.
+
+The outline is derived from the placed partition (scan and setup repair in): 500,000 um2 of cells,
+about 6% more for the clock tree and hold repair, and 167,000 um2 for the two memories give a core of
+1.34 mm2 at 52% utilization. One row and ten tracks of margin round the core give the partition
+outline of 1,465 x 920 um. Four partitions at a 1,485 um pitch (20 um channels), a 19 um strip of rows
+under them and a 230 um band above give the die of 5,936 x 1,179 um, a 5.0:1 strip. These figures are
+first cuts: the outline is fixed at RTL freeze from the final partition area.
 
 Clocks and resets
 =================
