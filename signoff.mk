@@ -1,4 +1,3 @@
-# Model checks, bench, sign-off runs and the landing check.
 
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 TOP_SYNTH = $(call results,achernar_pfe)/1_2_yosys.v

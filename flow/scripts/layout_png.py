@@ -1,5 +1,3 @@
-# Draws a placed or routed database as a small PNG: cell density, macros and pins.
-# Run as: openroad -python -exit flow/scripts/layout_png.py DATABASE PNG [WIDTH]
 import struct
 import sys
 import zlib
