@@ -1,4 +1,3 @@
-
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 TOP_SYNTH = $(call results,achernar_pfe)/1_2_yosys.v
 
