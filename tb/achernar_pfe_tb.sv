@@ -162,6 +162,8 @@ module achernar_pfe_tb;
   bit  frm_override = 0;                         // FRM words of the frm run instead of the case's
   int  lane_c0 = -1;                             // core cycle that captures word 0
   int  lane_extra_frm [4] = '{-1, -1, -1, -1};   // word with an FRM out of place
+  int  lane_burst [4] = '{0, 0, 0, 0};           // core periods with two lclk pulses each
+  int  lane_gap [4] = '{0, 0, 0, 0};             // core periods with lclk held low
   int  cap_cyc [4*MAX_WORDS];
 
   // RECORDED CORRELATOR PORT
@@ -261,7 +263,7 @@ module achernar_pfe_tb;
       cap_cyc[n*MAX_WORDS + w] = c;
     end else begin
       lane_data[n] = lane_mem[n*MAX_WORDS + n_words - 1][19:0];
-      lane_frm[n] = 0;
+      lane_frm[n] = (w == lane_extra_frm[n]);
     end
   endtask
 
@@ -275,11 +277,25 @@ module achernar_pfe_tb;
         @(posedge core_clk);
         #(lane_phase[n]);
         while (lane_clk_on[n]) begin
-          lclk[n] = 1;
-          #(lane_high(n));
-          lclk[n] = 0;
-          lane_launch(n);
-          #(lane_period[n] - lane_high(n));
+          if (lane_burst[n] > 0) begin
+            lane_burst[n]--;
+            repeat (2) begin
+              lclk[n] = 1;
+              #(lane_period[n] / 4.0);
+              lclk[n] = 0;
+              lane_launch(n);
+              #(lane_period[n] / 4.0);
+            end
+          end else if (lane_gap[n] > 0) begin
+            lane_gap[n]--;
+            #(lane_period[n]);
+          end else begin
+            lclk[n] = 1;
+            #(lane_high(n));
+            lclk[n] = 0;
+            lane_launch(n);
+            #(lane_period[n] - lane_high(n));
+          end
         end
       end
     end
@@ -1084,8 +1100,9 @@ module achernar_pfe_tb;
   endtask
 
   // RATE COUNTERS
-  // One window covers the whole stream, so its totals equal the model's.
-  task automatic check_rates(input int release_cyc, input int window, input string what);
+  // One window covers the whole stream, so its totals equal the model's, plus the peaks that
+  // register operations displaced.
+  task automatic check_rates(input int release_cyc, input int window, input string what, input int displaced);
     logic [31:0] data;
     int fd;
     int value;
@@ -1103,6 +1120,7 @@ module achernar_pfe_tb;
       if ($fscanf(fd, "lost=%d\n", want[1]) != 1) fail("events file unreadable");
       if ($fscanf(fd, "resid=%d\n", want[2]) != 1) fail("events file unreadable");
       $fclose(fd);
+      want[1] += displaced;
       for (int e = 0; e < 3; e++) begin
         rd(A_RATE + 16'(16 * ch + 4 * e), data);
         if (data != 32'(want[e]))
@@ -1184,7 +1202,7 @@ module achernar_pfe_tb;
     if (spc < 8.0) fail($sformatf("%0.3f samples per cycle", spc));
     print_lane_status("workload");
     check_lane_flags("workload", 4'hF);
-    check_rates(release_cyc, window, "workload");
+    check_rates(release_cyc, window, "workload", 0);
   endtask
 
   // CORE RESET IN MID-TRAFFIC
@@ -1229,6 +1247,9 @@ module achernar_pfe_tb;
     expect_rd(A_RATE_SEQ, 32'h0, "RATE_SEQ in the core reset");
     expect_rd(A_RATE + 4, 32'h0, "RATE0_1 in the core reset");
 
+    // the longest delay over a memory that still holds the words from before the reset
+    for (int ch = 0; ch < 4; ch++) if (ch != 1) set_delay(ch, 255);
+
     // a channel write waits through the reset, with VALID up in the first cycle after it
     done = 0;
     fork
@@ -1247,6 +1268,13 @@ module achernar_pfe_tb;
 
     // the lanes kept running; the stream resumes at the next FRM
     configure(0);
+    while (cyc < t_valid + 262) wait_cycles(1);
+    for (int c = t_valid; c < t_valid + 260; c++)
+      for (int ch = 0; ch < 4; ch++)
+        if (rec[ch*MAX_CYCLES + c] != 0)
+          fail($sformatf("channel %0d port shows %h %0d cycles after the core reset, before any word arrived",
+                         ch, rec[ch*MAX_CYCLES + c], c - t_valid));
+    for (int ch = 0; ch < 4; ch++) if (ch != 1) set_delay(ch, 0);
     c_lo = cyc;
     run_to_next_stream(c_lo);
     check_stream(c_lo, cyc, "after the core reset", meta_trim, 1);
@@ -1509,6 +1537,17 @@ module achernar_pfe_tb;
       note($sformatf("rho of test templates %0d to %0d matches the model", 4 * round, 4 * round + 3));
     end
 
+    // tap and rho offsets past the template read 0 while the others hold values
+    for (int j = taps; j < 16; j++) begin
+      wr(ch_addr(0, C_TMPL_SHADOW + 16'(4 * j)), 32'h15);
+      expect_rd(ch_addr(0, C_TMPL_SHADOW + 16'(4 * j)), 32'h0, "TMPL_SHADOW past the taps");
+      expect_rd(ch_addr(0, C_TMPL_ACTIVE + 16'(4 * j)), 32'h0, "TMPL_ACTIVE past the taps");
+      expect_rd(ch_addr(0, C_RHO_SHADOW + 16'(4 * j)), 32'h0, "RHO_SHADOW past the taps");
+    end
+    wait_ready(0, 300);
+    for (int m = 1; m < taps; m++)
+      expect_rd(ch_addr(0, C_RHO_SHADOW + 16'(4 * m)), 32'(rho_table[4 * taps - 4 + m - 1]), "RHO_SHADOW after writes past the taps");
+
     // commit, a commit inside the hold, and the W1C flag
     wr(A_COMMIT, 32'h1);
     wr(A_COMMIT, 32'h1);
@@ -1569,9 +1608,80 @@ module achernar_pfe_tb;
     wr(ch_addr(1, C_SNAP_STATUS), 32'h4);
     expect_rd(ch_addr(1, C_SNAP_STATUS), 32'h2, "SNAP_STATUS after clearing collision");
 
+    // collision on every channel, kept through writes of other registers with bit 2 set
+    wr(BROADCAST + C_SNAP_CTRL, 32'h1);
+    for (int ch = 0; ch < 4; ch++) expect_rd(ch_addr(ch, C_SNAP_DATA0), 32'h0, "SNAP_DATA0 during a broadcast capture");
+    wait_cycles(280);
+    wr(BROADCAST + C_SNAP_ADDR, 32'hFC);
+    wr(BROADCAST + C_SNAP_CTRL, 32'h4);
+    wr(BROADCAST + C_LANE_STATUS, 32'h0);
+    for (int ch = 0; ch < 4; ch++) expect_rd(ch_addr(ch, C_SNAP_STATUS), 32'h6, "SNAP_STATUS after writes to other registers");
+    for (int ch = 0; ch < 4; ch++) begin
+      wr(ch_addr(ch, C_SNAP_STATUS), 32'h4);
+      expect_rd(ch_addr(ch, C_SNAP_STATUS), 32'h2, "SNAP_STATUS after its own W1C");
+      if (ch < 3) expect_rd(ch_addr(ch + 1, C_SNAP_STATUS), 32'h6, "SNAP_STATUS of the next channel");
+    end
+
     // the stream ran under all of it
     while (cyc < lane_c0 + frm_first + K_START + 700) wait_cycles(1);
     check_stream(c_lo, cyc, "regs", meta_trim, 1);
+
+    // every sticky lane flag on every lane, then each W1C alone
+    lane_flags_w1c();
+  endtask
+
+  // Past the end of the case, sixteen words more than the reads fill the FIFO past 16 and a gap
+  // of 32 empties it. Two FRM words 17 apart then give at least one slip.
+  task automatic lane_flags_w1c();
+    logic [31:0] data;
+    logic [31:0] keep;
+    int w;
+    while (cyc < lane_c0 + n_words + 8) wait_cycles(1);
+    for (int n = 0; n < 4; n++) begin
+      lane_gap[n] = 32;
+      lane_burst[n] = 16;
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 2; i++) begin
+      w = cyc - lane_c0 + 8;
+      for (int n = 0; n < 4; n++) lane_extra_frm[n] = w + 9 * i;
+      wait_cycles(20);
+    end
+    for (int n = 0; n < 4; n++) lane_extra_frm[n] = -1;
+    wait_cycles(10);
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_LANE_STATUS), data);
+      note($sformatf("lane %0d after a burst, a gap and a slipped FRM: occ_min %0d occ_max %0d flags %b",
+                     ch, data[12:8], data[20:16], data[2:0]));
+      if (data[4:0] != 5'h1F) fail($sformatf("LANE_STATUS %h of lane %0d lacks a flag after a burst, a gap and a slipped FRM", data, ch));
+      if (data[12:8] != 0 || data[20:16] < 16)
+        fail($sformatf("lane %0d occupancy range %0d to %0d, the FIFO went empty and past 16", ch, data[12:8], data[20:16]));
+    end
+
+    // writes elsewhere, and to LANE_STATUS with no W1C bit, keep the flags
+    wr(BROADCAST + C_HIST_ADDR, 32'hFF);
+    wr(BROADCAST + C_SNAP_STATUS, 32'h7);
+    wr(BROADCAST + C_LANE_STATUS, 32'hFFFF_FFF8);
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_LANE_STATUS), data);
+      if (data[2:0] != 3'b111) fail($sformatf("LANE_STATUS %h of lane %0d after writes that clear nothing", data, ch));
+    end
+
+    // one flag at a time; the others and the RO fields stay
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_LANE_STATUS), keep);
+      for (int b = 0; b < 3; b++) begin
+        wr(ch_addr(ch, C_LANE_STATUS), 32'(1 << ((b + ch) % 3)));
+        keep[(b + ch) % 3] = 0;
+        rd(ch_addr(ch, C_LANE_STATUS), data);
+        if (data != keep) fail($sformatf("LANE_STATUS of lane %0d reads %h after clearing bit %0d, expected %h", ch, data, (b + ch) % 3, keep));
+        if (ch < 3) begin
+          rd(ch_addr(ch + 1, C_LANE_STATUS), data);
+          if (data[2:0] != 3'b111) fail($sformatf("LANE_STATUS %h of lane %0d changed by a W1C of lane %0d", data, ch + 1, ch));
+        end
+      end
+    end
+    note("sticky lane flags set and cleared one at a time on every lane");
   endtask
 
   // DELAY LINE
@@ -1804,6 +1914,8 @@ module achernar_pfe_tb;
     rel = cyc;
     expect_rd(ch_addr(1, C_PEAK_THR), 32'd300, "first read after a minimum AXI reset");
     note($sformatf("first read after the minimum AXI reset done %0d cycles after the release", cyc - rel));
+    // from here the master holds BREADY and RREADY low for a while after each VALID
+    b_delay = 3;
     wr(ch_addr(3, C_HIST_ADDR), 32'h3C);
     t0 = cyc;
     rd(ch_addr(2, C_PEAK_THR), data);
@@ -2183,6 +2295,64 @@ module achernar_pfe_tb;
     expect_rd(ch_addr(1, C_HIST_DATA), 32'hDEAD_BEEF, "histogram bin preload");
     wr(ch_addr(1, C_HIST_DATA), 32'hFFFF_FFFF);
     expect_rd(ch_addr(1, C_HIST_DATA), 32'hFFFF_FFFF, "histogram bin at its limit");
+    hist_clear_reach();
+    hist_clear_rates();
+  endtask
+
+  // HIST_DATA accesses wait for a clear, and a clear reaches the first and last bins
+  task automatic hist_clear_reach();
+    int bin_list [12] = '{0, 1, 2, 127, 128, 249, 250, 251, 252, 253, 254, 255};
+    logic [31:0] data;
+    for (int i = 0; i < 11; i++) begin
+      wr(BROADCAST + C_HIST_ADDR, 32'(bin_list[i]));
+      wr(BROADCAST + C_HIST_DATA, 32'h0100_0000 + 32'(bin_list[i]));
+    end
+    wr(BROADCAST + C_HIST_ADDR, 32'd255);
+    wr(BROADCAST + C_HIST_DATA, 32'h0000_0ABC);
+    wr(ch_addr(1, C_HIST_CTRL), 32'h2);
+    wr(ch_addr(1, C_HIST_DATA), 32'h0000_1234);
+    expect_rd(ch_addr(1, C_HIST_STATUS), 32'h0, "HIST_STATUS after a HIST_DATA write that waited for the clear");
+    expect_rd(ch_addr(1, C_HIST_DATA), 32'h0000_1234, "bin written during a clear");
+    wr(ch_addr(0, C_HIST_CTRL), 32'h2);
+    expect_rd(ch_addr(0, C_HIST_DATA), 32'h0, "bin read during a clear");
+    expect_rd(ch_addr(0, C_HIST_STATUS), 32'h0, "HIST_STATUS after a HIST_DATA read that waited for the clear");
+    expect_rd(ch_addr(2, C_HIST_DATA), 32'h0000_0ABC, "bin of a channel that was not cleared");
+    hist_clear_all();
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int i = 0; i < 12; i++) begin
+        hist_read(ch, bin_list[i], data);
+        if (data != 0) fail($sformatf("histogram: bin %0d of channel %0d holds %h after a clear", bin_list[i], ch, data));
+      end
+    end
+    note("histogram: clears reach bins 0 to 255 on every channel");
+  endtask
+
+  // Four clears while every word offers one peak; each of their 256 steps displaces one
+  task automatic hist_clear_rates();
+    int release_cyc;
+    int window;
+    int base_t;
+    logic [31:0] data;
+    lanes_idle();
+    axi_only_up(10);
+    release_core();
+    release_cyc = cyc;
+    wait_cycles(4);
+    configure(0);
+    window = cyc - release_cyc + n_words + 400;
+    wr(A_RATE_WINDOW, 32'(window));
+    lanes_start();
+    base_t = lane_c0 + frm_first + K_START;
+    while (cyc < base_t + meta_get("one_bin_first") + 20) wait_cycles(1);
+    for (int i = 0; i < 4; i++) begin
+      wr(BROADCAST + C_HIST_CTRL, 32'h3);
+      wait_cycles(262);
+      expect_rd(ch_addr(i, C_HIST_STATUS), 32'h0, "HIST_STATUS 262 cycles after a clear was answered");
+    end
+    if (cyc > base_t + meta_get("alternate_last") - 60) fail("histogram: the clears ran past the words with one peak each");
+    while (cyc < lane_c0 + n_words + 80) wait_cycles(1);
+    check_stream(lane_c0, cyc, "histogram with four clears", meta_trim, 1);
+    check_rates(release_cyc, window, "histogram with four clears", 4 * 256);
   endtask
 
   // SNAPSHOT
@@ -2296,7 +2466,7 @@ module achernar_pfe_tb;
     run_stream(MAX_CYCLES);
     check_stream(release_cyc, cyc, "saturation", meta_trim, 1);
     check_hist_file("saturation", 0);
-    check_rates(release_cyc, window, "saturation");
+    check_rates(release_cyc, window, "saturation", 0);
   endtask
 
   // One process per run, so that no generated function holds every test
