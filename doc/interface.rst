@@ -310,7 +310,8 @@ writing 1; a set and a clear in the same cycle leave the bit set.
      - RO
      - 11:0
      - 0
-     - rho[m] of the shadow template, m = 1 to L-1, signed 12-bit (bits 31:12 read 0)
+     - rho[m] of the shadow template, m = 1 to L-1, signed 12-bit (bits 31:12 read 0); valid while
+       tmpl_ready is set, intermediate values during a computation
    * - 0x100
      - SNAP_CTRL
      - RW
@@ -374,7 +375,7 @@ order, one per cycle, and each sees the result of all that entered before it. A 
 read, bin write, clear step) takes its cycle's slot and the peak of that cycle is lost (``evt_lost``). A
 bin read therefore returns the count including every peak that entered before it, and a clear step sets
 its bin to 0 after every earlier peak and before every later one. A clear takes bins 0 to 255 in 256
-consecutive cycles. A HIST_DATA access during a clear
+consecutive cycles. A clear started while one runs restarts it at bin 0. A HIST_DATA access during a clear
 waits until the clear has finished.
 
 Snapshot. A SNAP_DATA read during a capture is answered with 0 and sets ``collision``; the capture is
