@@ -28,7 +28,7 @@ level has been routed or signed off yet.
 | lclk skew / insertion | 0.5 ns / 2.7 ns | no tree yet | open |
 | core_clk skew / insertion | 0.6 ns / 5.1 ns | no tree yet | open |
 | static IR drop | 2.0% partition, 1.0% top | not run | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage pass at both levels; mutants pass at the partition | `make ci` |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels (mutants 28 of 30 and 19 of 20 at the top, 28 of 30 and 17 of 20 in the partition); the rest is not run yet | `make ci`, commit 0e18d1f |
 
 ## Status
 
