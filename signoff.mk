@@ -27,5 +27,6 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_achernar_pfe
 
 .PHONY: early-achernar_pfe-synth
-early-achernar_pfe-synth: synth-achernar_pfe
+# The top's synthesis reads the partition's timing views.
+early-achernar_pfe-synth: views-pfe_channel synth-achernar_pfe
 	signoff run signoff/achernar_pfe.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/early_achernar_pfe_synth
