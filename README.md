@@ -62,7 +62,9 @@ kit in `$PDK_ROOT`. `.ci/run` checks for them and installs the Debian packages i
 
     make ci
 
-This runs the model's checks and the vector check, `signoff run --only lock,design,bench,mutants` at
-both levels, synthesis and placement of the partition (failing on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on
-both levels, and the floorplan check with its bad-input test.
+This runs the model's unit checks and the vector check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, synthesis and placement of the partition with its
+gate (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the floorplan and scan check, the bad-input tests of both checks, `signoff run
+--early` on the placed partition and on the top's synthesized netlist. It takes about 22 minutes with
+the default 4 threads. `make place` places both levels, and `make bench` runs the bench alone.
