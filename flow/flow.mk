@@ -137,3 +137,50 @@ ci-flow: place-pfe_channel check-floorplan check-gate-bad early-pfe_channel
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
 	signoff run signoff/$*.toml --early $(call results,$*)/3_6_place_repaired.odb
+
+# CLOCK TREE, ROUTING AND FINISHING
+# After the tree the level's own SDC is read with ::clock_tree_built set; the stages
+# load it through a two-line SDC in the results folder, since OpenSTA's written copy
+# loses the port budgets' reference pins.
+include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk)
+CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc
+ROUTE_SCRIPTS = flow/backend.mk flow/scripts/grt_layers.tcl
+built_sdc = printf 'set ::clock_tree_built 1\nsource %s\nsource %s\n' $(CURDIR)/flow/$(1)/func.sdc \
+  $(CURDIR)/flow/scripts/flow_scan_en.sdc > $(call results,$(1))/$(2)
+
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
+  $(addprefix final-,$(LEVELS))
+define backend_rules
+cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
+$(FLOW_BUILD)/$(1)/cts.hash: FORCE
+	@$(stamp) $$@ $(CTS_SCRIPTS) flow/$(1)/backend.mk flow/$(1)/config.mk $$(wildcard flow/$(1)/*.sdc)
+$(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
+	$(call orfs,$(1)) clean_cts
+	cp $(call results,$(1))/3_6_place_repaired.odb $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) $(call backend_vars,$(1)) do-4_1_cts do-4_cts
+	$(call built_sdc,$(1),4_cts.sdc)
+	touch $$@
+
+grt-$(1): $(FLOW_BUILD)/$(1)/grt.done
+$(FLOW_BUILD)/$(1)/grt.hash: FORCE
+	@$(stamp) $$@ $(ROUTE_SCRIPTS) flow/$(1)/backend.mk
+$(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/grt.hash
+	$(call orfs,$(1)) clean_route
+	$(call orfs,$(1)) $(call backend_vars,$(1)) do-5_1_grt
+	$(call built_sdc,$(1),5_1_grt.sdc)
+	touch $$@
+
+route-$(1): $(FLOW_BUILD)/$(1)/route.done
+$(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
+	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route*
+	$(call orfs,$(1)) $(call backend_vars,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+final-$(1): $(FLOW_BUILD)/$(1)/final.done
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+	rm -f $(call results,$(1))/6_*
+	$(call orfs,$(1)) $(call backend_vars,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$(1)) $(call backend_vars,$(1)) do-gds
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

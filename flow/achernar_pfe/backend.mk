@@ -1,0 +1,6 @@
+# The delay lines' clock pins lead the mean flop arrival by 0.5 ns, and the axi_clk
+# divider by the depth of the axi_clk tree under it, so that axi_clk reaches its flops
+# at the core_clk mean. The root stage carries the insertion common to every sink,
+# 5.1 ns mean at the slow corner, in steps of one strong buffer.
+CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 u_clock_reset/divider_q*/CLK 1.2
+BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.1 sg13g2_buf_8"

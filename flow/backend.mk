@@ -1,0 +1,18 @@
+# Settings of the clock tree, routing and finishing stages, passed on ORFS's command
+# line so that they reach every sub-make. They are kept out of common.mk, whose
+# content stages synthesis and placement.
+
+# Detailed routing depends on the thread count: it is pinned, so that a rerun repeats.
+ROUTE_CORES ?= 8
+
+backend_vars = \
+  NUM_CORES=$(ROUTE_CORES) \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_post.tcl \
+  LEVEL_SDC=$(CURDIR)/flow/$(1)/func.sdc \
+  FLOW_SCAN_EN_SDC=$(CURDIR)/flow/scripts/flow_scan_en.sdc \
+  CLOCK_LEADS="$(CLOCK_LEADS_$(1))" \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_layers.tcl \
+  SKIP_REPORT_METRICS=1 \
+  $(BACKEND_VARS_$(1))
+
