@@ -5,3 +5,4 @@ all: place
 
 include flow/flow.mk
 include signoff.mk
+include checks/layout.mk
