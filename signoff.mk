@@ -30,3 +30,15 @@ ci-function:
 # The top's synthesis reads the partition's timing views.
 early-achernar_pfe-synth: views-pfe_channel synth-achernar_pfe
 	signoff run signoff/achernar_pfe.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/early_achernar_pfe_synth
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the partition's whole run first, since
+# the top's levels check needs it, then the project's own checks.
+.PHONY: signoff signoff-pfe_channel signoff-achernar_pfe
+signoff-pfe_channel: final-pfe_channel
+	signoff run signoff/pfe_channel.toml
+
+signoff-achernar_pfe: final-achernar_pfe views-final-pfe_channel signoff-pfe_channel
+	signoff run signoff/achernar_pfe.toml
+
+signoff: signoff-pfe_channel signoff-achernar_pfe checks

@@ -145,8 +145,9 @@ $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
 include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk)
 CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc
 ROUTE_SCRIPTS = flow/backend.mk flow/scripts/grt_layers.tcl
-built_sdc = printf 'set ::clock_tree_built 1\nsource %s\nsource %s\n' $(CURDIR)/flow/$(1)/func.sdc \
-  $(CURDIR)/flow/scripts/flow_scan_en.sdc > $(call results,$(1))/$(2)
+built_sdc = printf 'set ::clock_tree_built 1\n' > $(call results,$(1))/$(2); \
+  for sdc in $(CURDIR)/flow/$(1)/func.sdc $(CURDIR)/flow/scripts/flow_scan_en.sdc $(FLOW_EXTRA_SDC_$(1)); do \
+    echo "source $$$$sdc" >> $(call results,$(1))/$(2); done
 
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
   $(addprefix final-,$(LEVELS))
@@ -184,3 +185,25 @@ $(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# FINAL PARTITION VIEWS
+# The top's sign-off times the partition by views of its routed database, with the
+# parasitics that the final report extracted, one corner per session.
+FINAL_VIEWS = $(FLOW_BUILD)/pfe_channel/views_final
+.PHONY: views-final-pfe_channel
+views-final-pfe_channel: $(FINAL_VIEWS)/views.done
+$(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done flow/scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=6_final.odb VIEWS_DIR=$(FINAL_VIEWS) \
+	    VIEWS_SPEF=$(call results,pfe_channel)/6_final.spef \
+	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_final_$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
+	done
+	touch $@
+
+# PIN ORDER
+# The integration note of the top's south and north pin orders.
+.PHONY: pin-order
+pin-order: $(FLOW_BUILD)/achernar_pfe/place.done
+	$(call orfs,achernar_pfe) PIN_ORDER_DB=3_place.odb PIN_ORDER_RST=$(CURDIR)/doc/pin_order.rst \
+	  RUN_LOG_NAME_STEM=pin_order run RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_order.tcl

@@ -20,7 +20,7 @@ sdc = ["flow/achernar_pfe/shift.sdc"]
 name = "pfe_channel"
 lef = "build/flow/pfe_channel/views/pfe_channel.lef"
 gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.gds"
-lib = { slow = "build/flow/pfe_channel/views/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/views/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/views/pfe_channel_fast.lib" }
+lib = { slow = "build/flow/pfe_channel/views_final/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/views_final/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/views_final/pfe_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

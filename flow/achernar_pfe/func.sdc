@@ -82,6 +82,11 @@ set_input_delay {*}$core_outside -max 1.0 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# scan_en is held at 0 in this mode, so no flop takes its scan input. The chains of
+# the lane and AXI domains would otherwise be timed from the core_clk budget into
+# lclk and axi_clk flops, a crossing that only exists in shift mode, where every
+# chain runs on core_clk.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 axi_clk}]
 
 # RESETS
 # Both reset pins are asynchronous and enter through two-stage synchronizers on

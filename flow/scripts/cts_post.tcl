@@ -5,7 +5,7 @@
 #    (the SDC's at_mean_arrival) as the tree has made it.
 # 2. Clock pins named in CLOCK_LEADS (pairs of pin pattern and lead in ns) are moved
 #    up their tree to about that lead ahead of the mean arrival at the flops of the
-#    same clock. A memory's read path is the binding one (clock to data about 5.6 ns of
+#    same clock, or with follow:CLOCK as far as the generated CLOCK's flops are late. A memory's read path is the binding one (clock to data about 5.6 ns of
 #    7.143 with derates), while its address and data inputs have several ns to spare,
 #    so memories lead by 0.5 ns. The top's axi_clk divider leads by the depth of the
 #    axi_clk tree below it, so that axi_clk reaches its flops at the core_clk mean.
@@ -15,6 +15,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 read_sdc $::env(FLOW_SCAN_EN_SDC)
+if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
+  read_sdc $::env(FLOW_EXTRA_SDC)
+}
 estimate_parasitics -placement
 
 proc ::cts_post_arrival {pin} {
@@ -97,8 +100,16 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
     set clock [get_property $clocks full_name]
     set iterm [sta::sta_to_db_pin $sta_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "cts_post: $pin_name is not connected" }
-    lappend lead_pins [list $iterm $sta_pin $clock \
-      [expr {[::cts_post_mean_register_arrival $clock] - $lead}]]
+    set mean [::cts_post_mean_register_arrival $clock]
+    if {[string match "follow:*" $lead]} {
+      # A divider's clock pin: its generated clock's flops move with it, so the pin
+      # leads by as much as they are late of the master's mean.
+      set generated [string range $lead 7 end]
+      set target [expr {[::cts_post_arrival $sta_pin] - ([::cts_post_mean_register_arrival $generated] - $mean)}]
+    } else {
+      set target [expr {$mean - $lead}]
+    }
+    lappend lead_pins [list $iterm $sta_pin $clock $target]
     incr matched
   }
   if {!$matched} { error "cts_post: no clocked pin matches $pattern" }

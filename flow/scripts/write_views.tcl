@@ -7,7 +7,11 @@ read_db $::env(RESULTS_DIR)/$::env(VIEWS_DB)
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(VIEWS_SPEF)]} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top drives and loads the ports itself. A driving cell left on the clock pins
 # would be counted into every arc of the model.
