@@ -6,3 +6,4 @@ all: place
 include flow/flow.mk
 include signoff.mk
 include checks/layout.mk
+include checks/sim.mk

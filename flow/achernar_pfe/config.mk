@@ -36,5 +36,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
-export SCAN_CHAIN_PORTS = 16 17 18 19
+# The top's own chains use scan ports 3:0; ports 4N+7:4N+4 belong to partition N.
+export SCAN_CHAIN_PORTS = 0 1 2 3
 export PLACE_DENSITY = 0.55
