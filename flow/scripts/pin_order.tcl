@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/$::env(PIN_ORDER_DB)
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 
 # PINS BY EDGE
