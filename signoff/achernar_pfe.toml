@@ -1,4 +1,6 @@
 include = "signoff/achernar_pfe.limits.toml"
+# A full-size level: every tool gets four times its default time.
+patience = 4
 design = "design.json"
 
 [files]

@@ -1,4 +1,6 @@
 include = "signoff/pfe_channel.limits.toml"
+# A full-size level: every tool gets four times its default time.
+patience = 4
 design = "designs/pfe_channel.json"
 
 [files]
