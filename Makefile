@@ -7,3 +7,4 @@ include flow/flow.mk
 include signoff.mk
 include checks/layout.mk
 include checks/sim.mk
+include checks/timing.mk

@@ -42,3 +42,10 @@ signoff-achernar_pfe: final-achernar_pfe views-final-pfe_channel signoff-pfe_cha
 	signoff run signoff/achernar_pfe.toml
 
 signoff: signoff-pfe_channel signoff-achernar_pfe checks
+
+# OWN CHECKS
+# What the sign-off command does not measure, on the final layouts and on sign-off's
+# own extracted netlists and parasitics, with the bad-input tests of each check.
+.PHONY: checks checks-bad
+checks: check-layout check-sim check-timing
+checks-bad: check-layout-bad check-sim-bad check-timing-bad

@@ -150,7 +150,7 @@ built_sdc = printf 'set ::clock_tree_built 1\n' > $(call results,$(1))/$(2); \
     echo "source $$$$sdc" >> $(call results,$(1))/$(2); done
 
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
-  $(addprefix final-,$(LEVELS))
+  $(addprefix report-,$(LEVELS)) $(addprefix final-,$(LEVELS))
 define backend_rules
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
 $(FLOW_BUILD)/$(1)/cts.hash: FORCE
@@ -164,7 +164,7 @@ $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/ct
 
 grt-$(1): $(FLOW_BUILD)/$(1)/grt.done
 $(FLOW_BUILD)/$(1)/grt.hash: FORCE
-	@$(stamp) $$@ $(ROUTE_SCRIPTS) flow/$(1)/backend.mk
+	@$(stamp) $$@ $(ROUTE_SCRIPTS) flow/$(1)/backend.mk $$(wildcard flow/$(1)/grt_layers.tcl)
 $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/grt.hash
 	$(call orfs,$(1)) clean_route
 	$(call orfs,$(1)) $(call backend_vars,$(1)) do-5_1_grt
@@ -177,14 +177,25 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 	$(call orfs,$(1)) $(call backend_vars,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-final-$(1): $(FLOW_BUILD)/$(1)/final.done
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+report-$(1): $(FLOW_BUILD)/$(1)/report.done
+$(FLOW_BUILD)/$(1)/report.done: $(FLOW_BUILD)/$(1)/route.done
 	rm -f $(call results,$(1))/6_*
 	$(call orfs,$(1)) $(call backend_vars,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs,$(1)) $(call backend_vars,$(1)) do-gds
+	touch $$@
+
+final-$(1): $(FLOW_BUILD)/$(1)/final.done
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/report.done
+	rm -f $(call results,$(1))/6_final.gds $(call results,$(1))/6_1_merged.gds
+	$(call orfs,$(1)) $(call backend_vars,$(1)) $$(FINAL_GDS_$(1)) do-gds
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The top's GDS holds the routed partition's layout under its four instances.
+PARTITION_GDS = $(call results,pfe_channel)/6_final.gds
+FINAL_GDS_achernar_pfe = ADDITIONAL_GDS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+  $(PARTITION_GDS)"
+$(FLOW_BUILD)/achernar_pfe/final.done: $(FLOW_BUILD)/pfe_channel/final.done
 
 # FINAL PARTITION VIEWS
 # The top's sign-off times the partition by views of its routed database, with the
