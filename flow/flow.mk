@@ -16,10 +16,10 @@ stamp = flow/scripts/stamp.sh
 
 FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
   flow/scripts/cut_rows.tcl flow/scripts/post_floorplan.tcl
-PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/gate.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 
 .PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
-  $(addprefix place-,$(LEVELS)) FORCE
+  $(addprefix place-,$(LEVELS)) $(addprefix gate-,$(LEVELS)) FORCE
 FORCE:
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -40,7 +40,7 @@ $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 # FLOORPLAN
 floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.done
 $(FLOW_BUILD)/$(1)/floorplan.hash: FORCE
-	@$(stamp) $$@ $(FLOORPLAN_SCRIPTS) $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc) flow/$(1)/config.mk \
+	@$(stamp) $$@ $(FLOORPLAN_SCRIPTS) $$(addprefix flow/$(1)/,macros.tcl pins.tcl pdn.tcl func.sdc config.mk) \
 	  $$(LEVEL_INPUTS_$(1))
 $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$(1)/floorplan.hash
 	$(call orfs,$(1)) clean_floorplan clean_place
@@ -54,11 +54,20 @@ $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$
 # PLACEMENT
 place-$(1): $(FLOW_BUILD)/$(1)/place.done
 $(FLOW_BUILD)/$(1)/place.hash: FORCE
-	@$(stamp) $$@ $(PLACE_SCRIPTS) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.sdc)
+	@$(stamp) $$@ $(PLACE_SCRIPTS) flow/$(1)/config.mk flow/$(1)/func.sdc
 $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
 	$(call orfs,$(1)) clean_place
 	$(call orfs,$(1)) do-place
 	$(call orfs,$(1)) RUN_LOG_NAME_STEM=3_6_place_repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_repair.tcl
+	touch $$@
+
+# PLACEMENT GATE
+# The placed database against both modes' constraints. A changed constraint reruns the
+# gate, not the placement.
+gate-$(1): $(FLOW_BUILD)/$(1)/gate.done
+$(FLOW_BUILD)/$(1)/gate.hash: FORCE
+	@$(stamp) $$@ flow/scripts/gate.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc
+$(FLOW_BUILD)/$(1)/gate.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/gate.hash
 	for mode in func shift; do \
 	  $(call orfs,$(1)) FLOW_GATE_DB=3_6_place_repaired.odb GATE_SDC=$(CURDIR)/flow/$(1)/$$$$mode.sdc \
 	    RUN_LOG_NAME_STEM=gate_$$$$mode run RUN_SCRIPT=$(CURDIR)/flow/scripts/gate.tcl || exit 1; \
@@ -129,7 +138,7 @@ check-gate-bad: check-floorplan-bad
 # The partition's flow through placement with its gate, the floorplan check, and the
 # proof that both checks refuse bad inputs.
 .PHONY: ci-flow
-ci-flow: place-pfe_channel check-floorplan check-gate-bad early-pfe_channel
+ci-flow: place-pfe_channel gate-pfe_channel check-floorplan check-gate-bad early-pfe_channel
 
 # EARLY SIGN-OFF
 # The locked checks that need no routing (lock, sdc, constrained, exceptions) on the
@@ -154,7 +163,8 @@ built_sdc = printf 'set ::clock_tree_built 1\n' > $(call results,$(1))/$(2); \
 define backend_rules
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
 $(FLOW_BUILD)/$(1)/cts.hash: FORCE
-	@$(stamp) $$@ $(CTS_SCRIPTS) flow/$(1)/backend.mk flow/$(1)/config.mk $$(wildcard flow/$(1)/*.sdc)
+	@$(stamp) $$@ $(CTS_SCRIPTS) flow/$(1)/backend.mk flow/$(1)/config.mk flow/$(1)/func.sdc \
+	  $$(wildcard flow/$(1)/flow_*.sdc)
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
 	$(call orfs,$(1)) clean_cts
 	cp $(call results,$(1))/3_6_place_repaired.odb $(call results,$(1))/3_place.odb

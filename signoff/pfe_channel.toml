@@ -87,3 +87,9 @@ modes = ["func"]
 from = ["rst_q"]
 to = ["u_lane_rx.u_write_reset*"]
 reason = "the core reset clears the lclk write side through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane_rx.u_write_reset.stage2"]
+to = ["scan_out"]
+reason = "the lane chain's last flop drives scan_out[3], read only in shift mode, where every lane flop runs on core_clk"

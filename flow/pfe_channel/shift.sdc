@@ -34,3 +34,8 @@ set_input_delay {*}$core_outside -max 10.0 $inputs
 set_input_delay {*}$core_outside -min 0.0 $inputs
 set_output_delay {*}$core_outside -max 10.0 [all_outputs]
 set_output_delay {*}$core_outside -min 0.0 [all_outputs]
+
+# LANE INPUTS
+# The lane pins feed only the D inputs of the capture flops, which take their scan
+# inputs while scan_en is held at 1. No lane bit is captured in this mode.
+set_false_path -from [get_ports {lane_data[*] lane_frm}]
