@@ -27,9 +27,12 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_achernar_pfe
 
 .PHONY: early-achernar_pfe-synth
-# The top's synthesis reads the partition's timing views.
-early-achernar_pfe-synth: views-pfe_channel synth-achernar_pfe
-	signoff run signoff/achernar_pfe.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/early_achernar_pfe_synth
+# The top's synthesis and its early run read the placed partition's views, since the
+# routed ones take hours to make.
+early-achernar_pfe-synth: views-pfe_channel
+	$(MAKE) synth-achernar_pfe TOP_PARTITION_VIEWS=$(PARTITION_VIEWS)
+	signoff run signoff/achernar_pfe.toml -D partition_views=views --early $(TOP_SYNTH) \
+	  --out $(SIGNOFF_OUT)/early_achernar_pfe_synth
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the partition's whole run first, since

@@ -92,9 +92,7 @@ $(PARTITION_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/place.done flow/scripts
 	done
 	touch $@
 
-LEVEL_INPUTS_achernar_pfe = $(PARTITION_VIEWS)/pfe_channel.lef $(PARTITION_VIEWS)/pfe_channel_slow.lib \
-  $(PARTITION_VIEWS)/pfe_channel_fast.lib
-$(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(PARTITION_VIEWS)/views.done
+
 
 # FLOORPLAN CHECK
 # Holds the placed partition to its floorplan and scan targets. The bad-input test
@@ -208,6 +206,7 @@ FINAL_GDS_achernar_pfe = ADDITIONAL_GDS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_
 $(FLOW_BUILD)/achernar_pfe/final.done: $(FLOW_BUILD)/pfe_channel/final.done
 
 # FINAL PARTITION VIEWS
+# The top is placed, clocked and routed against these.
 # The top's sign-off times the partition by views of its routed database, with the
 # parasitics that the final report extracted, one corner per session.
 FINAL_VIEWS = $(FLOW_BUILD)/pfe_channel/views_final
@@ -221,6 +220,10 @@ $(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done flow/scripts/wri
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
 	done
 	touch $@
+
+LEVEL_INPUTS_achernar_pfe = $(FINAL_VIEWS)/pfe_channel.lef $(FINAL_VIEWS)/pfe_channel_slow.lib \
+  $(FINAL_VIEWS)/pfe_channel_fast.lib
+$(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(FINAL_VIEWS)/views.done
 
 # PIN ORDER
 # The integration note of the top's south and north pin orders.

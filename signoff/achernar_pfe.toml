@@ -3,6 +3,10 @@ include = "signoff/achernar_pfe.limits.toml"
 patience = 4
 design = "design.json"
 
+# The routed partition's views; the early run on the synthesized netlist takes the placed ones.
+[vars]
+partition_views = "views_final"
+
 [files]
 synth = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/1_2_yosys.v"
 odb = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.odb"
@@ -20,9 +24,9 @@ sdc = ["flow/achernar_pfe/shift.sdc"]
 # PARTITION AND MEMORIES
 [[macro]]
 name = "pfe_channel"
-lef = "build/flow/pfe_channel/views/pfe_channel.lef"
+lef = "build/flow/pfe_channel/$partition_views/pfe_channel.lef"
 gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.gds"
-lib = { slow = "build/flow/pfe_channel/views_final/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/views_final/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/views_final/pfe_channel_fast.lib" }
+lib = { slow = "build/flow/pfe_channel/$partition_views/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/$partition_views/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/$partition_views/pfe_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -63,3 +67,19 @@ reason = "scan flops replace the plain flops and are stitched into chains after 
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 reason = "outside pins, each taken by a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+reason = "scan inputs carry data only in shift mode, where every chain runs on core_clk; in func mode scan_en holds every flop on its functional input"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded"

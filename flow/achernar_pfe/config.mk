@@ -5,14 +5,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_DIR = $(PROJECT_ROOT)/flow/achernar_pfe
 
 # PARTITION
-# pfe_channel is synthesized as a black box and placed from the views of its own
-# placed run.
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/pfe_channel/views
+# pfe_channel is synthesized as a black box and placed, clocked and routed against the
+# views of its routed database, so that the tree allows for its real insertion. A
+# synthesis alone may name the placed views instead (TOP_PARTITION_VIEWS).
+TOP_PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/pfe_channel/views_final
 export SYNTH_BLACKBOXES = pfe_channel
 export SYNTH_BLACKBOX_PARAMETERS = TEMPLATE_TAPS
-export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/pfe_channel.lef
-BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/pfe_channel_slow.lib
-BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/pfe_channel_fast.lib
+export ADDITIONAL_LEFS += $(TOP_PARTITION_VIEWS)/pfe_channel.lef
+BLOCK_SLOW_VIEWS = $(TOP_PARTITION_VIEWS)/pfe_channel_slow.lib
+BLOCK_FAST_VIEWS = $(TOP_PARTITION_VIEWS)/pfe_channel_fast.lib
 
 # CONSTRAINTS
 export SDC_FILE = $(LEVEL_DIR)/func.sdc

@@ -83,10 +83,12 @@ set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # scan_en is held at 0 in this mode, so no flop takes its scan input. The chains of
-# the lane and AXI domains would otherwise be timed from the core_clk budget into
-# lclk and axi_clk flops, a crossing that only exists in shift mode, where every
-# chain runs on core_clk.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 axi_clk}]
+# the lane and AXI domains start in lclk and axi_clk flops, a crossing that carries
+# data only in shift mode, where every chain runs on core_clk at 40 ns. Their wire
+# keeps that bound here.
+set scan_crossing [list -from [get_ports {scan_in[*]}] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 axi_clk}]]
+set_max_delay 40.0 -ignore_clock_latency {*}$scan_crossing
+set_false_path -hold {*}$scan_crossing
 
 # RESETS
 # Both reset pins are asynchronous and enter through two-stage synchronizers on

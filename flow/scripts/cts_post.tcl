@@ -62,6 +62,51 @@ proc ::cts_post_parent_net {net} {
 
 set block [ord::get_db_block]
 
+# GENERATED CLOCK TREES
+# The tree builder finds no path from a clock generated on a mux output to its flops
+# (CTS-0179) and leaves them all on the mux. The net of each pin in CTS_SOURCE_PINS
+# gets a buffer tree here instead: its loads in groups of at most CTS_CLUSTER_SIZE by
+# position, one buffer at each group's centre, level by level up to the pin.
+proc ::cts_post_group_loads {net_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list [expr {$y / (40 * $dbu)}] $x $y $pin]
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  set size $::env(CTS_CLUSTER_SIZE)
+  set groups {}
+  for {set i 0} {$i < [llength $loads]} {incr i $size} {
+    lappend groups [lrange $loads $i [expr {$i + $size - 1}]]
+  }
+  return [list $dbu $groups]
+}
+if {[info exists ::env(CTS_SOURCE_PINS)] && $::env(CTS_SOURCE_PINS) ne ""} {
+  foreach source $::env(CTS_SOURCE_PINS) {
+    set source_net [get_full_name [get_nets -of_objects [get_pins $source]]]
+    set level 0
+    while {[llength [get_pins -of_objects [get_nets $source_net] -filter "direction == input"]] > $::env(CTS_CLUSTER_SIZE)} {
+      lassign [::cts_post_group_loads $source_net] dbu groups
+      set index 0
+      foreach group $groups {
+        set xs [lmap load $group { lindex $load 1 }]
+        set ys [lmap load $group { lindex $load 2 }]
+        set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+        set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+        insert_buffer -net $source_net -load_pins [lmap load $group { lindex $load 3 }] \
+          -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+          -buffer_name "clock_tree_${level}_$index" -net_name "clock_tree_${level}_$index"
+        incr index
+      }
+      incr level
+    }
+    puts "CTS-SOURCE: $source drives [llength [get_pins -of_objects [get_nets $source_net] -filter {direction == input}]] pins through $level levels"
+  }
+  estimate_parasitics -placement
+}
+
 # ROOT STAGE
 # ROOT_INSERTION (clock, mean insertion in ns, delay cell) puts the insertion that is
 # common to every sink into a chain of delay cells at the clock port, one cell at a
