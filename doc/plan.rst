@@ -375,12 +375,53 @@ resolver iterations need a multiplier for every lag of the autocorrelation in ea
 peak can come every word, and the exact correction windows behind them. We set L = 6. The flow's
 delay-oriented map gives 37,785 cells at L = 6, with scan flops; the top has 8,834.
 
-The outline is derived from the placed partition (scan and setup repair in): 500,000 um2 of cells,
-about 6% more for the clock tree and hold repair, and 167,000 um2 for the two memories give a core of
-1.34 mm2 at 52% utilization. One row and ten tracks of margin round the core give the partition
-outline of 1,465 x 920 um. Four partitions at a 1,485 um pitch (20 um channels), a 19 um strip of rows
-under them and a 230 um band above give the die of 5,936 x 1,179 um, a 5.0:1 strip. These figures are
-first cuts: the outline is fixed at RTL freeze from the final partition area.
+The first-cut outline came from the placed partition (scan and setup repair in): 500,000 um2 of
+cells, about 6% more for the clock tree and hold repair, and 167,000 um2 for the two memories gave a
+core of 1.34 mm2 at 52% utilization, and with one row and ten tracks of margin the outline of 1,465 x
+920 um. Four partitions at a 1,485 um pitch (20 um channels), a 19 um strip of rows under them and a
+230 um band above gave the die of 5,936 x 1,179 um, a 5.0:1 strip. The first routed pass was built on
+it (runs r04 to r06).
+
+Outline at RTL freeze
+---------------------
+
+The routed partition of that pass holds 544,322 um2 of standard cells (scan flops, clock tree, hold
+and setup repair and antenna diodes in, fill and taps out) and 167,117 um2 of memories. At 52% the
+core needs (544,322 + 167,117) / 0.52 = 1,368,152 um2.
+
+The die follows from the partition. Its width is four partitions, three 20 um channels and the
+margins at the west and east ends (76 um in all), and its height is the partition, the 18.9 um
+strip, the 233 um band and the core margins (259 um in all). A 5:1 die then needs
+4 w + 76 = 5 (h + 259), so w = (5 h + 1,219) / 4. The partition keeps 9.64 um of margin across and
+9.02 um up round its core, so (w - 9.64)(h - 9.02) = 1,368,152 um2, which gives h = 939.8 um and
+w = 1,479.5 um.
+
+Rounded up to whole rows (3.78 um) in height and to the 0.48 um track grid in width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition outline
+     - 1,483.20 x 942.68 um (core 1,473.56 x 933.66 um, 51.7% utilization)
+   * - partition pitch
+     - 1,503.36 um (20.16 um channels)
+   * - die
+     - 6,008.92 x 1,201.68 um, 5.0:1
+   * - die area
+     - 7.22 mm2
+
+These figures hold from the freeze on. The flow still builds the first-cut outline; the next pass
+moves it to these.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6be8b02, the last change to ``rtl/``. The first routed pass of both
+levels (runs r04 to r06) called for no change to it: its misses are closed in the flow, in the
+constraints or by ECO on the routed databases. From here an RTL change needs its reason from a
+report, a review finding or a failing test, and coverage runs in the landing check.
 
 Clocks and resets
 =================

@@ -83,3 +83,9 @@ reason = "the slave answers OKAY or SLVERR only, so the low response bit is alwa
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run only as at a release; the main rules
+# take the block in minutes, the extra ones take hours.
+[decks]
+extra_rules = false

@@ -93,3 +93,9 @@ scheme = "other"
 from = ["u_lane_rx.u_write_reset.stage2"]
 to = ["scan_out"]
 reason = "the lane chain's last flop drives scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run only as at a release; the main rules
+# take the block in minutes, the extra ones take hours.
+[decks]
+extra_rules = false
