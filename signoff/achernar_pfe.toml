@@ -89,3 +89,8 @@ reason = "registers are 32-bit words on word addresses, so the two low address b
 # take the block in minutes, the extra ones take hours.
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "other"
+from = ["u_channel0.scan_out[3]", "u_channel1.scan_out[3]", "u_channel2.scan_out[3]", "u_channel3.scan_out[3]"]
+reason = "each partition's lane chain ends on its scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
