@@ -37,5 +37,6 @@ set_output_delay {*}$core_outside -min 0.0 [all_outputs]
 
 # LANE INPUTS
 # The lane pins feed only the D inputs of the capture flops, which take their scan
-# inputs while scan_en is held at 1. No lane bit is captured in this mode.
-set_false_path -from [get_ports {lane_data[*] lane_frm}]
+# inputs while scan_en is held at 1, so no lane bit is captured in this mode. Their
+# hold check, against flops that shift 1.4 ns late through the lane clock mux, goes.
+set_false_path -hold -from [get_ports {lane_data[*] lane_frm}]
