@@ -34,9 +34,3 @@ set_input_delay {*}$core_outside -max 10.0 $inputs
 set_input_delay {*}$core_outside -min 0.0 $inputs
 set_output_delay {*}$core_outside -max 10.0 [all_outputs]
 set_output_delay {*}$core_outside -min 0.0 [all_outputs]
-
-# LANE INPUTS
-# The lane pins feed only the D inputs of the capture flops, which take their scan
-# inputs while scan_en is held at 1, so no lane bit is captured in this mode. Their
-# hold check, against flops that shift 1.4 ns late through the lane clock mux, goes.
-set_false_path -hold -from [get_ports {lane_data[*] lane_frm}]
