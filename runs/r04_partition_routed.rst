@@ -35,23 +35,61 @@ Sign-off
 
 The first run was stopped after 25 minutes in the kit's extra DRC rules, with the main rules and
 five of the six extra rule files clean. Over 10,000 cells the extra rules run only at a release, and
-``[decks] extra_rules = false`` now says so. The full run that followed, 13 minutes:
+``[decks] extra_rules = false`` now says so. A cut of the lane pins' paths in shift mode was tried
+next and withdrawn: a full false path leaves the capture flops unconstrained for the placement gate,
+and a hold-only cut fails sign-off's ``constrained`` check, since a clocked port keeps its hold
+check. The final run, on the committed constraints, 14 minutes with ``--record``:
 
 ::
 
-   PASS  lock design size bench coverage mutants constrained exceptions sdc
-   PASS  gatesim equiv structure placement macros grid routing antenna power ir drc lvs corners parasitics
-   OPEN  slack        setup/func/slow_1p08V_125C: -0.16842 ns, u_template/rho_bank1[14]$_DFFE_PN0P_/Q
-                      to u_pileup/term[0][57]$_DFF_P_/D; 4 of 5688 endpoints miss
-   OPEN  slack        hold/func/slow_1p08V_125C: -0.095085 ns, u_histogram/op_rdata[12]$_DFF_P_/Q
-                      to u_histogram/u_memory/u_macro/B_DIN[12]
-   OPEN  slack        hold/shift/slow_1p08V_125C: -1.4972 ns, scan_in[3] to u_lane_rx/capture_data[3]$_DFF_PN0_/SCD
-   OPEN  clocks       port_skew/shift/slow_1p08V_125C/core_clk: 1.3607 ns (at most 1.2)
-   OPEN  electrical   port_buffers: scan_in[0], scan_in[1], scan_in[3], scan_out[1], scan_out[2]
-   OPEN  rtl          registers: 469 of 2786 registers' next states differ from the RTL
+   SIGNOFF OPEN pfe_channel (not signed off): 24 passed; open: rtl, slack, clocks, electrical
+   fail setup/func/slow_1p08V_125C: -0.16842 ns (at least 0), u_template/rho_bank1[14]$_DFFE_PN0P_/Q
+        to u_pileup/term[0][57]$_DFF_P_/D; 4 of 5688 endpoints miss, by 0.3134 ns in all
+   fail hold/func/slow_1p08V_125C: -0.095085 ns (at least 0), u_histogram/op_rdata[12]$_DFF_P_/Q
+        to u_histogram/u_memory/u_macro/B_DIN[12]; 5 of 5683 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -1.5675 ns (at least 0), lane_data[5] to u_lane_rx/capture_data[5]$_DFF_PN0_/D;
+        27 of 5688 endpoints miss
+   fail port_skew/shift/slow_1p08V_125C/core_clk: 1.3626 ns (at most 1.2), u_lane_rx/capture_data[19]$_DFF_PN0_/CLK
+   fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[3], ...
+   fail registers: 469 of 2786 registers' next states differ from the RTL
 
-Figures of the run: 544,320 um2 of cells, 1,575,600 um of wire, 39.2 mW at the workload, 37,537
-synthesized cells, latency 32 cycles on every channel.
+Worst slack by mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - -0.168
+     - -0.095
+   * - func
+     - typical
+     - +1.847
+     - -0.021
+   * - func
+     - fast
+     - +1.803
+     - -0.030
+   * - shift
+     - slow
+     - +26.42
+     - -1.568
+   * - shift
+     - typical
+     - +27.73
+     - -0.990
+   * - shift
+     - fast
+     - +28.44
+     - -0.687
+
+Figures of the run: 42,235 placed cells with 544,322 um2 of cell area, 53.7% utilization, 1,575,600
+um of wire, 39.2 mW at the workload, static IR drop 0.05%, 37,537 synthesized cells, lines and
+branches covered 100%, mutants 93% and 85% (control), latency 32 cycles on every channel.
 
 Diagnosis
 ---------
@@ -61,9 +99,10 @@ Diagnosis
   latency. It goes to an ECO on the routed database.
 - Func hold: memory data inputs, by 0.02 to 0.10 ns. Their clock pins lead by 0.5 ns by design, and
   the flow's repair saw both corners in one session. ECO material.
-- Shift hold and port skew: the lane chain shifts on core_clk through the lane clock mux, 1.4 ns
-  after the core flops. The flow repairs hold in the func mode only, so the path from scan_in[3] to
-  the chain's first flop was never seen. The next pass repairs shift hold as well.
+- Shift hold and port skew: the lane capture flops shift on core_clk through the lane clock mux,
+  1.4 ns after the core flops, and keep their functional inputs' hold checks from the lane pins and
+  scan_in[3]. The flow repairs hold in the func mode only, so these were never seen. The next pass
+  repairs shift hold as well, or takes the mux's core_clk input from earlier in the tree.
 - Port buffers: the chains are stitched after the flow has buffered the ports, so five scan ports
   reach their flops directly. The stitch step must add them.
 - rtl: synthesis merges equal registers, which leaves 95 RTL registers without a partner, and the
