@@ -3,8 +3,9 @@ Runs
 ====
 
 One row per decisive run. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns
-setup uncertainty, ideal clocks before the tree, read in the func mode. Hold is at the fast corner.
-Area is the synthesized cell area with the memories.
+setup uncertainty, read in the func mode; before the tree with ideal clocks and the fast corner for
+hold, from r04 on extracted by the sign-off run with the worst hold of all corners. Area is the
+synthesized cell area with the memories up to r03, the routed cell area with the memories from r04.
 
 .. list-table::
    :header-rows: 1
@@ -69,5 +70,37 @@ Area is the synthesized cell area with the memories.
      - not run
      - 8,834
      - 406,483
+   * - r04
+     - pfe_channel
+     - routed, GDS, full sign-off: SIGNOFF OPEN
+     - -0.168
+     - -0.31
+     - -0.095 (func), -1.57 (shift)
+     - 0
+     - 0
+     - 42,235 placed
+     - 711,439
+   * - r05
+     - achernar_pfe
+     - three attempts: tree (axi_clk hold), global route (GRT-0232), routed with the scan ports of partition 3
+     - met
+     - 0.00
+     - -0.368 (func)
+     - 1 to 2 tracks on Metal3 (attempt 2), then 0
+     - not run
+     - not kept
+     - not kept
+   * - r06
+     - achernar_pfe
+     - routed against the routed partition, GDS, full sign-off: SIGNOFF OPEN
+     - met
+     - 0.00
+     - -0.233 (func), -5.14 (shift)
+     - 0
+     - 0
+     - 13,015 placed
+     - 5,892,335 (with the partitions)
 
-Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``.
+Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
+``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``. Sign-off figures of
+the last full runs are in ``signoff.csv``.
