@@ -5,6 +5,8 @@
 # Detailed routing depends on the thread count: it is pinned, so that a rerun repeats.
 ROUTE_CORES ?= 8
 
+# Repair aims past zero: the first routed pass lost up to 0.15 ns of hold and setup
+# between the tree's estimate and extraction.
 backend_vars = \
   NUM_CORES=$(ROUTE_CORES) \
   SKIP_CTS_REPAIR_TIMING=1 \
@@ -14,5 +16,6 @@ backend_vars = \
   CLOCK_LEADS="$(CLOCK_LEADS_$(1))" \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_layers.tcl \
   SKIP_REPORT_METRICS=1 \
+  HOLD_SLACK_MARGIN=0.1 \
+  SETUP_SLACK_MARGIN=0.1 \
   $(BACKEND_VARS_$(1))
-

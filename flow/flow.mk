@@ -54,7 +54,7 @@ $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$
 # PLACEMENT
 place-$(1): $(FLOW_BUILD)/$(1)/place.done
 $(FLOW_BUILD)/$(1)/place.hash: FORCE
-	@$(stamp) $$@ $(PLACE_SCRIPTS) flow/$(1)/config.mk flow/$(1)/func.sdc
+	@$(stamp) $$@ $(PLACE_SCRIPTS) flow/$(1)/config.mk flow/$(1)/func.sdc $$(wildcard flow/$(1)/place_*.tcl)
 $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
 	$(call orfs,$(1)) clean_place
 	$(call orfs,$(1)) do-place
@@ -150,7 +150,8 @@ $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
 # load it through a two-line SDC in the results folder, since OpenSTA's written copy
 # loses the port budgets' reference pins.
 include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk)
-CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc
+CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc \
+  flow/scripts/shift_hold.tcl
 ROUTE_SCRIPTS = flow/backend.mk flow/scripts/grt_layers.tcl
 built_sdc = printf 'set ::clock_tree_built 1\n' > $(call results,$(1))/$(2); \
   for sdc in $(CURDIR)/flow/$(1)/func.sdc $(CURDIR)/flow/scripts/flow_scan_en.sdc $(FLOW_EXTRA_SDC_$(1)); do \
@@ -162,12 +163,15 @@ define backend_rules
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
 $(FLOW_BUILD)/$(1)/cts.hash: FORCE
 	@$(stamp) $$@ $(CTS_SCRIPTS) flow/$(1)/backend.mk flow/$(1)/config.mk flow/$(1)/func.sdc \
-	  $$(wildcard flow/$(1)/flow_*.sdc)
+	  flow/$(1)/shift.sdc $$(wildcard flow/$(1)/flow_*.sdc)
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
 	$(call orfs,$(1)) clean_cts
 	cp $(call results,$(1))/3_6_place_repaired.odb $(call results,$(1))/3_place.odb
 	$(call orfs,$(1)) $(call backend_vars,$(1)) do-4_1_cts do-4_cts
 	$(call built_sdc,$(1),4_cts.sdc)
+	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/$(1)/shift.sdc\n' > $(call results,$(1))/4_cts_shift.sdc
+	$(call orfs,$(1)) $(call backend_vars,$(1)) RUN_LOG_NAME_STEM=4_2_shift_hold run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl
 	touch $$@
 
 grt-$(1): $(FLOW_BUILD)/$(1)/grt.done

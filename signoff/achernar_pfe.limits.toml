@@ -81,3 +81,11 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"     # lane pins to correlator port, zero programmed delay
 max = 36
+
+# OUTLINE
+# Fixed at RTL freeze: four partitions at 52% utilization (1,483.20 x 942.68 um each),
+# three 20 um channels, the north band and the south lane strip give a die of
+# 6,008.92 x 1,201.68 um (5.0:1).
+[[goal]]
+figure = "die_area_um2"
+max = 7221000

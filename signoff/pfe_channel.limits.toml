@@ -29,3 +29,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # 25 MHz on every clock
 uncertainty_ns = [0.05, 0.21]
+
+# OUTLINE
+# Fixed at RTL freeze from 52% utilization of cells and memories over the core:
+# 1,483.20 x 942.68 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1398200

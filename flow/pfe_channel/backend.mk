@@ -1,2 +1,10 @@
 # Memory clock pins lead the mean flop arrival by 0.5 ns, in favour of the read path.
-CLOCK_LEADS_pfe_channel = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5
+# The lane clock mux's core_clk input leads by the depth of the lclk tree behind the
+# mux, so that the lane chain shifts at the core_clk mean. Clock gates lead by their
+# own delay, so that gated flops land with the free ones. The write side's reset
+# synchronizer sits on a leaf at the lclk mean, with the capture flops.
+CLOCK_LEADS_pfe_channel = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 u_lane_rx/*mux*/A1 through:lclk \
+  *_gate/u_gate/CLK ungated
+BACKEND_VARS_pfe_channel = CLOCK_BALANCE="u_lane_rx/u_write_reset/stage*/CLK"
+# Shift hold repair leaves the lane pins' nets alone.
+BACKEND_VARS_pfe_channel += SHIFT_HOLD_KEEP_PORTS="lane_data[*] lane_frm"

@@ -8,13 +8,11 @@ LEVEL_DIR = $(PROJECT_ROOT)/flow/pfe_channel
 export SDC_FILE = $(LEVEL_DIR)/func.sdc
 
 # FLOORPLAN
-# Outline 1,465 x 920 um, for TEMPLATE_TAPS = 6. Its first placement held 500,000 um2
-# of cells (scan and setup repair in), and the tree and hold repair add about 6%.
-# With 167,000 um2 of memories, 52% of the core is then 1.34 mm2; the top's 5:1
-# strip sets the aspect. The core keeps one row (3.78 um) and ten tracks (4.8 um)
-# from the edge for pin access, and sits on the cells' grid.
-export DIE_AREA = 0 0 1465 920
-export CORE_AREA = 4.8 3.78 1460.16 914.76
+# Outline fixed at RTL freeze: 52% of the core holds the first routed pass's cells and
+# the two memories; the top's 5:1 strip sets the aspect. The core keeps one row and
+# ten tracks from the edge for pin access, and sits on the cells' grid.
+export DIE_AREA = 0 0 1483.20 942.68
+export CORE_AREA = 4.8 3.78 1478.36 937.44
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

@@ -65,11 +65,24 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # two trees do, so a pointer change settles within one write.
 set_max_delay 7.143 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks core_clk]
 
-# A hold check between clocks of unknown phase means nothing. The pointer bits enter
-# the first synchronizer stage, which may take either value by design.
+# The pointer bits into the first synchronizer stage are held to half an lclk period
+# less both trees' skew limits (0.5 ns lclk, 0.6 ns core_clk). Two bits then arrive
+# less than half a period apart, so no bit is overtaken by the next change.
 set gray_pointer [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" u_lane_rx/*gray*]
 if {![llength $gray_pointer]} { error "no Gray pointer register found in u_lane_rx" }
-set_false_path -hold -from $gray_pointer -to [get_clocks core_clk]
+set gray_capture [get_pins -hierarchical u_lane_rx/u_sync/stage1*/D]
+if {[llength $gray_capture] != 5} { error "expected five first-stage pointer flops in u_lane_rx/u_sync, found [llength $gray_capture]" }
+set_max_delay 2.4 -ignore_clock_latency -from $gray_pointer -to $gray_capture
+
+# A hold check between clocks of unknown phase means nothing. The pointer bits enter
+# the first synchronizer stage, which may take either value, and the FIFO words are
+# read only after the synchronized pointer shows them.
+set_false_path -hold -from [get_clocks lclk] -to [get_clocks core_clk]
+
+# LANE SCAN CHAIN END
+# The lane chain's last flop drives scan_out[3], which carries data only in shift
+# mode. In func mode it takes the scan inputs' bound at the top.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks lclk] -to [get_ports {scan_out[3]}]
 
 # CORE TO LANE RESET
 # The write side's reset synchronizer clears asynchronously from the core domain and

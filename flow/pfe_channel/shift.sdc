@@ -9,9 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Shift mode: the test clock muxes pass core_clk and the resets are held off.
+# scan_en stays free with the test input budget, so that shift and capture cycles
+# and the enable's own tree are timed together.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 # lclk is an ordinary input here: it reaches only the unselected side of the
 # lane receiver's clock mux.
 set core_outside [at_mean_arrival core_clk]
-set inputs [get_ports {rst_n lclk lane_data[*] lane_frm reg_req reg_we reg_addr[*] reg_wdata[*] sync_start sync_trim[*] sync_commit scan_in[*]}]
+set inputs [get_ports {rst_n lclk lane_data[*] lane_frm reg_req reg_we reg_addr[*] reg_wdata[*] sync_start sync_trim[*] sync_commit scan_in[*] scan_en}]
 set_input_delay {*}$core_outside -max 10.0 $inputs
 set_input_delay {*}$core_outside -min 0.0 $inputs
 set_output_delay {*}$core_outside -max 10.0 [all_outputs]

@@ -60,6 +60,20 @@ proc ::cts_post_parent_net {net} {
   return ""
 }
 
+# A leaf buffer left without loads goes, and so on up the tree.
+proc ::cts_post_drop_unloaded {net keep} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set dinst [$driver getInst]
+    set dnet ""
+    foreach in [$dinst getITerms] { if {[$in isInputSignal]} { set dnet [$in getNet] } }
+    odb::dbInst_destroy $dinst
+    odb::dbNet_destroy $net
+    if {$dnet eq "" || $dnet eq "NULL" || $dnet eq $keep} { break }
+    set net $dnet
+  }
+}
+
 set block [ord::get_db_block]
 
 # GENERATED CLOCK TREES
@@ -131,6 +145,107 @@ if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
     $root_clock $stage [::cts_post_mean_register_arrival $root_clock] $root_target]
 }
 
+# FED PINS
+# CLOCK_FEEDS (pin pattern, insertion behind the pin in ns) takes a partition's clock
+# pin off the tree and feeds it from the clock port by a chain of its own: a repeater
+# every CLOCK_FEED_STEP_UM along the band, then delay cells at the pin until the pin
+# arrives the partition's insertion ahead of the flop mean, so that the partition's
+# flops land on it.
+proc ::cts_post_feed {sta_pin source_net target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $source_net
+  ::cts_post_drop_unloaded $old_net $source_net
+  estimate_parasitics -placement
+  set pin_box [$iterm getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set py [expr {[$pin_box yMax] / double($dbu) + $::env(CLOCK_FEED_OFFSET_UM)}]
+  set root [lindex [$source_net getBTerms] 0]
+  set rx [expr {[[$root getBBox] xMax] / double($dbu) + 10.0}]
+  set name [string map {/ _} [get_full_name $sta_pin]]
+
+  # Repeaters from the pin back to the port, each driving the one after it.
+  set load $sta_pin
+  set x $px
+  set stage 0
+  while {1} {
+    insert_buffer -net [$source_net getName] -load_pins $load -buffer_cell $::env(CLOCK_FEED_CELL) \
+      -location [list $x $py] -buffer_name "clock_feed_${name}_$stage" -net_name "clock_feed_${name}_$stage"
+    estimate_parasitics -placement
+    # The new buffer drives the load; its name carries a number that the tool appends.
+    set buffer [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+    set load [get_pins "[$buffer getName]/A"]
+    incr stage
+    if {$x <= $rx} { break }
+    set x [expr {max($rx, $x - $::env(CLOCK_FEED_STEP_UM))}]
+  }
+  estimate_parasitics -placement
+
+  # Delay cells at the pin while it is early of the target by more than half a cell.
+  set step 0.0
+  for {set pad 0} {$pad < 40} {incr pad} {
+    set arrival [::cts_post_arrival $sta_pin]
+    if {$arrival + $step / 2 >= $target} { break }
+    set net [get_full_name [get_nets -of_objects $sta_pin]]
+    insert_buffer -net $net -load_pins $sta_pin -buffer_cell $::env(CLOCK_FEED_DELAY_CELL) \
+      -location [list $px $py] -buffer_name "clock_feed_${name}_delay_$pad" -net_name "clock_feed_${name}_delay_$pad"
+    estimate_parasitics -placement
+    set step [expr {[::cts_post_arrival $sta_pin] - $arrival}]
+  }
+  puts [format "CLOCK-FEED: %s %d repeaters %d delay cells target %.3f arrival %.3f" \
+    [get_full_name $sta_pin] $stage $pad $target [::cts_post_arrival $sta_pin]]
+}
+if {[info exists ::env(CLOCK_FEEDS)] && $::env(CLOCK_FEEDS) ne ""} {
+  set feeds {}
+  foreach {pattern insertion} $::env(CLOCK_FEEDS) {
+    set pins [get_pins -hierarchical $pattern]
+    if {![llength $pins]} { error "cts_post: no pin matches $pattern" }
+    foreach sta_pin $pins {
+      set clocks [get_property $sta_pin clocks]
+      if {[llength $clocks] != 1} { error "cts_post: [get_full_name $sta_pin] has [llength $clocks] clocks" }
+      set clock [get_property $clocks full_name]
+      set target [expr {[::cts_post_mean_register_arrival $clock] - $insertion}]
+      lappend feeds [list $sta_pin $clock $target]
+    }
+  }
+  foreach feed $feeds {
+    lassign $feed sta_pin clock target
+    set port [get_full_name [get_property [get_clocks $clock] sources]]
+    ::cts_post_feed $sta_pin [[$block findBTerm $port] getNet] $target
+  }
+}
+
+# A leaf behind a clock gate would gate the moved pin's clock too.
+proc ::cts_post_gated {net} {
+  while {[set up [::cts_post_parent_net $net]] ne ""} {
+    set net [lindex $up 0]
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match "*lgcp*" [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Mean flop arrival of a clock behind its clock gates and on its free branches.
+proc ::cts_post_gated_means {clock} {
+  set sums {0.0 0.0}
+  set counts {0 0}
+  set verdicts [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {![string match "sg13g2_*" [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+    set a [::cts_post_arrival $pin]
+    if {$a eq ""} { continue }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $verdicts [$net getName]]} { dict set verdicts [$net getName] [::cts_post_gated $net] }
+    set kind [dict get $verdicts [$net getName]]
+    lset sums $kind [expr {[lindex $sums $kind] + $a}]
+    lset counts $kind [expr {[lindex $counts $kind] + 1}]
+  }
+  if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} { error "cts_post: $clock has no flops on free or gated branches" }
+  return [list [expr {[lindex $sums 1] / [lindex $counts 1]}] [expr {[lindex $sums 0] / [lindex $counts 0]}]]
+}
+
 # LEADING PINS
 # Each pin with its clock and target, taken before any pin moves.
 set lead_pins {}
@@ -151,23 +266,39 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
       # leads by as much as they are late of the master's mean.
       set generated [string range $lead 7 end]
       set target [expr {[::cts_post_arrival $sta_pin] - ([::cts_post_mean_register_arrival $generated] - $mean)}]
+    } elseif {[string match "through:*" $lead]} {
+      # A test clock mux's input: in test mode the other clock's tree behind the mux
+      # carries this clock, so the pin leads by that tree's depth from the mux output.
+      set other [string range $lead 8 end]
+      set output [get_pins -of_objects [get_cells -of_objects $sta_pin] -filter "direction == output"]
+      set depth [expr {[::cts_post_mean_register_arrival $other] - [::cts_post_arrival $output]}]
+      set target [expr {$mean - $depth}]
+    } elseif {$lead eq "ungated"} {
+      # A clock gate's pin: its flops are late of the free ones by the gate's delay, so
+      # the pin leads by that difference.
+      if {![info exists gated_means($clock)]} { set gated_means($clock) [::cts_post_gated_means $clock] }
+      lassign $gated_means($clock) gated free
+      puts [format "CLOCK-GATES: %s gated flops %.3f free flops %.3f" $clock $gated $free]
+      set target [expr {[::cts_post_arrival $sta_pin] - ($gated - $free)}]
     } else {
       set target [expr {$mean - $lead}]
     }
-    lappend lead_pins [list $iterm $sta_pin $clock $target]
+    lappend lead_pins [list $iterm $sta_pin $clock $target [string match "follow:*" $lead]]
     incr matched
   }
   if {!$matched} { error "cts_post: no clocked pin matches $pattern" }
 }
 foreach entry $lead_pins {
-  lassign $entry iterm sta_pin clock target
+  lassign $entry iterm sta_pin clock target tap
   set pin_name [get_full_name $sta_pin]
   set net [$iterm getNet]
   set before [::cts_post_arrival $sta_pin]
-  # Climb while the pin is late of the target and a buffer lies above.
+  # Climb while the pin is late of the target and a buffer lies above. A divider's
+  # pin gets a tap buffer of its own, whose delay the climb allows for.
   set chosen $net
   set arrival $before
-  while {$arrival > $target} {
+  set climb_target [expr {$tap ? $target - $::env(CLOCK_TAP_DELAY_NS) : $target}]
+  while {$arrival > $climb_target} {
     set up [::cts_post_parent_net $chosen]
     if {$up eq ""} { break }
     lassign $up parent buffer
@@ -180,22 +311,75 @@ foreach entry $lead_pins {
   if {$chosen ne $net} {
     $iterm disconnect
     $iterm connect $chosen
-    # A leaf buffer left without loads goes.
-    while {[llength [$net getITerms]] == 1} {
-      set driver [lindex [$net getITerms] 0]
-      set dinst [$driver getInst]
-      set dnet ""
-      foreach in [$dinst getITerms] { if {[$in isInputSignal]} { set dnet [$in getNet] } }
-      odb::dbInst_destroy $dinst
-      odb::dbNet_destroy $net
-      if {$dnet eq "" || $dnet eq "NULL" || $dnet eq $chosen} { break }
-      set net $dnet
-    }
+    ::cts_post_drop_unloaded $net $chosen
+    estimate_parasitics -placement
+  }
+  if {$tap} {
+    set driver [$chosen getFirstOutput]
+    lassign [[$iterm getInst] getLocation] px py
+    if {$driver eq "NULL"} { error "cts_post: $pin_name climbed to a net without a driving cell" }
+    lassign [[$driver getInst] getLocation] dx dy
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [$chosen getName] -load_pins $sta_pin -buffer_cell $::env(CLOCK_FEED_CELL) \
+      -location [list [expr {($px + $dx) / 2.0 / $dbu}] [expr {($py + $dy) / 2.0 / $dbu}]] \
+      -buffer_name "clock_tap_[string map {/ _} $pin_name]" -net_name "clock_tap_[string map {/ _} $pin_name]"
     estimate_parasitics -placement
   }
   set after [::cts_post_arrival $sta_pin]
   puts [format "CLOCK-LEAD: %s clock %s target %.3f before %.3f after %.3f net %s" \
     $pin_name $clock $target $before $after [$chosen getName]]
+}
+
+# BALANCED PINS
+# Clock pins named in CLOCK_BALANCE that the tree left early or late move to the leaf
+# net of their clock whose arrival lies nearest the clock's mean flop arrival, among
+# leaves with room under the fanout limit, the nearest such leaf first.
+proc ::cts_post_leaf_nets {clock} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set a [::cts_post_arrival $pin]
+    if {$a eq ""} { continue }
+    dict set leaves [[$iterm getNet] getName] $a
+  }
+  return $leaves
+}
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
+  foreach pattern $::env(CLOCK_BALANCE) {
+    set pins [get_pins -hierarchical $pattern]
+    if {![llength $pins]} { error "cts_post: no clock pin matches $pattern" }
+    foreach sta_pin $pins {
+      set clocks [get_property $sta_pin clocks]
+      if {[llength $clocks] != 1} { error "cts_post: [get_full_name $sta_pin] has [llength $clocks] clocks" }
+      set clock [get_property $clocks full_name]
+      set mean [::cts_post_mean_register_arrival $clock]
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      lassign [[$iterm getInst] getLocation] px py
+      set before [::cts_post_arrival $sta_pin]
+      set best ""
+      set best_cost 1e30
+      dict for {name arrival} [::cts_post_leaf_nets $clock] {
+        set net [$block findNet $name]
+        if {$net eq [$iterm getNet] || [llength [$net getITerms]] > 7 || [::cts_post_gated $net]} { continue }
+        set driver ""
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+        if {$driver eq ""} { continue }
+        lassign [[$driver getInst] getLocation] dx dy
+        # 0.05 ns of arrival weighs as much as 100 um of wire.
+        set cost [expr {abs($arrival - $mean) / 0.05 + (abs($dx - $px) + abs($dy - $py)) / 100000.0}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $net }
+      }
+      if {$best eq ""} { error "cts_post: no leaf of $clock can take [get_full_name $sta_pin]" }
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $best
+      ::cts_post_drop_unloaded $old_net $best
+      estimate_parasitics -placement
+      puts [format "CLOCK-BALANCE: %s clock %s mean %.3f before %.3f after %.3f net %s" \
+        [get_full_name $sta_pin] $clock $mean $before [::cts_post_arrival $sta_pin] [$best getName]]
+    }
+  }
 }
 
 estimate_parasitics -placement

@@ -91,3 +91,34 @@ dict for {clock flops} $domains {
   }
 }
 puts "Scan chains (port:clock:flops): $summary"
+
+# SCAN PORT BUFFERS
+# The flow buffered the ports before the chains existed, so each scan port gets its
+# own buffer here, placed at the pin and legalized with the rest.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+proc buffer_port {block master port_name} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[string map {[ _ ] {}} $port_name]"]
+  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+foreach port $chain_ports {
+  buffer_port $block $port_buffer "scan_in\[$port\]"
+  buffer_port $block $port_buffer "scan_out\[$port\]"
+}

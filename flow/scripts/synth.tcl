@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# UNPACKED ARRAYS
+# The frontend reads an unpacked array as a memory. Every element is mapped to its own
+# flops here, before memory_share and opt_mem_widen can fold the elements of a
+# constant-address array into one wide word, which renames its flops.
+memory_collect
+memory_map
+
 # COARSE SYNTHESIS
 # Units and wrappers keep their hierarchy, so that cell names carry the unit and the
 # constraints find the clock muxes, gates and synchronizers by their instance names.

@@ -25,3 +25,21 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# INSERTION
+# The mean core_clk arrival over the partition's flops, from its clock pin, which the
+# top's tree subtracts when it sets the arrival at the partition's pin.
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+  if {![string match "sg13g2_*" [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { continue }
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+if {$count == 0} { error "write_views: no core_clk flop has an arrival" }
+set insertion [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $insertion [format "core_clk %.4f %d" [expr {$sum / $count}] $count]
+close $insertion
+puts [format "VIEWS: core_clk mean flop insertion %.4f ns over %d flops" [expr {$sum / $count}] $count]
