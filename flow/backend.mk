@@ -6,7 +6,8 @@
 ROUTE_CORES ?= 8
 
 # Repair aims past zero: the first routed pass lost up to 0.15 ns of hold and setup
-# between the tree's estimate and extraction.
+# between the tree's estimate and extraction. The final extraction takes the kit's own
+# rules, as sign-off does.
 backend_vars = \
   NUM_CORES=$(ROUTE_CORES) \
   SKIP_CTS_REPAIR_TIMING=1 \
@@ -18,4 +19,6 @@ backend_vars = \
   SKIP_REPORT_METRICS=1 \
   HOLD_SLACK_MARGIN=0.1 \
   SETUP_SLACK_MARGIN=0.1 \
+  LAYER_PARASITICS_FILE=$(CURDIR)/flow/scripts/set_rc.tcl \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   $(BACKEND_VARS_$(1))

@@ -1,16 +1,9 @@
-# Runs after the clock tree is built (POST_CTS_TCL), before any timing repair.
-#
-# 1. The level's own SDC is read again with ::clock_tree_built set, so that clocks are
-#    propagated and the port budgets count from the mean clock arrival at the registers
-#    (the SDC's at_mean_arrival) as the tree has made it.
-# 2. Clock pins named in CLOCK_LEADS (pairs of pin pattern and lead in ns) are moved
-#    up their tree to about that lead ahead of the mean arrival at the flops of the
-#    same clock, or with follow:CLOCK as far as the generated CLOCK's flops are late. A memory's read path is the binding one (clock to data about 5.6 ns of
-#    7.143 with derates), while its address and data inputs have several ns to spare,
-#    so memories lead by 0.5 ns. The top's axi_clk divider leads by the depth of the
-#    axi_clk tree below it, so that axi_clk reaches its flops at the core_clk mean.
-# 3. Setup and hold are repaired with the tree's real latencies, then legalized.
-# Hook scripts are sourced inside a procedure: shared names carry '::'.
+# Clock tree finishing and repair, after the tree builder (POST_CTS_TCL). The SDC is
+# read again with ::clock_tree_built set, so that clocks are propagated and the port
+# budgets count from the tree's own mean arrival. A memory's read path binds (clock
+# to data about 5.6 ns of 7.143), while its inputs have ns to spare, so memories lead
+# the flop mean by 0.5 ns. Hook scripts are sourced inside a procedure: shared names
+# carry '::'.
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -20,10 +13,15 @@ if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
 }
 estimate_parasitics -placement
 
+# A pin's clock arrival as sign-off measures insertion: the middle of its early and
+# late arrival.
 proc ::cts_post_arrival {pin} {
-  set a [get_property $pin arrival_max_rise]
-  if {$a eq "" || $a eq "INF" || $a eq "-INF"} { return "" }
-  return $a
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  foreach a [list $late $early] {
+    if {$a eq "" || $a eq "INF" || $a eq "-INF"} { return "" }
+  }
+  return [expr {($late + $early) / 2.0}]
 }
 
 # Mean arrival over the flops of a clock (memories left out).
@@ -146,11 +144,11 @@ if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
 }
 
 # FED PINS
-# CLOCK_FEEDS (pin pattern, insertion behind the pin in ns) takes a partition's clock
-# pin off the tree and feeds it from the clock port by a chain of its own: a repeater
-# every CLOCK_FEED_STEP_UM along the band, then delay cells at the pin until the pin
-# arrives the partition's insertion ahead of the flop mean, so that the partition's
-# flops land on it.
+# CLOCK_FEEDS (pin pattern, insertion behind the pin in ns, or follow:CLOCK for a
+# divider) takes a partition's or a divider's clock pin off the tree and feeds it from
+# the clock port by a chain of its own: a repeater every CLOCK_FEED_STEP_UM along the
+# band, then delay cells at the pin until the pin arrives the insertion behind it
+# ahead of the flop mean, so that the flops behind it land on that mean.
 proc ::cts_post_feed {sta_pin source_net target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -207,6 +205,12 @@ if {[info exists ::env(CLOCK_FEEDS)] && $::env(CLOCK_FEEDS) ne ""} {
       set clocks [get_property $sta_pin clocks]
       if {[llength $clocks] != 1} { error "cts_post: [get_full_name $sta_pin] has [llength $clocks] clocks" }
       set clock [get_property $clocks full_name]
+      if {[string match "follow:*" $insertion]} {
+        # A divider's clock pin: its generated clock's flops lie behind it by the depth
+        # of their own tree.
+        set generated [string range $insertion 7 end]
+        set insertion [expr {[::cts_post_mean_register_arrival $generated] - [::cts_post_arrival $sta_pin]}]
+      }
       set target [expr {[::cts_post_mean_register_arrival $clock] - $insertion}]
       lappend feeds [list $sta_pin $clock $target]
     }
@@ -261,12 +265,7 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
     set iterm [sta::sta_to_db_pin $sta_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "cts_post: $pin_name is not connected" }
     set mean [::cts_post_mean_register_arrival $clock]
-    if {[string match "follow:*" $lead]} {
-      # A divider's clock pin: its generated clock's flops move with it, so the pin
-      # leads by as much as they are late of the master's mean.
-      set generated [string range $lead 7 end]
-      set target [expr {[::cts_post_arrival $sta_pin] - ([::cts_post_mean_register_arrival $generated] - $mean)}]
-    } elseif {[string match "through:*" $lead]} {
+    if {[string match "through:*" $lead]} {
       # A test clock mux's input: in test mode the other clock's tree behind the mux
       # carries this clock, so the pin leads by that tree's depth from the mux output.
       set other [string range $lead 8 end]
@@ -283,22 +282,20 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
     } else {
       set target [expr {$mean - $lead}]
     }
-    lappend lead_pins [list $iterm $sta_pin $clock $target [string match "follow:*" $lead]]
+    lappend lead_pins [list $iterm $sta_pin $clock $target]
     incr matched
   }
   if {!$matched} { error "cts_post: no clocked pin matches $pattern" }
 }
 foreach entry $lead_pins {
-  lassign $entry iterm sta_pin clock target tap
+  lassign $entry iterm sta_pin clock target
   set pin_name [get_full_name $sta_pin]
   set net [$iterm getNet]
   set before [::cts_post_arrival $sta_pin]
-  # Climb while the pin is late of the target and a buffer lies above. A divider's
-  # pin gets a tap buffer of its own, whose delay the climb allows for.
+  # Climb while the pin is late of the target and a buffer lies above.
   set chosen $net
   set arrival $before
-  set climb_target [expr {$tap ? $target - $::env(CLOCK_TAP_DELAY_NS) : $target}]
-  while {$arrival > $climb_target} {
+  while {$arrival > $target} {
     set up [::cts_post_parent_net $chosen]
     if {$up eq ""} { break }
     lassign $up parent buffer
@@ -312,17 +309,6 @@ foreach entry $lead_pins {
     $iterm disconnect
     $iterm connect $chosen
     ::cts_post_drop_unloaded $net $chosen
-    estimate_parasitics -placement
-  }
-  if {$tap} {
-    set driver [$chosen getFirstOutput]
-    lassign [[$iterm getInst] getLocation] px py
-    if {$driver eq "NULL"} { error "cts_post: $pin_name climbed to a net without a driving cell" }
-    lassign [[$driver getInst] getLocation] dx dy
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -net [$chosen getName] -load_pins $sta_pin -buffer_cell $::env(CLOCK_FEED_CELL) \
-      -location [list [expr {($px + $dx) / 2.0 / $dbu}] [expr {($py + $dy) / 2.0 / $dbu}]] \
-      -buffer_name "clock_tap_[string map {/ _} $pin_name]" -net_name "clock_tap_[string map {/ _} $pin_name]"
     estimate_parasitics -placement
   }
   set after [::cts_post_arrival $sta_pin]
