@@ -1,39 +1,15 @@
 set check_title CLOCK-TREE
 source [file dirname [info script]]/flat_load.tcl
+source [file dirname [info script]]/arrivals.tcl
 
 if {$mode ne "func" || $corner ne "slow"} {
-  give_up $check_title "the clock targets hold at the slow corner in func mode, not $mode $corner"
+  give_up "the clock targets hold at the slow corner in func mode, not $mode $corner"
 }
 set core_mean_target [setting CLOCK_CORE_MEAN_NS]
 set core_mean_tolerance [setting CLOCK_CORE_MEAN_TOLERANCE_NS]
 set core_skew_target [setting CLOCK_CORE_SKEW_NS]
 set lane_insertion_target [setting CLOCK_LANE_INSERTION_NS]
 set lane_skew_target [setting CLOCK_LANE_SKEW_NS]
-
-# Early and late arrival of each clock's rising edge at a clock pin, in ns. Every sink of
-# this design is clocked on a rising edge through non-inverting cells.
-proc rising_arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
-      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
-      if {[dict exists $found $clock $side]} {
-        set time [tcl::mathfunc::$side $time [dict get $found $clock $side]]
-      }
-      dict set found $clock $side $time
-    }
-    $paths finish
-  }
-  return $found
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 # SINKS
 # A sink's insertion delay is taken midway between its early and late arrival, as the
@@ -53,7 +29,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   dict for {clock sides} $arrivals {
-    set value [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+    set value [midpoint $sides]
     if {$cell in $memories} {
       dict set memory_latency $clock $name $value
     } elseif {[string match u_clock_reset/divider_q* $name]} {
@@ -67,7 +43,7 @@ verdict [expr {![llength $unclocked]}] "[llength $unclocked] register clock pins
 foreach name [lrange $unclocked 0 4] { puts "  unclocked: $name" }
 verdict [expr {[dict size $divider] == 1}] "axi_clk divider register found ([dict size $divider])"
 if {![dict exists $latency core_clk]} {
-  give_up $check_title "core_clk reaches no register"
+  give_up "core_clk reaches no register"
 }
 
 # CORE CLOCK
@@ -75,7 +51,7 @@ if {![dict exists $latency core_clk]} {
 # reaches its registers at the core_clk mean. It is no leaf and stays out of the figures.
 set core_values [dict values [dict get $latency core_clk]]
 set core_mean [mean $core_values]
-set core_skew [expr {[tcl::mathfunc::max {*}$core_values] - [tcl::mathfunc::min {*}$core_values]}]
+set core_skew [spread $core_values]
 puts "core_clk registers: [llength $core_values] (top and partitions, divider left out)"
 figure core_clk_mean_insertion_ns $core_mean
 figure core_clk_skew_ns $core_skew
@@ -86,10 +62,35 @@ verdict [expr {$core_skew <= $core_skew_target}] \
 dict for {name value} $divider {
   figure divider_clock_early_ns [expr {$core_mean - $value}]
 }
+
+# MEAN OF THE PORT BUDGETS
+# The constraints' at_mean_arrival counts from the top's own registers, as sign-off
+# sees them with each partition behind its timing view and the memories left out.
+# The correlator budget's 0.25 ns widening holds only if that mean lies in the same
+# band as the flat one, so it is measured here by the same procedure.
+set budget_latency {}
+dict for {pin corners} [dict get [::clock_arrival::latencies $memories] core_clk] {
+  set name [get_full_name $pin]
+  if {[lsearch -exact $partition_copies [lindex [split $name /] 0]] >= 0} continue
+  dict set budget_latency $name [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+if {![dict size $budget_latency]} {
+  give_up "core_clk reaches none of the top's own registers"
+}
+set budget_mean [mean [dict values $budget_latency]]
+set nearest [lindex [lsort -real -index 1 [lmap {name value} $budget_latency {
+  list $name [expr {abs($value - $budget_mean)}]
+}]] 0 0]
+puts "core_clk registers of the top's own: [dict size $budget_latency] (as at_mean_arrival counts them)"
+puts [format "nearest to their mean: %s at %.3f ns" $nearest [dict get $budget_latency $nearest]]
+figure core_clk_budget_mean_insertion_ns $budget_mean
+verdict [expr {abs($budget_mean - $core_mean_target) <= $core_mean_tolerance}] \
+  [format "core_clk mean insertion over the top's own registers %.3f ns, target %.3f +/- %.3f ns" \
+    $budget_mean $core_mean_target $core_mean_tolerance]
 if {[dict exists $latency axi_clk]} {
   set axi_values [dict values [dict get $latency axi_clk]]
   figure axi_clk_mean_insertion_ns [mean $axi_values]
-  figure axi_clk_skew_ns [expr {[tcl::mathfunc::max {*}$axi_values] - [tcl::mathfunc::min {*}$axi_values]}]
+  figure axi_clk_skew_ns [spread $axi_values]
 }
 
 # LANE CLOCKS

@@ -47,7 +47,7 @@ if {[info exists env(LANE_LOGS)]} {
 
 source [file dirname [info script]]/flat_load.tcl
 if {$mode ne "func"} {
-  give_up $check_title "lane capture is timed in func mode, not $mode"
+  give_up "lane capture is timed in func mode, not $mode"
 }
 
 # Worst slack from the lane inputs, its path, and how many inputs reach a register.
@@ -91,7 +91,7 @@ set shift [setting LANE_SHIFT_NS]
 set slack {}
 foreach lane {0 1 2 3} {
   set ports [get_ports "lane${lane}_data[*] lane${lane}_frm"]
-  if {[llength $ports] != 21} { give_up $check_title "lane$lane has [llength $ports] inputs, not 21" }
+  if {[llength $ports] != 21} { give_up "lane$lane has [llength $ports] inputs, not 21" }
   measure $lane $ports ""
 }
 

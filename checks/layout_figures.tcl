@@ -1,28 +1,15 @@
-set misses 0
-
-proc verdict {pass message} {
-  global misses
-  if {$pass} {
-    puts "PASS: $message"
-  } else {
-    puts "FAIL: $message"
-    incr misses
-  }
-}
+set check_title LAYOUT-FIGURES
+source [file dirname [info script]]/common.tcl
 
 proc open_block {path} {
   if {![file isfile $path]} {
-    puts "FAIL: database $path does not exist"
-    puts "LAYOUT-FIGURES FAIL"
-    exit 1
+    give_up "database $path does not exist"
   }
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
   set chip [$db getChip]
   if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-    puts "FAIL: $path holds no design"
-    puts "LAYOUT-FIGURES FAIL"
-    exit 1
+    give_up "$path holds no design"
   }
   return [$chip getBlock]
 }

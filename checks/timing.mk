@@ -30,7 +30,7 @@ LANE_SHIFT_NS ?= 0.0
 
 timing_variables = TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) \
   TIMING_ANNOTATED_COPIES="$(TIMING_COPIES)" TIMING_MEMORIES="$(TIMING_MEMORIES)" \
-  TIMING_SDC_DIR=$(CURDIR)/flow/achernar_pfe \
+  TIMING_SDC_DIR=$(CURDIR)/flow/achernar_pfe TIMING_PARTITION_SDC_DIR=$(CURDIR)/flow/pfe_channel \
   CLOCK_CORE_MEAN_NS=$(CLOCK_CORE_MEAN_NS) CLOCK_CORE_MEAN_TOLERANCE_NS=$(CLOCK_CORE_MEAN_TOLERANCE_NS) \
   CLOCK_CORE_SKEW_NS=$(CLOCK_CORE_SKEW_NS) CLOCK_LANE_INSERTION_NS=$(CLOCK_LANE_INSERTION_NS) \
   CLOCK_LANE_SKEW_NS=$(CLOCK_LANE_SKEW_NS) CLOCK_MEMORY_PINS=$(CLOCK_MEMORY_PINS) \
@@ -77,28 +77,40 @@ check-lane-slack:
 	exit $$failed
 
 # BAD INPUTS
-# The last partition copy left without its parasitics must fail.
+# The last partition copy left without its parasitics must fail. So must a partition
+# constraint file with an exception whose register does not exist.
 check-flat-timing-bad:
-	mkdir -p $(TIMING_BUILD)/bad
+	mkdir -p $(TIMING_BUILD)/bad/partition_sdc
 	@if $(call timing_session,flat_timing,func_slow,$(TIMING_BUILD)/bad/flat_func_slow.log,FLAT-TIMING,\
 	    TIMING_ANNOTATED_COPIES="$(filter-out u_channel3,$(TIMING_COPIES))") > /dev/null; then \
 	  echo "check-flat-timing-bad: the check passed without the parasitics of u_channel3"; exit 1; \
 	fi
 	grep "FAIL: u_channel3 parasitics read" $(TIMING_BUILD)/bad/flat_func_slow.log
 	grep "FAIL: u_channel3 parasitics: [1-9][0-9]* loaded drivers unannotated" $(TIMING_BUILD)/bad/flat_func_slow.log
+	cat flow/pfe_channel/func.sdc checks/tests/unmatched_exception.sdc > $(TIMING_BUILD)/bad/partition_sdc/func.sdc
+	@if $(call timing_session,flat_timing,func_slow,$(TIMING_BUILD)/bad/flat_unmatched_func_slow.log,FLAT-TIMING,\
+	    TIMING_PARTITION_SDC_DIR=$(TIMING_BUILD)/bad/partition_sdc) > /dev/null; then \
+	  echo "check-flat-timing-bad: the check passed an exception that matches nothing"; exit 1; \
+	fi
+	grep "FAIL: u_channel0: .* get_cells u_lane_rx/no_such_register\* matches nothing in u_channel0" \
+	  $(TIMING_BUILD)/bad/flat_unmatched_func_slow.log
 
 # A copy of the partition netlist with the clock pin of one lane capture register left
-# open must fail in every copy.
+# open must fail in every copy. The mean target is moved to 20 ns in the same session,
+# which no tree of this block reaches, so both mean checks must fail too.
 check-clock-tree-bad:
 	mkdir -p $(TIMING_BUILD)/bad
 	perl -0777 -pe '$$n = s/(capture_frm\S*\s+\([^;]*?\.CLK\()[^)]*\)/$$1)/; END { exit !$$n }' \
 	  $(TIMING_PARTITION_NETLIST) > $(TIMING_BUILD)/bad/pfe_channel_open_clock.v
 	@if $(call timing_session,clock_tree,func_slow,$(TIMING_BUILD)/bad/clock_func_slow.log,CLOCK-TREE,\
-	    TIMING_PARTITION_NETLIST=$(TIMING_BUILD)/bad/pfe_channel_open_clock.v) > /dev/null; then \
+	    TIMING_PARTITION_NETLIST=$(TIMING_BUILD)/bad/pfe_channel_open_clock.v CLOCK_CORE_MEAN_NS=20.0) > /dev/null; then \
 	  echo "check-clock-tree-bad: the check passed a register with an open clock pin"; exit 1; \
 	fi
 	grep "FAIL: 4 register clock pins reached by no rising clock edge" $(TIMING_BUILD)/bad/clock_func_slow.log
 	grep "unclocked: u_channel0/u_lane_rx/capture_frm" $(TIMING_BUILD)/bad/clock_func_slow.log
+	grep "FAIL: core_clk mean insertion [0-9.]* ns, target 20.000" $(TIMING_BUILD)/bad/clock_func_slow.log
+	grep "FAIL: core_clk mean insertion over the top's own registers [0-9.]* ns, target 20.000" \
+	  $(TIMING_BUILD)/bad/clock_func_slow.log
 
 # The lane window moved half a period later, as if the ADC launched on the rising
 # edge, must fail setup on every lane.

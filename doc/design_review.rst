@@ -148,3 +148,66 @@ covers it. Bench runs are those of the top-level testbench.
      - The lane interface requires FRM every multiple of 16 words on the same sample of all lanes, so
        lanes locked to different FRMs still hold equal samples at equal addresses.
      - ``frm``
+
+Review of the first full pass
+=============================
+
+The first full pass, the routed partition and top of runs r04 to r06, was reviewed in the same way
+against the requirements, the plan and the layouts' timing reports. It added five cases (R3-1 to
+R3-5). The fixes are in the constraints, the flow and the own checks. None had been judged on a
+layout built with them when this table was written, so the last column names the check that will
+judge each one. The closure run of both levels is the next full build and sign-off of the partition
+and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The Gray pointer's bound of one lclk period does not bound the skew between its bits. A bit
+       on a 6.9 ns path from a flop clocked 0.3 ns late can be overtaken by the next bit's change one
+       period later, so the core side can read the Gray code of 7 with six words written.
+     - high
+     - The pointer bits into the first synchronizer stage are bounded to 2.4 ns of wire, half an
+       lclk period less the skew limits of both trees (0.5 ns lclk, 0.6 ns core_clk), so any two bits
+       arrive less than half a period apart. The FIFO words keep their bound of one period.
+     - sign-off's exception and slack checks in func at every corner, in the closure run of both
+       levels; flat timing script, which reads the partition's own exceptions
+   * - R3-2
+     - The shift mode held ``scan_en`` at 1 and func at 0, so neither the scan enable's tree nor the
+       capture cycle was timed. In capture a core_clk flop that feeds an AXI flop shifting 4.6 ns late
+       misses hold by about 3 ns.
+     - high
+     - ``scan_en`` is left free in the shift mode with the test input budget, so shift and capture are
+       timed together at 40 ns, and the flow repairs the enable's tree.
+     - sign-off's setup and hold in shift mode at both corners, in the closure run of both levels;
+       flat timing script in shift mode
+   * - R3-3
+     - ``at_mean_arrival`` counts from the top's own core_clk registers, not the flat population, so
+       the correlator budget's 0.25 ns widening holds only if that mean also lies within
+       5.1 +/- 0.25 ns.
+     - medium
+     - The clock-tree script holds that mean to the same band, besides the flat mean and skew.
+     - clock-tree script (figure ``core_clk_budget_mean_insertion_ns``)
+   * - R3-4
+     - The core_clk tree misses both targets in run r06: flat mean insertion 4.116 ns against
+       5.1 +/- 0.25 ns and skew 0.918 ns against 0.6 ns. The root stage was set on the mean of the
+       top's own registers, while most registers sit in the partitions about 1 ns earlier.
+     - high
+     - The root stage is set on the mean over every core_clk register of the block, the partitions'
+       registers counted through the insertion of their timing views.
+     - clock-tree script, in the closure run of both levels
+   * - R3-5
+     - In shift mode the lane chains shift 1.4 ns and the AXI chain 4.6 ns after the core_clk mean,
+       because each test clock mux takes core_clk at the tree's mean and adds its own tree behind it.
+       Shift hold is -1.57 ns in the partition (r04) and -5.14 ns in the top (r06).
+     - high
+     - The core_clk input of each test clock mux is taken at a point of the core_clk tree matched to
+       the tree behind the mux, and the flow repairs hold in shift mode too.
+     - sign-off's hold in shift mode at both corners, in the closure run of both levels; flat timing
+       script in shift mode

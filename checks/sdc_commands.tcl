@@ -1,0 +1,13 @@
+set sdc_commands {
+  current_design set_units set_hierarchy_separator
+  create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_sense
+  set_sense set_clock_transition set_clock_uncertainty set_propagated_clock
+  set_ideal_latency set_ideal_network set_ideal_transition set_clock_gating_check
+  set_case_analysis set_logic_zero set_logic_one set_logic_dc set_disable_timing
+  set_timing_derate set_operating_conditions set_wire_load_model set_wire_load_mode
+  set_driving_cell set_drive set_input_transition set_load set_fanout_load
+  set_port_fanout_number set_resistance set_max_transition set_max_capacitance
+  set_min_capacitance set_max_fanout set_max_area set_input_delay set_output_delay
+  set_false_path set_max_delay set_min_delay set_multicycle_path group_path
+  set_data_check set_max_time_borrow set_min_pulse_width
+}
