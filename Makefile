@@ -4,7 +4,10 @@
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include signoff.mk
 include checks/layout.mk
 include checks/sim.mk
 include checks/timing.mk
+include checks/handoff.mk
+include checks/integration.mk
