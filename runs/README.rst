@@ -101,6 +101,18 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 13,015 placed
      - 5,892,335 (with the partitions)
 
+   * - r07
+     - pfe_channel
+     - frozen outline, routed, GDS, full sign-off: SIGNOFF OPEN (electrical only)
+     - +0.027
+     - 0.00
+     - +0.038 (shift, fast)
+     - 0
+     - 0
+     - 42,257 in the netlist
+     - 712,577
+
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
-``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``. Sign-off figures of
+``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
+``r07_partition_closure.rst``. Sign-off figures of
 the last full runs are in ``signoff.csv``.

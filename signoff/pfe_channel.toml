@@ -71,6 +71,14 @@ stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
 
 # CROSSINGS
+# The lane chain ends on whichever lclk flop the stitcher puts last; its path to the
+# scan port comes first, ahead of that flop's own crossing.
+[[crossing]]
+scheme = "other"
+from = ["u_lane_rx.*"]
+to = ["scan_out"]
+reason = "the lane chain's last flop drives scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx.write_gray", "u_lane_rx.slip_toggle"]
@@ -88,14 +96,22 @@ from = ["rst_q"]
 to = ["u_lane_rx.u_write_reset*"]
 reason = "the core reset clears the lclk write side through its reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["u_lane_rx.u_write_reset.stage2"]
-to = ["scan_out"]
-reason = "the lane chain's last flop drives scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
-
 # DECKS
 # Over 10,000 cells the kit's extra rules run only as at a release; the main rules
 # take the block in minutes, the extra ones take hours.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed copies of the routed partition's views equal the rebuilt ones.
+[[rebuilt]]
+committed = "views/pfe_channel.lef"
+built = "build/views/pfe_channel/pfe_channel.lef"
+
+[[rebuilt]]
+committed = "views/pfe_channel_slow.lib"
+built = "build/views/pfe_channel/pfe_channel_slow.lib"
+
+[[rebuilt]]
+committed = "views/pfe_channel_fast.lib"
+built = "build/views/pfe_channel/pfe_channel_fast.lib"
