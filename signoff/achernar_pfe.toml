@@ -94,3 +94,17 @@ extra_rules = false
 scheme = "other"
 from = ["u_channel0.scan_out[3]", "u_channel1.scan_out[3]", "u_channel2.scan_out[3]", "u_channel3.scan_out[3]"]
 reason = "each partition's lane chain ends on its scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
+
+# HAND-OFF VIEWS
+# The committed LEF and Liberty of the block equal the rebuilt ones.
+[[rebuilt]]
+committed = "views/achernar_pfe.lef"
+built = "build/views/achernar_pfe/achernar_pfe.lef"
+
+[[rebuilt]]
+committed = "views/achernar_pfe_slow.lib"
+built = "build/views/achernar_pfe/achernar_pfe_slow.lib"
+
+[[rebuilt]]
+committed = "views/achernar_pfe_fast.lib"
+built = "build/views/achernar_pfe/achernar_pfe_fast.lib"

@@ -19,12 +19,11 @@ BLOCK_FAST_VIEWS = $(TOP_PARTITION_VIEWS)/pfe_channel_fast.lib
 export SDC_FILE = $(LEVEL_DIR)/func.sdc
 
 # FLOORPLAN
-# A 5:1 strip: the partitions in a row on a 18.9 um strip of rows along the south
-# edge, and a band of rows and delay lines above them.
-# Four 1,465 um partitions at a 1,485.12 um pitch, and a 230 um band over their
-# 920 um: 5,936 x 1,179 um, 5.0:1.
-export DIE_AREA = 0 0 5936 1179
-export CORE_AREA = 4.8 3.78 5931.36 1175.58
+# Outline fixed at RTL freeze, a 5:1 strip: the partitions in a row over a 18.9 um
+# strip of rows along the south edge, and a band of rows and delay lines above them.
+# Four 1,483.20 um partitions at a 1,503.36 um pitch: 6,008.92 x 1,201.68 um.
+export DIE_AREA = 0 0 6008.92 1201.68
+export CORE_AREA = 4.8 3.78 6004.28 1198.26
 export MACRO_HALO_UM = 0
 # The channels between partitions carry no rows, only wires.
 export ROW_MIN_WIDTH_UM = 40
@@ -40,3 +39,4 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The top's own chains use scan ports 3:0; ports 4N+7:4N+4 belong to partition N.
 export SCAN_CHAIN_PORTS = 0 1 2 3
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(LEVEL_DIR)/place_wires.tcl

@@ -89,6 +89,11 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set scan_crossing [list -from [get_ports {scan_in[*]}] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 axi_clk}]]
 set_max_delay 40.0 -ignore_clock_latency {*}$scan_crossing
 set_false_path -hold {*}$scan_crossing
+# The lane chains end in lclk flops inside the partitions, on their scan outputs
+# (scan_out[4N+7] for partition N), and take the same bound.
+set scan_lane_ends [list -from [get_clocks {lclk0 lclk1 lclk2 lclk3}] -to [get_ports {scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]]
+set_max_delay 40.0 -ignore_clock_latency {*}$scan_lane_ends
+set_false_path -hold {*}$scan_lane_ends
 
 # RESETS
 # Both reset pins are asynchronous and enter through two-stage synchronizers on

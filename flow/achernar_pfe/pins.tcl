@@ -50,8 +50,9 @@ set west [concat \
   [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready \
   [bus s_axi_araddr 16] s_axi_arvalid s_axi_arready \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
-set band_bottom [expr {[[$block getCoreArea] yMin] / double($dbu) + 5 * 3.78 + [$partition_master getHeight] / double($dbu)}]
-place_pin_column $west [expr {ceil(($band_bottom + 8.0) / 0.42) * 0.42}] 1.26
+set band_bottom [expr {[[$block getCoreArea] yMin] / double($dbu) + 5 * 3.78 + 2.52 + [$partition_master getHeight] / double($dbu)}]
+# At two Metal3 tracks apiece they end below the first delay line.
+place_pin_column $west [expr {ceil(($band_bottom + 8.0) / 0.42) * 0.42}] 0.84
 
 foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {

@@ -20,8 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Shift mode: the test clock muxes pass core_clk and the resets are held off.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free with the test input budget, so that shift and capture cycles
+# and the enable's own tree are timed together. The partitions' views are func-only:
+# the shift paths into their lane chains are judged by flat timing in this mode.
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -37,7 +38,7 @@ source /opt/signoff/sdc.tcl
 
 # PORTS (core_clk)
 set core_outside [at_mean_arrival core_clk]
-set inputs [get_ports {core_rst_n axi_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready lane*_data[*] lane*_frm scan_in[*]}]
+set inputs [get_ports {core_rst_n axi_rst_n s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready lane*_data[*] lane*_frm scan_in[*] scan_en}]
 set_input_delay {*}$core_outside -max 10.0 $inputs
 set_input_delay {*}$core_outside -min 0.0 $inputs
 set outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid corr*_est[*] scan_out[*]}]

@@ -28,13 +28,16 @@ if {$corner eq "slow"} {
 
 # INSERTION
 # The mean core_clk arrival over the partition's flops, from its clock pin, which the
-# top's tree subtracts when it sets the arrival at the partition's pin.
+# top's tree subtracts when it sets the arrival at the partition's pin. Each flop counts
+# the middle of its early and late arrival, as sign-off measures insertion.
 set sum 0.0
 set count 0
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
   if {![string match "sg13g2_*" [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { continue }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late in {"" INF -INF} || $early in {"" INF -INF}} { continue }
+  set arrival [expr {($late + $early) / 2.0}]
   set sum [expr {$sum + $arrival}]
   incr count
 }
