@@ -40,7 +40,7 @@ timing_variables = TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_PARTITION_NET
 # The session passes only when sta exits cleanly and its last verdict line says PASS.
 timing_mode = $(word 1,$(subst _, ,$(1)))
 timing_corner = $(word 2,$(subst _, ,$(1)))
-timing_session = ( env $(timing_variables) $(5) \
+timing_session = ( env -u FLOW_SCAN_EN_FREE $(timing_variables) $(5) \
   TIMING_MODE=$(call timing_mode,$(2)) TIMING_CORNER=$(call timing_corner,$(2)) \
   TIMING_TOP_SPEF=$(TIMING_TOP_PARASITICS)/$(TIMING_CORNER_$(call timing_corner,$(2))).spef \
   TIMING_PARTITION_SPEF=$(TIMING_PARTITION_PARASITICS)/$(TIMING_CORNER_$(call timing_corner,$(2))).spef \

@@ -92,6 +92,13 @@ extra_rules = false
 
 [[crossing]]
 scheme = "other"
+modes = ["shift"]
+from = ["lane*_data", "lane*_frm"]
+to = ["u_channel*.lane_data", "u_channel*.lane_frm"]
+reason = "in shift mode each partition's lane flops shift on core_clk through the partition's own clock mux; its func-only timing view relates the lane pins to lclk, which the shift mode clocks as a 40 ns stand-in"
+
+[[crossing]]
+scheme = "other"
 from = ["u_channel0.scan_out[3]", "u_channel1.scan_out[3]", "u_channel2.scan_out[3]", "u_channel3.scan_out[3]"]
 reason = "each partition's lane chain ends on its scan_out[3], read only in shift mode, where every lane flop runs on core_clk"
 

@@ -13,46 +13,47 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 
 ## Targets and results
 
-Both levels are routed to GDS and have had their full sign-off runs (records r04 and r06 in `runs/`).
-Neither is signed off: every open item stands in `signoff/pending` with its figure. Timing is
-extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at the slow,
-typical and fast corners.
+Both levels are built on the outline fixed at RTL freeze and routed to GDS, and each has had a full
+`signoff run`: the partition in run r07 (commit 1df612e records it) and the top in run r08 (the flow
+of commit 66a28b3). Neither is signed off; every open item stands in `signoff/pending` with its
+figure and cause. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func
+and shift modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition: setup -0.168 ns (slow, 4 endpoints), +1.80 ns at the other corners; top: setup +1.18 ns (slow) and better at every corner | r04, r06 |
-| hold | no negative slack | partition -0.095 ns func, -1.57 ns shift; top -0.233 ns func, -5.14 ns shift | r04, r06 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r04 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r04 (bench) |
-| partition utilization | 52% | 53.7% (544,322 um2 of cells and 167,117 um2 of memories over 1.33 mm2) | r06 (`make check-layout`) |
-| channels between partitions | 20 um | 20.12 um, all three | r06 (`make check-layout`) |
-| outline | 5:1 strip | 5,936 x 1,179 um (5.04:1), partition 1,465 x 920 um; outline fixed at freeze: 6,008.92 x 1,201.68 um, partition 1,483.20 x 942.68 um | r06, doc/plan.rst |
-| lane capture slack | 0.4 ns each side of the window | setup +2.20 ns, hold +1.79 ns against the bare window, every lane | r06 (`make check-lane-slack`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.37 ns / 0.55 ns on every lane (skew open) | r06 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | 4.12 ns / 0.92 ns (both open) | r06 (`make check-clock-tree`) |
-| memory clock lead | about 0.5 ns ahead of the flops | 0.08 to 0.57 ns, mean 0.36 ns, over the 20 memory clock pins | r06 (`make check-clock-tree`) |
-| flat timing | no negative slack | setup func -0.466 ns slow, +1.757 ns fast; hold func -1.870 ns slow, -1.013 ns fast; shift setup met, hold -5.446 ns (open) | r06 (`make check-flat-timing`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um (4 um straps), nearest lines 4.23 um apart | r06 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted 1010 and 0101 on the final netlists | r06 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r06 (`make check-four-state`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.05%; top 23.1% at the band's west end (open) | r04, r06 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r04, r06 |
-| mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r04, r06 |
-| power | (figure) | partition 39.2 mW; top 193.9 mW with four partitions, an estimate since the partitions count by their Liberty | r04, r06 |
-| DRC, LVS | no marker | 0 and clean at both levels (the kit's main rules; the extra rules run at a release) | r04, r06 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (24 checks pass; open: rtl, slack, clocks, electrical); top SIGNOFF OPEN (24 pass; open: routing, ir, slack, clocks, electrical, levels) | r04, r06 |
+| clock | 140 MHz (7.143 ns) | partition setup +0.027 ns (slow), top +0.209 ns (slow); flat across both levels +0.027 ns | r07, r08 |
+| hold | no negative slack | partition met in both modes at every corner (worst +0.038 ns, shift fast); top -0.130 ns func (AXI registers into the rate counters), -0.965 ns shift (AXI inputs) | r07, r08 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r07 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r07, r08 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r07, r08 (`make check-layout`) |
+| partition utilization | about 52% | 51.8% (545,460 um2 of cells and 167,117 um2 of memories over the core) | r07 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r08 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | see the lane slack check's log; every lane met in r06 | r08 (`make check-lane-slack`) |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.37 to 1.38 ns / 0.392 ns on every lane | r08 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | 6.446 ns / 1.427 ns flat, 7.138 ns over the top's own registers (open) | r08 (`make check-clock-tree`) |
+| flat timing | no negative slack | func setup +0.027 ns slow, +1.780 ns fast; func hold -0.130 ns slow (open) | r08 (`make check-flat-timing`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r08 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r08 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs on RTL | r08 (`make check-four-state`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.059% (VDD) and 0.068% (VSS) at 38.97 mW; top 0.087% and 0.089% at 193.8 mW | r07, r08 |
+| coverage | 90% of lines and branches | partition 100% lines and branches | r07 |
+| power | (figure) | partition 38.97 mW; top 193.8 mW with four partitions, each counted by its own run | r07, r08 |
+| DRC, LVS | no marker | 0 and clean at both levels; the partition's release run passed the kit's extra rules too | r07, r08 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (29 checks pass; open: one memory output's load); top SIGNOFF FAIL (24 pass; crossings, routing and ir fail only on rows since mended in the configuration; electrical on scan_mode's slew; open: slack, clocks, levels) | r07, r08 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02 (doc/plan.rst, section Sizing). Both levels have been built from
-it to GDS with clock trees, scan, antenna repair and fill, and have had full sign-off runs in both
-modes and at every corner. The partition passes DRC, LVS, routing, antennas, the grid and IR drop;
-it is open on a setup miss of 0.17 ns in the resolver, small holds into its memories, shift-mode
-holds on the lane chain, unbuffered scan ports, and a proof of the RTL that register merging leaves
-incomplete. The top is open on holds, its shift-mode AXI chain, slew and capacitance on the register
-bus, four rail shorts into the partitions' abstracts, and its IR drop. The outline that freeze
-fixes is derived in doc/plan.rst and is not yet built. The next work is the flow's fixes listed in
-runs/r06 and an ECO on each routed database.
+The RTL is frozen at commit 6be8b02. The partition meets timing in both modes at every corner and
+passes every check but one: a memory output drives 72 fF against its 64 fF limit, which a load
+margin in the partition's repair would close. Its release run (`signoff run --release`) fails on
+that item alone; the kit's extra DRC rules pass. The top's shorts and its IR hole are gone with the
+new floorplan, and its lclk trees meet their skew. The top stays open on its core_clk insertion,
+which the tree step misread by about 2 ns (it took the fast corner's early arrival with both corners
+loaded), on the AXI holds that the flow leaves to a one-corner session not yet built, on the shift
+holds into the AXI registers, and on the slew of the scan_mode net. The flow now carries the fixes
+for the insertion and for scan_mode; they are not yet in a routed layout. No ECO on the routed
+databases was kept: a scripted attempt on the r06 top restarted detailed routing over the whole
+block (98,000 violations after two passes) and was stopped.
 
 ## Own checks
 
