@@ -9,12 +9,12 @@ pins. Clock, resets, AXI4-Lite and scan enter on the west edge. These notes are 
 ADC bank, the correlator and the chip. What the ports and registers do is in the Achernar-PFE
 interface, and the function in the Achernar-PFE specification.
 
-The block is not signed off. The figures below come from the first routed pass on the first-cut
-outline: the partition of run r04 and the top of run r06, both with extracted parasitics, 5% derates
+The block is not signed off. The figures below come from the runs on the outline fixed at RTL
+freeze: the partition of run r07 and the top of run r08, both with extracted parasitics, 5% derates
 and the constraints of ``flow/``. Each table names the run and the command that made it. Figures
-marked ``check-integration-figures`` were taken by ``make check-integration-figures`` on the netlists
-and parasitics of those sign-off runs, flat across both levels. They will be replaced from the runs
-on the outline fixed at RTL freeze.
+marked ``check-integration-figures`` or ``check-lane-slack`` were taken by those make targets on the
+netlists and parasitics of the r07 and r08 sign-off runs, flat across both levels. Figures marked
+``check-layout-figures`` were read from the r07 and r08 databases.
 
 Block
 =====
@@ -23,30 +23,38 @@ Block
    :header-rows: 1
 
    * - item
-     - first routed pass (r04, r06)
-     - fixed at RTL freeze, not yet built
+     - r07, r08
    * - die
-     - 5,936 x 1,179 um
-     - 6,008.92 x 1,201.68 um
+     - 6,008.92 x 1,201.68 um (aspect ratio 5.000)
    * - partition outline
-     - 1,465 x 920 um
      - 1,483.20 x 942.68 um
-   * - partition pitch, first partition from the west edge
-     - 1,485.12 um, 10.08 um
-     - 1,503.36 um, 10.08 um
-   * - south strip under the partitions, band over them
-     - 18.90 um, 232.90 um
-     - 18.9 um, 232.9 um
+   * - partition pitch
+     - 1,503.36 um, with 20.16 um channels between partitions
+   * - first partition's lower left corner
+     - 10.08 um from the west edge and 25.20 um up from the south edge
+   * - last partition to the east edge
+     - 5.56 um
+   * - south strip under the partitions
+     - 18.90 um (5 rows), with the partitions 2.52 um above it
+   * - band over the partitions
+     - 230.38 um to the top of the core
+   * - delay lines
+     - flush with the core's north edge, each 100.32 um east of its partition's west edge
    * - signal layers
      - Metal2 to TopMetal1 (partitions Metal2 to Metal5)
-     - the same
    * - placed cells
-     - 13,015 in the top and 42,235 in each partition
-     -
+     - 15,032 in the top (r08) and 42,257 in each partition (r07)
+   * - partition utilization (cells and macros over the core)
+     - 51.8%
 
-The freeze outline is derived in the Achernar-PFE specification, section Sizing. TopMetal2 is the
-chip's power layer, and the block uses it only for its supply straps, which are its supply pins.
-Signal pins are on Metal2 (south and north edges) and Metal3 (west edge).
+Source: r07 and r08 sign-off, and ``check-layout-figures`` on r07 and r08 for the channels, the strip, the
+band and the utilization.
+
+The outline is derived in the Achernar-PFE specification, section Sizing. The first routed pass
+(r04, r06) was built on the first-cut outline of 5,936 x 1,179 um. The frozen outline widens the
+partition pitch by 18.24 um and raises the north edge by 22.68 um. TopMetal2 is the chip's power layer,
+and the block uses it only for its supply straps, which are its supply pins. Signal pins are on
+Metal2 (south and north edges) and Metal3 (west edge).
 
 Every timing figure assumes the constraints' boundary: inputs driven like a ``sg13g2_buf_4`` and
 10 fF on every output.
@@ -54,8 +62,8 @@ Every timing figure assumes the constraints' boundary: inputs driven like a ``sg
 Power
 =====
 
-The supply pins are the top's TopMetal2 straps. They run east to west over the whole core, and VDD
-and VSS alternate.
+The supply pins are the top's TopMetal2 straps. They run east to west over the whole core, from
+x = 4.80 um to 6,003.84 um, and VDD and VSS alternate.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +76,7 @@ and VSS alternate.
      - first centre from the south edge
    * - VSS
      - TopMetal2, horizontal
-     - 31
+     - 32
      - 4.0 um
      - 37.8 um
      - 13.23 um
@@ -79,10 +87,14 @@ and VSS alternate.
      - 37.8 um
      - 32.13 um
 
+Source: ``flow/achernar_pfe/pdn.tcl``, read back from the r08 database.
+
 Under them the top has TopMetal1 straps (2.2 um, 37.8 um pitch) over Metal1 rails in the band and the
 south strip, and Metal5 straps across the delay lines. The partitions join TopMetal2 through their own
 TopMetal1 straps. No TopMetal2 line of the block is wider than 5 um, so the kit's TM2.bR spacing only
-binds chip lines over 5 um wide that run beside a strap for more than 50 um (5 um from it).
+binds chip lines over 5 um wide that run beside a strap for more than 50 um (5 um from it). The
+closest pair of parallel TopMetal2 lines in the block is 4.23 um apart, the 2 um VDD line and the
+first VSS strap (``check-tm2-spacing`` on the r08 GDS).
 
 The 3% static IR limit per rail is split 2.0% to the partition and 1.0% to the top. Both figures are
 static drops with the supply ideal at the pins, at the typical corner (1.20 V, 25 C) with the activity
@@ -99,20 +111,22 @@ of the testbench's sustained workload. The drop in the chip's own grid comes on 
      - run
    * - ``pfe_channel``
      - 2.0%
-     - 0.05%
-     - 0.05%
-     - 39.2 mW
-     - r04 sign-off
+     - 0.059% (0.70 mV)
+     - 0.068% (0.81 mV)
+     - 38.97 mW
+     - r07 sign-off
    * - ``achernar_pfe``
      - 1.0%
-     - 23.1% (277 mV, at x 78, y 945 um)
-     - 0.09%
-     - 193.9 mW, an estimate, since the partitions count by their Liberty
-     - r06 sign-off
+     - 0.087% (1.04 mV)
+     - 0.089% (1.07 mV)
+     - 193.8 mW, an estimate, since the partitions and memories count by their Liberty (166.2 mW)
+     - r08 sign-off
 
-The top's VDD drop is open. It sits at the west end of the band, in rows that no TopMetal2 strap
-feeds, and the band's grid needs a review before the next pass.
-
+The worst drop of the top lies in the band near the middle of the strip, at a core_clk buffer. The
+23.1% drop of r06 at the west end of the band is gone. It came from the band's first VDD rail, which
+had lost its TopMetal1 vias next to the partitions' obstruction. In r08 the partitions stand 2.52 um
+above the south strip and the band's rows start 3.58 um above the partitions, so every rail keeps its
+vias.
 Clocks
 ======
 
@@ -148,63 +162,78 @@ measured from the clock pin of the block. Skew is the spread over the registers 
      - skew fast (ns)
      - target (slow)
    * - core_clk, all 11,988 registers (flat)
-     - 4.116
-     - 0.918
-     - 1.880
-     - 0.333
+     - 6.446
+     - 1.427
+     - 2.718
+     - 0.608
      - 5.1 +/- 0.25 mean, 0.6 skew
    * - core_clk, the top's 2,280 registers
-     - 4.430
-     - 0.553
-     - 1.973
-     - 0.271
+     - 7.138
+     - 0.480
+     - 2.932
+     - 0.249
      - 5.1 +/- 0.25 mean
    * - core_clk, the partitions' 9,708 registers
-     - 4.042
-     - 0.455
-     - 1.858
-     - 0.181
+     - 6.284
+     - 0.735
+     - 2.668
+     - 0.388
      -
    * - core_clk, the 20 memory clock pins, lead on the flat mean
-     - 0.080 to 0.570
+     - -0.017 to 1.137
      -
-     - 0.097 to 0.226
+     - 0.074 to 0.513
      -
      - about 0.5
+   * - core_clk, the axi_clk divider register
+     - 5.339
+     -
+     - 2.214
+     -
+     - about 1.2 ahead of the mean
    * - axi_clk, 156 registers
-     - 4.965
-     - 1.133
-     - 2.138
-     - 0.479
+     - 7.336
+     - 1.040
+     - 2.981
+     - 0.424
      - at the core_clk mean
    * - ``axi_clk_out`` pin, rising edge
-     - 5.252
+     - 7.561
      -
-     - 2.258
+     - 3.062
      -
      -
    * - ``axi_clk_out`` pin after the top's core_clk mean
-     - 0.822
+     - 0.422
      -
-     - 0.285
+     - 0.130
      -
      -
-   * - core_clk in shift mode, the top's registers
-     - 4.701
+   * - core_clk in shift mode, the top's 2,437 registers
+     - 7.157
      -
-     - 2.089
+     - 2.937
      -
      -
 
-Source: r06, ``check-integration-figures``, except the shift row, which is the r06 sign-off's mean
-arrival. The lane clocks are in the lane table below.
+Source: r08 on r07, ``check-integration-figures``, except the shift row, which is the r08 sign-off's
+mean arrival over the top's port registers. The lane clocks are in the lane table below.
 
-The correlator's tree is balanced to 5.1 ns at the slow corner. Our flat mean and the top's own mean
-both fall below the 4.85 ns that the tolerance allows, and the flat skew is over 0.6 ns. The root
-stage was set on the top's own registers, while most registers sit in the partitions about 0.4 ns
-earlier. Both misses are open. The next pass counts the partitions' registers in the root stage.
+The correlator's tree is balanced to 5.1 ns at the slow corner. Our flat mean of 6.446 ns and the
+top's own mean of 7.138 ns are both above the 5.35 ns that the tolerance allows, and the flat skew of
+1.427 ns is over 0.6 ns. Both misses are open. The r08 tree step took each register's arrival as the
+middle of its early and late arrival with both corners loaded, so its early arrival was the fast
+corner's and every figure it read was about 2 ns early. The last cell of the root stage was also a
+delay cell driving the 197 fF trunk (0.95 ns). The flow now takes the slow arrival from the late one
+by the derates' ratio and starts the root stage with a strong buffer, but no routed layout has been
+built with it yet.
 
-Each partition's core_clk pin is fed ahead of the band's registers by its own internal insertion:
+The four delay lines' clock pins sit at the flat mean in r08 (no lead), and the partitions' memories
+lead it by 0.61 to 1.14 ns at the slow corner. Sign-off finds no hold miss into a memory in either
+run.
+
+Each partition's core_clk pin is fed ahead of the band's registers by its own internal insertion. The
+flow feeds each pin from the port by a repeater chain of its own, with delay cells at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -213,23 +242,27 @@ Each partition's core_clk pin is fed ahead of the band's registers by its own in
      - arrival slow (ns)
      - arrival fast (ns)
    * - ``u_channel0/core_clk``
-     - 2.603
-     - 1.176
+     - 4.908
+     - 2.033
    * - ``u_channel1/core_clk``
-     - 2.303
-     - 1.084
+     - 4.708
+     - 1.949
    * - ``u_channel2/core_clk``
-     - 2.518
-     - 1.120
+     - 4.490
+     - 1.857
    * - ``u_channel3/core_clk``
-     - 2.252
-     - 1.071
+     - 4.391
+     - 1.800
 
-Source: r06, ``check-integration-figures``.
+Source: r08 on r07, ``check-integration-figures``.
+
+The four pins differ by 0.52 ns at the slow corner. This spread is part of the partitions' skew in
+the table above.
 
 ``axi_clk`` is a generated clock on the divider's bypass mux, and ``axi_clk_out`` a generated clock on
-the output pin. The divider register is clocked from the root stage, ahead of the leaves, so that
-axi_clk reaches its registers at the core_clk mean. The processor must clock its AXI master from
+the output pin. The divider register is clocked from its own feed from the port, ahead of the leaves,
+so that axi_clk reaches its registers near the core_clk mean. In r08 the axi_clk registers sit
+0.20 ns after the top's core_clk mean at the slow corner. The processor must clock its AXI master from
 ``axi_clk_out`` itself, since the budgets below count from that pin.
 
 Lane interface
@@ -255,33 +288,33 @@ Insertion is the latest lane register, and skew the spread over the lane's 354 r
      - lclk insertion slow / fast (ns)
      - lclk skew slow / fast (ns)
    * - 0
-     - 2.206
-     - 1.808
-     - 2.157
-     - 2.069
-     - 1.363 / 0.580
-     - 0.550 / 0.248
+     - 2.249
+     - 1.668
+     - 2.180
+     - 2.011
+     - 1.370 / 0.566
+     - 0.392 / 0.173
    * - 1
-     - 2.205
-     - 1.796
-     - 2.158
-     - 2.059
-     - 1.369 / 0.585
-     - 0.550 / 0.248
+     - 2.249
+     - 1.660
+     - 2.181
+     - 2.002
+     - 1.374 / 0.571
+     - 0.392 / 0.173
    * - 2
-     - 2.206
-     - 1.791
-     - 2.158
-     - 2.056
-     - 1.372 / 0.587
-     - 0.550 / 0.248
+     - 2.249
+     - 1.655
+     - 2.181
+     - 1.999
+     - 1.376 / 0.572
+     - 0.392 / 0.173
    * - 3
-     - 2.204
-     - 1.788
-     - 2.157
-     - 2.055
-     - 1.373 / 0.588
-     - 0.550 / 0.248
+     - 2.249
+     - 1.655
+     - 2.181
+     - 1.999
+     - 1.377 / 0.572
+     - 0.392 / 0.173
    * - target
      - 0.4
      - 0.4
@@ -290,11 +323,12 @@ Insertion is the latest lane register, and skew the spread over the lane's 354 r
      - at most 2.7 (slow)
      - at most 0.5 (slow)
 
-Source: r06, slack by ``check-lane-slack``, clock figures by ``check-integration-figures``.
+Source: r08 on r07, slack by ``check-lane-slack``, clock figures by ``check-integration-figures``.
 
-Capture slack is met with a wide margin on every lane. The lclk skew of 0.55 ns at the slow corner is
-over its 0.5 ns target (open): the write side's reset synchronizer sits near the root of the lane
-tree.
+Capture slack and the lclk targets are met on every lane. The lane receiver is hardened once, so the
+four lanes differ only by a few ps of wire from the pins. The r07 tree leads the clock gates of the
+FIFO entries by the gates' own delay, so that gated and free lclk registers land together, which
+brought the skew from 0.55 ns (r06) to 0.39 ns.
 
 lclk must be frequency-locked to core_clk. The 16-entry FIFO then holds a constant occupancy, and its
 sticky overflow and underflow flags (LANE_STATUS) show a lane that drifts.
@@ -306,7 +340,7 @@ Correlator port
 from a register clocked by core_clk in the band above partition N. There is no valid pin. The port
 reads 0 until the channel's stream has delivered DELAYN words past its delay line, and the correlator
 takes the word alignment from the fixed latency. The bench measures 32 core cycles from the lclk
-capture at the lane pins to the port, at zero delay and on every channel (r06 sign-off, bench).
+capture at the lane pins to the port, at zero delay and on every channel (r08 sign-off, bench).
 
 The outputs change within this window after the rising edge of ``core_clk`` at the block pin:
 
@@ -319,34 +353,38 @@ The outputs change within this window after the rising edge of ``core_clk`` at t
      - earliest fast (ns)
      - latest fast (ns)
    * - ``corr0_est``
-     - 5.162
-     - 5.854
-     - 2.217
-     - 2.535
+     - 7.804
+     - 9.275
+     - 3.210
+     - 3.811
    * - ``corr1_est``
-     - 4.671
-     - 6.293
-     - 2.091
-     - 2.655
+     - 7.605
+     - 9.408
+     - 3.143
+     - 3.887
    * - ``corr2_est``
-     - 5.101
-     - 6.417
-     - 2.235
-     - 2.742
+     - 7.786
+     - 9.440
+     - 3.202
+     - 3.789
    * - ``corr3_est``
-     - 5.130
-     - 5.819
-     - 2.269
-     - 2.555
+     - 7.661
+     - 8.764
+     - 3.130
+     - 3.614
 
-Source: r06, ``check-integration-figures``.
+Source: r08 on r07, ``check-integration-figures``.
+
+At the slow corner the top's tree is deeper than one period, so the outputs change after the next
+core_clk edge has reached the pin. The window is counted from the edge that launched them.
 
 The correlator needs its data 2.5 ns before the capturing edge at its flops. Its flops are taken at a
 reference insertion T, and the slack is T + 7.143 - 0.21 - 2.5 - latest for setup and
 earliest - T - 0.05 for hold (0.21 and 0.05 ns are the clock uncertainties). Sign-off counts the port
-budget with T at the top's own core_clk mean at each corner. At the slow corner the table also gives
-T = 5.1 ns, where the correlator's tree is balanced. Our constraints widen the budget by the 0.25 ns
-tolerance on each side (-max 2.75 ns, -min -0.25 ns), which these figures leave out.
+budget with T at the top's own core_clk mean at each corner (7.138 ns slow, 2.932 ns fast). At the
+slow corner the table also gives T = 5.1 ns, where the correlator's tree is balanced. Our constraints
+widen the budget by the 0.25 ns tolerance on each side (-max 2.75 ns, -min -0.25 ns), which these
+figures leave out.
 
 .. list-table::
    :header-rows: 1
@@ -359,40 +397,42 @@ tolerance on each side (-max 2.75 ns, -min -0.25 ns), which these figures leave 
      - setup, T = 5.1 ns, slow
      - hold, T = 5.1 ns, slow
    * - ``corr0_est``
-     - 3.009
-     - 0.681
-     - 3.871
-     - 0.193
-     - 3.679
-     - 0.012
+     - 2.296
+     - 0.616
+     - 3.554
+     - 0.227
+     - 0.258
+     - 2.654
    * - ``corr1_est``
-     - 2.570
-     - 0.191
-     - 3.752
-     - 0.068
-     - 3.240
-     - -0.479
+     - 2.163
+     - 0.416
+     - 3.479
+     - 0.160
+     - 0.125
+     - 2.455
    * - ``corr2_est``
-     - 2.446
-     - 0.621
-     - 3.664
-     - 0.212
-     - 3.116
-     - -0.049
+     - 2.131
+     - 0.597
+     - 3.577
+     - 0.220
+     - 0.093
+     - 2.636
    * - ``corr3_est``
-     - 3.045
-     - 0.650
-     - 3.851
-     - 0.246
-     - 3.714
-     - -0.020
+     - 2.807
+     - 0.473
+     - 3.751
+     - 0.148
+     - 0.769
+     - 2.511
 
-Source: r06, ``check-integration-figures``, in ns.
+Source: r08 on r07, ``check-integration-figures``, in ns.
 
-Setup has over 2.4 ns to spare everywhere. Hold is met against our own mean, but with our insertion
-short of 5.1 ns the outputs change up to 0.48 ns before a correlator balanced to 5.1 ns captures them.
-This closes with the core_clk insertion above. Until then the correlator owner should count on the
-earliest figures of the first table.
+Against our own mean the port meets setup by 2.1 ns and hold by 0.148 ns or more at both corners.
+Against a correlator balanced to 5.1 ns the outputs come about 2 ns late. Setup is then met by only
+93 ps on ``corr2_est``, and with the 0.25 ns tolerance counted it fails on ``corr1_est`` and
+``corr2_est``, by up to 0.16 ns. This closes
+with the core_clk insertion above. Until then the correlator owner should count on the latest figures
+of the first table.
 
 AXI4-Lite
 =========
@@ -417,22 +457,23 @@ that pin:
      - hold fast (ns)
      - worst register
    * - inputs
-     - 3.001
-     - -0.140
-     - 5.041
-     - -0.106
-     - ``u_axi_regs/s_axi_arready`` (setup), ``u_axi_regs/request_wdata[2]`` (hold)
+     - 3.199
+     - 0.254
+     - 5.040
+     - 0.055
+     - ``u_axi_regs/s_axi_wready`` (setup), ``u_axi_regs/request_addr[15]`` (hold)
    * - outputs
-     - 4.426
-     - -0.090
-     - 5.697
-     - -0.093
-     - ``u_axi_regs/s_axi_rdata[26]`` (setup), ``u_axi_regs/s_axi_rdata[27]`` (hold)
+     - 4.525
+     - -0.001
+     - 5.702
+     - -0.043
+     - ``u_axi_regs/s_axi_rdata[8]`` (setup), ``u_axi_regs/s_axi_rresp[1]`` (hold)
 
-Source: r06, ``check-integration-figures``.
+Source: r08 on r07, ``check-integration-figures``.
 
-The input and output holds are open by about 0.1 ns at both corners. They go to an ECO on the routed
-top.
+The input holds are met in r08. The output hold on ``s_axi_rresp[1]`` is open by up to 43 ps (0.1 ps
+slow, 24 ps typical and 43 ps fast in the r08 sign-off). Its register is in the axi_clk domain, whose
+hold the flow leaves to a repair session at one corner that is not built yet.
 
 Resets
 ======
@@ -545,8 +586,8 @@ Every register is a scan flop on one of 20 chains. Each chain runs from ``scan_i
      - the lane receiver's clock mux
      - 354
 
-Source: r06, ``make check-scan-shift`` on the final netlists: 13,561 flops, every chain shifted with
-1010 and 0101 patterns. The longest chain takes 809 shift cycles, 32.4 us at 25 MHz.
+Source: ``make check-scan-shift`` on the final netlists of r07 and r08: 13,561 flops, every chain
+shifted with 1010 and 0101 patterns. The longest chain takes 809 shift cycles, 32.4 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +616,16 @@ Source: r06, ``make check-scan-shift`` on the final netlists: 13,561 flops, ever
 With ``scan_mode`` at 1, clock muxes replace axi_clk and every lclk by core_clk, and the resets are
 held inactive. ``scan_en`` is also the test enable of every clock gate. Shift is timed at 40 ns at
 the slow, typical and fast corners, with 10 ns budgets on the ports counted from the core_clk mean.
-The capture cycle is not timed as a mode of its own.
+``scan_en`` is left free in that mode, so the shift and capture cycles and the enable's own tree are
+timed together.
 
-Shift mode is not clean yet. The AXI chain and the four lane chains shift through their clock muxes
-well after the core_clk mean, and their hold from ``scan_in`` fails (r06 sign-off, hold/shift, and
-r04 for the partition's lane chain). The scan shift simulation has no delays and does not show it.
+The partition meets setup and hold in shift mode at every corner (r07 sign-off, worst hold +0.038 ns
+fast), and its lane chain now shifts with the core_clk registers. The top does not yet. The AXI
+inputs miss hold into the AXI request registers by 0.965 ns slow, 0.596 ns typical and 0.389 ns fast,
+and the divider's clock pin is 1.82 ns ahead of the shift mean at the slow corner against 1.2 ns
+(r08 sign-off). The AXI registers shift on core_clk through the divider's bypass mux, whose core_clk
+input is led by the depth of the axi_clk tree as the r08 tree step read it, about 2 ns early. The
+scan shift simulation has no delays and does not show it.
 
 Memories
 ========
@@ -623,7 +669,7 @@ Pin order
 =========
 
 The south and north pin orders are issued in the document "Pin order of the south and north edges",
-generated from the top's placed database.
+generated from the top's placed database. The issue of the frozen outline is taken from r08.
 
 .. list-table::
    :header-rows: 1
@@ -636,35 +682,57 @@ generated from the top's placed database.
      - 22 per lane
      - Metal2, 2.88 um
      - ``laneN_data[0]`` to ``[9]``, ``lclkN``, ``laneN_frm``, ``laneN_data[10]`` to ``[19]``, starting
-       200.16 um east of partition N's west edge
+       200.16 um east of partition N's west edge (``lane0_data[0]`` at x = 210.24 um)
    * - north
      - 16 per channel
      - Metal2, 3.84 um
      - ``corrN_est[0]`` to ``[15]``, starting 600.00 um east of partition N's west edge
+       (``corr0_est[0]`` at x = 610.08 um)
    * - west
      - 160
-     - Metal3, 1.26 um
+     - Metal3, 0.84 um (two tracks)
      - ``scan_mode``, ``scan_en``, ``scan_in[0..19]``, ``scan_out[0..19]``, ``core_rst_n``,
        ``axi_rst_n``, ``core_clk``, ``axi_clk_out``, then the AXI channels AW, W, B, AR, R, from
-       950.88 um up (r06)
+       y = 976.08 um to 1,109.64 um
 
-Every pin is a 0.2 x 1.0 um stub on the die edge (1.0 x 0.2 um on the west edge). The routed top of r06 has its south and north pins
-exactly where the issued document puts them.
+Source: ``flow/achernar_pfe/pins.tcl`` and the r08 database.
 
-Nothing in the order has changed since the first issue. The outline fixed at RTL freeze widens the
-partition pitch by 18.24 um, so lane N's pins and correlator N's pins move east by N x 18.24 um, the
-north pins move up to the new die edge at 1,201.68 um, and the west column moves with the band. The
-document is issued again from the placed database of that outline.
+Lane N's first pin lies at 210.24 + N x 1,503.36 um. Every pin is a 0.2 x 1.0 um stub on the die edge
+(1.0 x 0.2 um on the west edge), with the north pins' centres at y = 1,201.18 um. The routed top of
+r08 has all 152 south and north pins exactly where the issued document puts them.
+
+The order of the pins on each edge has not changed since the first issue. Their positions have:
+
+- ``laneN_data``, ``lclkN`` and ``laneN_frm`` of lanes 1 to 3 moved east by 18.24 um per partition
+  (18.24, 36.48 and 54.72 um), with the wider partition pitch. Lane 0 stays where it was.
+- ``corrN_est`` of channels 1 to 3 moved east in the same way, and every north pin moved up with the
+  die edge, from 1,179 um to 1,201.68 um.
+- The west column now starts 8.2 um above the partitions' top edge (967.88 um) and uses a 0.84 um
+  pitch instead of 1.26 um from 950.88 um. The first global route of the frozen outline overflowed
+  where the west pins faced the first delay line. With the denser column and the delay lines 100.32 um
+  in from their partitions' west edge, the pins fan out beside the memory.
+
+The document lists these moves by pin group in its section on changes since the previous issue.
 
 Open items
 ==========
 
-These misses touch the integration. Their figures are in the tables above, and every open item of the
-block is listed with its figure in ``signoff/pending``.
+The block is not signed off. The r08 sign-off ends in SIGNOFF FAIL and the r07 partition in SIGNOFF
+OPEN. These misses touch the integration. Their figures are in the tables above, and every open item
+of the block is listed with its figure in ``signoff/pending``.
 
-- core_clk mean insertion and skew against the correlator's 5.1 ns, and with it the correlator port's
-  hold against a correlator at 5.1 ns.
-- lclk skew.
-- The top's static IR drop on VDD.
-- AXI input and output holds.
-- Shift-mode holds on the AXI and lane chains.
+- core_clk mean insertion 6.446 ns flat and 7.138 ns over the top's own registers against
+  5.1 +/- 0.25 ns, and flat skew 1.427 ns against 0.6 ns (r08). With it, the correlator port's setup
+  against a correlator balanced to 5.1 ns is down to 93 ps.
+- axi_clk port skew 0.580 ns against 0.5 ns at the slow corner, and 301 ps of clock slew at the
+  typical corner on 8 AXI register clock pins against 150 ps (r08).
+- Hold in func mode from the AXI registers into the rate counters, -0.130 ns slow, -0.135 ns typical
+  and -0.116 ns fast on 13 to 34 endpoints, and the output hold on ``s_axi_rresp[1]`` (r08).
+- Hold in shift mode on the AXI inputs, and the divider's clock pin ahead of the shift mean (r08).
+- Slew of 6.30 ns against 2.507 ns at the slow corner on ``scan_mode``, a 6 mm net held constant in
+  both modes, at the far partitions' diodes. The flow now places a repeater every 700 um on it, not
+  yet in a routed layout (r08).
+- Crossings in shift mode from the lane pins into the partitions' lclk pins, which the r08 sign-off
+  configuration did not list. It lists them now as a crossing of shift mode alone.
+- In the partition, the snapshot memory output ``A_DOUT[38]`` drives 72.1 fF against the macro pin's
+  64 fF (r07), which leaves the partition's run open and with it the top's check of its levels.

@@ -17,8 +17,8 @@ What changed since r06
   from its east end (23% drop).
 - The first global route on this outline overflowed by 210 and then 36 tracks where the west AXI
   pins face the first delay line. The delay lines now stand 100.32 um in from their partition's
-  west edge and the west pins sit at two Metal3 tracks, so that they end below the memory; global
-  route then had no overflow.
+  west edge, so that the west pins (now at two Metal3 tracks, 976 to 1,110 um) fan out beside the
+  first one, whose bottom edge is at 1,061 um; global route then had no overflow.
 - Clock tree: each partition's core_clk pin and the axi_clk divider are fed from the port by a
   repeater chain of their own (a buffer every 400 um) with delay cells at the pin; the axi_clk
   mux's core_clk input leads by the depth of the axi_clk tree; the root stage is a chain of delay
