@@ -2,10 +2,10 @@
 # input leads by the depth of the axi_clk tree, so that the AXI chain shifts at the
 # core_clk mean. Clock gates lead by their own delay, so that gated flops land with
 # the free ones. The root stage carries the insertion common to every sink, 5.1 ns
-# mean at the slow corner, in steps of one delay cell behind a strong driver.
+# mean at the slow corner, in steps of one delay cell.
 CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 \
   u_clock_reset/u_axi_clock_mux/u_mux/A1 through:axi_clk *_gate/u_gate/CLK ungated
-BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.1 sg13g2_dlygate4sd1_1 sg13g2_buf_16"
+BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.1 sg13g2_dlygate4sd1_1"
 # Each partition's core_clk pin is fed from the port by a chain of its own, early by
 # the partition's mean insertion as its slow view gives it, so that its flops land on
 # the top's flop mean. So is the axi_clk divider, early by the depth of the axi_clk

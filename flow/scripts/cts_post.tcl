@@ -13,14 +13,15 @@ if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
 }
 estimate_parasitics -placement
 
-# A pin's clock arrival as sign-off measures insertion, the middle of its early and
-# late arrival at the slow corner. With both corners loaded the pin's early arrival is
-# the fast corner's, so the slow one is taken as the late arrival scaled by the
-# derates' ratio (0.95 / 1.05).
+# A pin's clock arrival as sign-off measures insertion: the middle of its early and
+# late arrival.
 proc ::cts_post_arrival {pin} {
   set late [get_property $pin arrival_max_rise]
-  if {$late eq "" || $late eq "INF" || $late eq "-INF"} { return "" }
-  return [expr {$late * (1.0 + 0.95 / 1.05) / 2.0}]
+  set early [get_property $pin arrival_min_rise]
+  foreach a [list $late $early] {
+    if {$a eq "" || $a eq "INF" || $a eq "-INF"} { return "" }
+  }
+  return [expr {($late + $early) / 2.0}]
 }
 
 # Mean arrival over the flops of a clock (memories left out).
@@ -119,12 +120,11 @@ if {[info exists ::env(CTS_SOURCE_PINS)] && $::env(CTS_SOURCE_PINS) ne ""} {
 }
 
 # ROOT STAGE
-# ROOT_INSERTION (clock, mean insertion in ns, delay cell, driver) puts the insertion
-# that is common to every sink into a chain of delay cells at the clock port, one cell
-# at a time while the mean flop arrival stays more than half a cell short of the
-# target. The driver cell, first in, drives the tree.
+# ROOT_INSERTION (clock, mean insertion in ns, delay cell) puts the insertion that is
+# common to every sink into a chain of delay cells at the clock port, one cell at a
+# time while the mean flop arrival stays more than half a cell short of the target.
 if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
-  lassign $::env(ROOT_INSERTION) root_clock root_target root_cell root_driver
+  lassign $::env(ROOT_INSERTION) root_clock root_target root_cell
   set root_bterm [$block findBTerm [get_full_name [get_property [get_clocks $root_clock] sources]]]
   set root_location [[$root_bterm getBBox] xMin]
   set root_y [[$root_bterm getBBox] yMin]
@@ -133,9 +133,7 @@ if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
     set mean [::cts_post_mean_register_arrival $root_clock]
     puts [format "ROOT-STAGE: %s stage %d mean flop arrival %.3f ns" $root_clock $stage $mean]
     if {$mean + $root_step / 2 >= $root_target} { break }
-    # The first cell drives the tree, the rest only the next cell.
-    set cell [expr {$stage == 0 && $root_driver ne "" ? $root_driver : $root_cell}]
-    insert_buffer -net [[$root_bterm getNet] getName] -buffer_cell $cell \
+    insert_buffer -net [[$root_bterm getNet] getName] -buffer_cell $root_cell \
       -location [list [expr {$root_location / 1000.0 + 10}] [expr {$root_y / 1000.0}]] \
       -buffer_name "clock_root_delay_$stage" -net_name "clock_root_$stage"
     estimate_parasitics -placement
