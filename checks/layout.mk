@@ -54,3 +54,18 @@ check-tm2-spacing-bad:
 	  --map $(LAYOUT_MAP) > $(LAYOUT_BUILD)/bad/tm2_apart.log 2>&1 || \
 	  { cat $(LAYOUT_BUILD)/bad/tm2_apart.log; echo "check-tm2-spacing-bad: the check failed lines 6 um apart"; exit 1; }
 	grep "FIGURE tm2_wide_min_space_um 6.000" $(LAYOUT_BUILD)/bad/tm2_apart.log
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck counts a gate as protected by any diode that a higher metal
+# joins, and the partitions' abstracts carry no antenna values, so the top's GDS is
+# also read with a copy of the deck that drops that credit (written at run time from
+# the kit's deck, never kept). It takes over half an hour.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	mkdir -p $(LAYOUT_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(LAYOUT_BUILD)/antenna_strict.drc
+	klayout -b -r $(LAYOUT_BUILD)/antenna_strict.drc -rd input=$(LAYOUT_TOP_GDS) -rd topcell=achernar_pfe \
+	  -rd report=$(LAYOUT_BUILD)/antenna_strict.lyrdb > $(LAYOUT_BUILD)/antenna_strict.log 2>&1
+	$(LAYOUT_PYTHON) checks/antenna_report.py $(LAYOUT_BUILD)/antenna_strict.lyrdb

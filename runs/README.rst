@@ -112,7 +112,29 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 42,257 in the netlist
      - 712,577
 
+   * - r08
+     - achernar_pfe
+     - frozen outline, routed, GDS, full sign-off: SIGNOFF FAIL (see the record)
+     - +0.209
+     - 0.00
+     - -0.130 (func), -0.965 (shift)
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 299,694 (top cells)
+   * - r09
+     - achernar_pfe
+     - tree-step fixes, stopped at global route (GRT-0232 after repair)
+     - -3.226 at global route
+     - not read
+     - not read
+     - 0, then congestion
+     - not run
+     - not kept
+     - not kept
+
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
-``r07_partition_closure.rst``. Sign-off figures of
+``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
+``r09_top_tree_fix_attempt.rst``. Sign-off figures of
 the last full runs are in ``signoff.csv``.

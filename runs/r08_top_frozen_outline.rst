@@ -90,9 +90,9 @@ Diagnosis
   and 7.138 ns over the top's own registers, where the flow's tree step had read 5.06 ns. The tree
   step took each flop's arrival as the middle of its early and late arrival, and with both corners
   loaded the early arrival is the fast corner's, so every figure of that step read about 2 ns early.
-  The last root cell, a delay cell, also drove the tree's 197 fF trunk (0.95 ns). Both are fixed in
-  the next pass: the slow arrival is taken from the late one by the derates' ratio, and the first
-  root cell is a strong buffer.
+  The last root cell, a delay cell, also drove the tree's 197 fF trunk (0.95 ns). Run r09 tried
+  both fixes (the slow arrival taken from the late one by the derates' ratio, a strong first root
+  cell) and stopped at global route.
 - Hold in func: 13 to 34 endpoints from the AXI registers into the rate counters (axi_clk into
   core_clk), and one AXI response bit at its port by 0.1 to 43 ps. The flow leaves hold on the axi
   clocks to a one-corner session that does not exist yet.
@@ -100,7 +100,7 @@ Diagnosis
   on core_clk through the mux, whose core_clk input leads by the axi_clk tree's depth; with the
   whole tree about 2 ns later than the tree step read, that lead no longer matched.
 - Electrical: scan_mode, a 6 mm net held constant in both modes, so repair never sees it, reaches
-  the far partitions with 6.3 ns of slew. The next pass puts a repeater every 700 um on it.
+  the far partitions with 6.3 ns of slew. Run r09 tried a repeater every 700 um on it.
 - Clocks: axi_clk port skew 0.58 ns at slow, clock slew 301 ps at typical on 8 AXI register clock
   pins, and in shift the divider's clock pin 1.8 ns ahead of the mean.
 - Crossings: in shift mode the lane pins enter the partitions' lclk pins, which the shift mode

@@ -50,8 +50,9 @@ that item alone; the kit's extra DRC rules pass. The top's shorts and its IR hol
 new floorplan, and its lclk trees meet their skew. The top stays open on its core_clk insertion,
 which the tree step misread by about 2 ns (it took the fast corner's early arrival with both corners
 loaded), on the AXI holds that the flow leaves to a one-corner session not yet built, on the shift
-holds into the AXI registers, and on the slew of the scan_mode net. The flow now carries the fixes
-for the insertion and for scan_mode; they are not yet in a routed layout. No ECO on the routed
+holds into the AXI registers, and on the slew of the scan_mode net. Fixes for the insertion and for scan_mode
+were tried in run r09, which repair stopped at global route with new setup misses on the AXI
+outputs; they were taken back out of the flow. No ECO on the routed
 databases was kept: a scripted attempt on the r06 top restarted detailed routing over the whole
 block (98,000 violations after two passes) and was stopped.
 
