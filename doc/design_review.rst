@@ -154,10 +154,8 @@ Review of the first full pass
 
 The first full pass, the routed partition and top of runs r04 to r06, was reviewed in the same way
 against the requirements, the plan and the layouts' timing reports. It added five cases (R3-1 to
-R3-5). The fixes are in the constraints, the flow and the own checks. None had been judged on a
-layout built with them when this table was written, so the last column names the check that will
-judge each one. The closure run of both levels is the next full build and sign-off of the partition
-and the top.
+R3-5). The fixes are in the constraints, the flow and the own checks, and the last column gives
+the run on the frozen outline that judged each one (partition r07, top r08) and its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +174,8 @@ and the top.
      - The pointer bits into the first synchronizer stage are bounded to 2.4 ns of wire, half an
        lclk period less the skew limits of both trees (0.5 ns lclk, 0.6 ns core_clk), so any two bits
        arrive less than half a period apart. The FIFO words keep their bound of one period.
-     - sign-off's exception and slack checks in func at every corner, in the closure run of both
-       levels; flat timing script, which reads the partition's own exceptions
+     - r07: sign-off's exceptions and slack checks pass in func at every corner; the flat timing
+       script reads the bound from the partition's own SDC (r08)
    * - R3-2
      - The shift mode held ``scan_en`` at 1 and func at 0, so neither the scan enable's tree nor the
        capture cycle was timed. In capture a core_clk flop that feeds an AXI flop shifting 4.6 ns late
@@ -185,23 +183,25 @@ and the top.
      - high
      - ``scan_en`` is left free in the shift mode with the test input budget, so shift and capture are
        timed together at 40 ns, and the flow repairs the enable's tree.
-     - sign-off's setup and hold in shift mode at both corners, in the closure run of both levels;
-       flat timing script in shift mode
+     - r07: the partition's shift setup and hold pass at every corner. r08: the top's shift hold
+       misses by 0.965 ns on the AXI inputs (open)
    * - R3-3
      - ``at_mean_arrival`` counts from the top's own core_clk registers, not the flat population, so
        the correlator budget's 0.25 ns widening holds only if that mean also lies within
        5.1 +/- 0.25 ns.
      - medium
      - The clock-tree script holds that mean to the same band, besides the flat mean and skew.
-     - clock-tree script (figure ``core_clk_budget_mean_insertion_ns``)
+     - clock-tree script (figure ``core_clk_budget_mean_insertion_ns``): 7.138 ns in r08 (open)
    * - R3-4
      - The core_clk tree misses both targets in run r06: flat mean insertion 4.116 ns against
        5.1 +/- 0.25 ns and skew 0.918 ns against 0.6 ns. The root stage was set on the mean of the
        top's own registers, while most registers sit in the partitions about 1 ns earlier.
      - high
-     - The root stage is set on the mean over every core_clk register of the block, the partitions'
-       registers counted through the insertion of their timing views.
-     - clock-tree script, in the closure run of both levels
+     - The root stage is set on the top's own registers, and each partition's clock pin is fed from
+       the port by a chain of its own, early by the partition's mean insertion as its timing view
+       gives it, so that the partitions' registers land on the same mean.
+     - clock-tree script: r08 reads 6.446 ns flat mean and 1.427 ns skew (open); the tree step read
+       the fast corner's early arrival, see runs r08 and r09
    * - R3-5
      - In shift mode the lane chains shift 1.4 ns and the AXI chain 4.6 ns after the core_clk mean,
        because each test clock mux takes core_clk at the tree's mean and adds its own tree behind it.
@@ -209,5 +209,5 @@ and the top.
      - high
      - The core_clk input of each test clock mux is taken at a point of the core_clk tree matched to
        the tree behind the mux, and the flow repairs hold in shift mode too.
-     - sign-off's hold in shift mode at both corners, in the closure run of both levels; flat timing
-       script in shift mode
+     - r07: the partition's shift hold passes (lane chain at the core_clk mean). r08: the top's AXI
+       chain misses hold in shift by 0.965 ns (open)
