@@ -28,15 +28,16 @@ and shift modes at the slow, typical and fast corners.
 | outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r07, r08 (`make check-layout`) |
 | partition utilization | about 52% | 51.8% (545,460 um2 of cells and 167,117 um2 of memories over the core) | r07 (`make check-layout`) |
 | channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r08 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | see the lane slack check's log; every lane met in r06 | r08 (`make check-lane-slack`) |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.18 ns, hold at least 1.65 ns against the bare window, every lane at slow and fast | r08 (`make check-lane-slack`, `make check-integration-figures`) |
 | lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.37 to 1.38 ns / 0.392 ns on every lane | r08 (`make check-clock-tree`) |
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | 6.446 ns / 1.427 ns flat, 7.138 ns over the top's own registers (open) | r08 (`make check-clock-tree`) |
 | flat timing | no negative slack | func setup +0.027 ns slow, +1.780 ns fast; func hold -0.130 ns slow (open) | r08 (`make check-flat-timing`) |
 | TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r08 (`make check-tm2-spacing`) |
 | scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r08 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs on RTL | r08 (`make check-four-state`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r08 (`make check-four-state`) |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.059% (VDD) and 0.068% (VSS) at 38.97 mW; top 0.087% and 0.089% at 193.8 mW | r07, r08 |
-| coverage | 90% of lines and branches | partition 100% lines and branches | r07 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r07, r08 |
+| mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r07, r08 |
 | power | (figure) | partition 38.97 mW; top 193.8 mW with four partitions, each counted by its own run | r07, r08 |
 | DRC, LVS | no marker | 0 and clean at both levels; the partition's release run passed the kit's extra rules too | r07, r08 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (29 checks pass; open: one memory output's load); top SIGNOFF FAIL (24 pass; crossings, routing and ir fail only on rows since mended in the configuration; electrical on scan_mode's slew; open: slack, clocks, levels) | r07, r08 |
