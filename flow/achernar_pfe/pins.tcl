@@ -51,7 +51,8 @@ set west [concat \
   [bus s_axi_araddr 16] s_axi_arvalid s_axi_arready \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
 set band_bottom [expr {[[$block getCoreArea] yMin] / double($dbu) + 5 * 3.78 + 2.52 + [$partition_master getHeight] / double($dbu)}]
-# At two Metal3 tracks apiece they end below the first delay line.
+# Two Metal3 tracks apiece keep the column short. The first delay line stands 100 um
+# in from the edge, and the column fans out beside it.
 place_pin_column $west [expr {ceil(($band_bottom + 8.0) / 0.42) * 0.42}] 0.84
 
 foreach term [$block getBTerms] {
