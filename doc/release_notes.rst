@@ -149,8 +149,9 @@ Every row left in ``signoff/pending``, with its reason as the row gives it:
   pins at typical, and in shift the divider's clock pin 1.82 ns ahead of the mean.
 - ``achernar_pfe:electrical:slew``: scan_mode, 6.30 ns at slow.
 - ``achernar_pfe:levels``: the partition's runs are open.
-- ``flat_timing`` and ``core_clk_insertion`` (own checks): func hold -0.130 ns; core_clk mean
-  insertion and skew as above.
+- ``flat_timing`` (own check): setup met in both modes; hold func -0.130 ns slow and -0.137 ns fast,
+  shift -1.626 ns slow and -0.592 ns fast.
+- ``core_clk_insertion`` (own check): mean insertion and skew as above.
 - ``partition_cells``: 37,613 synthesized cells against the planned 18,000.
 
 The testbench keeps no pending row.
