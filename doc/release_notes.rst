@@ -30,8 +30,8 @@ Runs and verdicts
    * - achernar_pfe
      - r08, full sign-off
      - commit 66a28b3
-     - SIGNOFF FAIL: 24 checks pass; open on slack, clocks and levels, failed on electrical
-       (scan_mode's slew) and on configuration rows that r08 itself mended (crossings, routing, ir)
+     - SIGNOFF OPEN: 27 checks pass; open on slack, clocks, electrical (scan_mode's slew) and
+       levels
    * - achernar_pfe
      - ``signoff run --release``
      - not run

@@ -44,7 +44,14 @@ Tool lines
    SIGNOFF FAIL achernar_pfe (not signed off): 24 passed; failed: crossings, routing, ir, electrical;
    open: slack, clocks, levels
 
-The failures of routing and ir are rows in ``signoff/pending`` that no longer fail: the shorts are
+A second full run on the same layout, with the lane pins listed as a shift-only crossing and the
+pending rows brought up to date, recorded its figures (``--record``, 63 minutes):
+
+::
+
+   SIGNOFF OPEN achernar_pfe (not signed off): 27 passed; open: slack, clocks, electrical, levels
+
+In the first run, the failures of routing and ir were rows in ``signoff/pending`` that no longer fail: the shorts are
 gone and the worst static drop is 0.087% on VDD (1.04 mV) and 0.089% on VSS, against 23.1% in r06.
 DRC ran its 590 rules with no marker, LVS compared 87,797 instances clean. Power 193.8 mW at the
 workload.
