@@ -115,4 +115,17 @@ Diagnosis
 
 .. image:: achernar_pfe_final.png
 
-Not run: the kit's extra DRC rules and the strict antenna deck on this GDS.
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` read this GDS with a copy of the kit's antenna deck that gives no
+credit to a diode joined only through a higher metal (about 25 minutes):
+
+::
+
+   FIGURE antenna_strict_Ant.b_Metal3_markers 4, worst cumulative ratio 254.6
+   ANTENNA-STRICT FAIL: 20 markers over 31 rules
+
+The 20 markers are two gates, each counted on every metal from Metal3 up: one in the band at
+(228.2, 1076.6) um with a cumulative ratio of 200.9, and one inside partition 0 at (1161.6, 78.5) um
+with 254.6, against 200. The kit's own deck passes both. Not run: the kit's extra DRC rules.
