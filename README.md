@@ -32,6 +32,7 @@ and shift modes at the slow, typical and fast corners.
 | lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.37 to 1.38 ns / 0.392 ns on every lane | r08 (`make check-clock-tree`) |
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | 6.446 ns / 1.427 ns flat, 7.138 ns over the top's own registers (open) | r08 (`make check-clock-tree`) |
 | flat timing | no negative slack | setup met in both modes (func +0.027 ns slow, +1.780 ns fast); hold func -0.130 ns slow, -0.137 ns fast, shift -1.626 ns slow, -0.592 ns fast (open) | r08 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | two gates over: 200.9 in the band, 254.6 inside partition 0 (the kit's deck passes both) | r08 (`make check-antenna-strict`) |
 | TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r08 (`make check-tm2-spacing`) |
 | scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r08 (`make check-scan-shift`) |
 | four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r08 (`make check-four-state`) |
