@@ -133,8 +133,19 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - not kept
      - not kept
 
+   * - r10
+     - achernar_pfe
+     - slow-corner root stage, GDS, partial sign-off (timing, clocks, electrical)
+     - +0.272
+     - 0.00
+     - -1.064 (func, memory addresses)
+     - 0
+     - not run
+     - not kept
+     - not kept
+
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
-``r09_top_tree_fix_attempt.rst``. Sign-off figures of
+``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``. Sign-off figures of
 the last full runs are in ``signoff.csv``.

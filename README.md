@@ -53,8 +53,10 @@ new floorplan, and its lclk trees meet their skew. The top stays open on its cor
 which the tree step misread by about 2 ns (it took the fast corner's early arrival with both corners
 loaded), on the AXI holds that the flow leaves to a one-corner session not yet built, on the shift
 holds into the AXI registers, and on the slew of the scan_mode net. Fixes for the insertion and for scan_mode
-were tried in run r09, which repair stopped at global route with new setup misses on the AXI
-outputs; they were taken back out of the flow. No ECO on the routed
+were tried in runs r09 and r10. In r10, with the root stage set on the slow corner alone, the mean
+over the top's own registers came to 5.311 ns, within its band; the memory leads, still on the old
+measure, then missed hold by 1.06 ns and the scan_mode repeaters came out unrouted, so those
+changes are not in the flow yet. No ECO on the routed
 databases was kept: a scripted attempt on the r06 top restarted detailed routing over the whole
 block (98,000 violations after two passes) and was stopped.
 
