@@ -151,7 +151,9 @@ Every row left in ``signoff/pending``, with its reason as the row gives it:
 - ``achernar_pfe:levels``: the partition's runs are open.
 - ``flat_timing`` (own check): setup met in both modes; hold func -0.130 ns slow and -0.137 ns fast,
   shift -1.626 ns slow and -0.592 ns fast.
-- ``core_clk_insertion`` (own check): mean insertion and skew as above.
+- ``core_clk_insertion`` (own check): mean insertion and skew as above. Run r10 set the root stage
+  on the slow corner alone and reached 5.311 ns over the top's own registers, but broke the memory
+  leads' hold, so that change is not in the flow.
 - ``antenna_strict`` (own check): under the strict antenna deck two gates exceed 200, at 200.9 in
   the band and 254.6 inside partition 0.
 - ``partition_cells``: 37,613 synthesized cells against the planned 18,000.
