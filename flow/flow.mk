@@ -151,7 +151,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
 # loses the port budgets' reference pins.
 include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk)
 CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc \
-  flow/scripts/shift_hold.tcl
+  flow/scripts/shift_hold.tcl flow/scripts/corner_repair.tcl
 ROUTE_SCRIPTS = flow/backend.mk flow/scripts/grt_layers.tcl
 built_sdc = printf 'set ::clock_tree_built 1\n' > $(call results,$(1))/$(2); \
   for sdc in $(CURDIR)/flow/$(1)/func.sdc $(CURDIR)/flow/scripts/flow_scan_en.sdc $(FLOW_EXTRA_SDC_$(1)); do \
@@ -172,6 +172,10 @@ $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/ct
 	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/$(1)/shift.sdc\n' > $(call results,$(1))/4_cts_shift.sdc
 	$(call orfs,$(1)) $(call backend_vars,$(1)) RUN_LOG_NAME_STEM=4_2_shift_hold run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl
+	$(if $(CORNER_REPAIR_$(1)),printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/$(1)/func.sdc\nsource $(CURDIR)/flow/scripts/flow_scan_en.sdc\n' \
+	  > $(call results,$(1))/4_cts_corner.sdc)
+	$(foreach corner,$(CORNER_REPAIR_$(1)),$(call orfs,$(1)) $(call backend_vars,$(1)) CORNERS=$(corner) \
+	  RUN_LOG_NAME_STEM=4_3_repair_$(corner) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_repair.tcl &&) true
 	touch $$@
 
 grt-$(1): $(FLOW_BUILD)/$(1)/grt.done

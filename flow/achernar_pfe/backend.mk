@@ -1,27 +1,39 @@
 # The delay lines' clock pins lead the mean flop arrival by 0.5 ns. The axi_clk mux's core_clk
 # input leads by the depth of the axi_clk tree, so that the AXI chain shifts at the
 # core_clk mean. Clock gates lead by their own delay, so that gated flops land with
-# the free ones. The root stage carries the insertion common to every sink, 5.1 ns
-# mean at the slow corner, in steps of one delay cell.
+# the free ones. The root stage carries the insertion common to every sink, in steps
+# of one buffer behind a strong driver, to a mean of 5.0 ns at the slow corner: the
+# target 5.1 ns less the 0.12 ns that extraction added to the tree step's estimate in
+# run r10. Its steps are the buffers that the fed pins' chains use, not delay cells,
+# so that the top's flops, the partitions and the divider keep their order at every
+# corner: in run r11's trial seven delay cells put the axi_clk flops 1.1 ns behind
+# the core_clk flops at slow and 0.5 ns ahead of them at fast. Every arrival is taken
+# at the slow corner alone.
 CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 \
   u_clock_reset/u_axi_clock_mux/u_mux/A1 through:axi_clk *_gate/u_gate/CLK ungated
-BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.1 sg13g2_dlygate4sd1_1"
+BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf_16" \
+  CLOCK_MEASURE=slow
 # Each partition's core_clk pin is fed from the port by a chain of its own, early by
 # the partition's mean insertion as its slow view gives it, so that its flops land on
 # the top's flop mean. So is the axi_clk divider, early by the depth of the axi_clk
-# tree behind it, so that axi_clk reaches its flops at the core_clk mean.
+# tree behind it, so that axi_clk reaches its flops at the core_clk mean, but by at
+# most 1.0 ns: in shift the divider is a core_clk scan flop, held within 1.2 ns of
+# the mean (run r08 had it 1.82 ns ahead).
 PARTITION_INSERTION = $(TOP_VIEWS_DIR)/pfe_channel_slow.insertion
 TOP_VIEWS_DIR = $(FLOW_BUILD)/pfe_channel/views_final
 BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $$$$2}' $(PARTITION_INSERTION)) \
-  u_clock_reset/divider_q*/CLK follow:axi_clk" \
+  u_clock_reset/divider_q*/CLK follow:axi_clk:1.0" \
   CLOCK_FEED_CELL=sg13g2_buf_8 CLOCK_FEED_DELAY_CELL=sg13g2_buf_4 CLOCK_FEED_STEP_UM=400 \
   CLOCK_FEED_OFFSET_UM=5.5
-FLOW_EXTRA_SDC_achernar_pfe = $(CURDIR)/flow/achernar_pfe/flow_hold.sdc
+# The two-corner sessions leave the axi clocks' paths to sessions with one corner
+# loaded, slow then fast (flow/achernar_pfe/flow_axi.sdc says why).
+FLOW_EXTRA_SDC_achernar_pfe = $(CURDIR)/flow/achernar_pfe/flow_axi.sdc
 BACKEND_VARS_achernar_pfe += FLOW_EXTRA_SDC=$(FLOW_EXTRA_SDC_achernar_pfe)
+CORNER_REPAIR_achernar_pfe = slow fast
 BACKEND_VARS_achernar_pfe += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/achernar_pfe/grt_layers.tcl
 # axi_clk is generated on the divider's mux output, where the tree builder finds no
 # path to its flops: it gets a tree of its own.
-BACKEND_VARS_achernar_pfe += CTS_SOURCE_PINS=u_clock_reset/u_axi_clock_mux/u_mux/X
+BACKEND_VARS_achernar_pfe += CTS_SOURCE_PINS=u_clock_reset/u_axi_clock_mux/u_mux/X CTS_SOURCE_DRIVER=sg13g2_buf_16
 # The band's register bus stages drive 1.5 mm nets: repair keeps a margin on slew and
 # capacitance, since the first routed top read 147 slew misses after extraction.
 BACKEND_VARS_achernar_pfe += SLEW_MARGIN=20 CAP_MARGIN=20

@@ -14,15 +14,26 @@ if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
 estimate_parasitics -placement
 
 # A pin's clock arrival as sign-off measures insertion: the middle of its early and
-# late arrival.
+# late arrival. With both corners loaded the early arrival is the fast corner's, so
+# that middle mixes the corners and reads a deep tree about 30% short at the slow
+# corner (runs r08 to r10). CLOCK_MEASURE = slow takes the slow corner alone: its late
+# arrival, with the early one scaled from it by the derates' ratio (0.95 / 1.05).
+# Every target and every arrival of a run is taken in the same measure.
+set ::cts_post_measure [expr {[info exists ::env(CLOCK_MEASURE)] ? $::env(CLOCK_MEASURE) : "mixed"}]
+if {$::cts_post_measure ni {mixed slow}} { error "cts_post: CLOCK_MEASURE is mixed or slow, not $::cts_post_measure" }
 proc ::cts_post_arrival {pin} {
   set late [get_property $pin arrival_max_rise]
+  if {$::cts_post_measure eq "slow"} {
+    if {$late eq "" || $late eq "INF" || $late eq "-INF"} { return "" }
+    return [expr {$late * (1.0 + 0.95 / 1.05) / 2.0}]
+  }
   set early [get_property $pin arrival_min_rise]
   foreach a [list $late $early] {
     if {$a eq "" || $a eq "INF" || $a eq "-INF"} { return "" }
   }
   return [expr {($late + $early) / 2.0}]
 }
+puts "CLOCK-MEASURE: $::cts_post_measure"
 
 # Mean arrival over the flops of a clock (memories left out).
 proc ::cts_post_mean_register_arrival {clock} {
@@ -77,23 +88,33 @@ set block [ord::get_db_block]
 # GENERATED CLOCK TREES
 # The tree builder finds no path from a clock generated on a mux output to its flops
 # (CTS-0179) and leaves them all on the mux. The net of each pin in CTS_SOURCE_PINS
-# gets a buffer tree here instead: its loads in groups of at most CTS_CLUSTER_SIZE by
-# position, one buffer at each group's centre, level by level up to the pin.
+# gets a buffer tree here instead: its loads cut into groups of at most
+# CTS_CLUSTER_SIZE by halving the set across its longer side, again and again, one
+# buffer at each group's centre, level by level up to the pin. Groups so cut stay
+# compact: groups taken in row order (runs r08, r10) spanned up to 1.9 mm and gave
+# 0.58 ns of port skew and 301 ps of clock slew.
+proc ::cts_post_bisect {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  # Split on a whole number of groups, so that no group is left short.
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set cut [expr {min([llength $loads], (($groups + 1) / 2) * $size)}]
+  return [concat [::cts_post_bisect [lrange $loads 0 [expr {$cut - 1}]] $size] \
+    [::cts_post_bisect [lrange $loads $cut end] $size]]
+}
 proc ::cts_post_group_loads {net_name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list [expr {$y / (40 * $dbu)}] $x $y $pin]
+    lappend loads [list [get_full_name $pin] $x $y $pin]
   }
-  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-  set size $::env(CTS_CLUSTER_SIZE)
-  set groups {}
-  for {set i 0} {$i < [llength $loads]} {incr i $size} {
-    lappend groups [lrange $loads $i [expr {$i + $size - 1}]]
-  }
-  return [list $dbu $groups]
+  return [list $dbu [::cts_post_bisect [lsort -index 0 $loads] $::env(CTS_CLUSTER_SIZE)]]
 }
 if {[info exists ::env(CTS_SOURCE_PINS)] && $::env(CTS_SOURCE_PINS) ne ""} {
   foreach source $::env(CTS_SOURCE_PINS) {
@@ -114,29 +135,81 @@ if {[info exists ::env(CTS_SOURCE_PINS)] && $::env(CTS_SOURCE_PINS) ne ""} {
       }
       incr level
     }
+    # The source pin, a mux's output, drives one strong buffer beside it, which drives
+    # the tree's top level (in run r11's trial the mux drove 140 fF at 0.47 ns of slew).
+    if {[info exists ::env(CTS_SOURCE_DRIVER)] && $::env(CTS_SOURCE_DRIVER) ne ""} {
+      lassign [[[sta::sta_to_db_pin [get_pins $source]] getInst] getLocation] sx sy
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -net $source_net -buffer_cell $::env(CTS_SOURCE_DRIVER) \
+        -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]] \
+        -buffer_name "clock_tree_root" -net_name "clock_tree_root"
+      set source_net [get_full_name [get_nets -of_objects [get_pins $source]]]
+    }
     puts "CTS-SOURCE: $source drives [llength [get_pins -of_objects [get_nets $source_net] -filter {direction == input}]] pins through $level levels"
   }
   estimate_parasitics -placement
 }
 
 # ROOT STAGE
-# ROOT_INSERTION (clock, mean insertion in ns, delay cell) puts the insertion that is
-# common to every sink into a chain of delay cells at the clock port, one cell at a
-# time while the mean flop arrival stays more than half a cell short of the target.
+# ROOT_INSERTION (clock, mean insertion in ns, delay cell, and optionally a driver
+# cell) puts the insertion that is common to every sink into a chain of delay cells at
+# the clock port, one cell at a time while the mean flop arrival stays more than half a
+# cell short of the target. The driver, the first cell in, drives the tree, so that no
+# delay cell drives the trunk (run r08). The tree builder roots its tree near the
+# middle of the band, 1.2 mm and more from the port: the driver reaches each of its
+# loads through a repeater every CLOCK_FEED_STEP_UM, as the fed pins do. In run r11's
+# trial the driver drove that wire alone, and global routing's repair put a buffer
+# 1.25 mm out, which moved the flops' arrival by 0.4 ns at the fast corner between the
+# tree step's estimate and global routing.
+proc ::cts_post_repeat {net_name cell step prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] lx ly
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    set repeaters [expr {int(ceil($distance / $step)) - 1}]
+    # From the load back to the driver, each repeater driving the one after it.
+    set load $pin
+    for {set k $repeaters} {$k >= 1} {incr k -1} {
+      set x [expr {($dx + ($lx - $dx) * $k / double($repeaters + 1)) / $dbu}]
+      set y [expr {($dy + ($ly - $dy) * $k / double($repeaters + 1)) / $dbu}]
+      insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $load -buffer_cell $cell \
+        -location [list $x $y] -buffer_name "${prefix}_$count" -net_name "${prefix}_$count"
+      set buffer [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+      set load [get_pins "[$buffer getName]/A"]
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  return $count
+}
 if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
-  lassign $::env(ROOT_INSERTION) root_clock root_target root_cell
+  lassign $::env(ROOT_INSERTION) root_clock root_target root_cell root_driver
   set root_bterm [$block findBTerm [get_full_name [get_property [get_clocks $root_clock] sources]]]
   set root_location [[$root_bterm getBBox] xMin]
   set root_y [[$root_bterm getBBox] yMin]
   set root_step 0.0
-  for {set stage 0} {$stage < 16} {incr stage} {
+  for {set stage 0} {$stage < 40} {incr stage} {
     set mean [::cts_post_mean_register_arrival $root_clock]
     puts [format "ROOT-STAGE: %s stage %d mean flop arrival %.3f ns" $root_clock $stage $mean]
     if {$mean + $root_step / 2 >= $root_target} { break }
-    insert_buffer -net [[$root_bterm getNet] getName] -buffer_cell $root_cell \
+    set cell [expr {$stage == 0 && $root_driver ne "" ? $root_driver : $root_cell}]
+    insert_buffer -net [[$root_bterm getNet] getName] -buffer_cell $cell \
       -location [list [expr {$root_location / 1000.0 + 10}] [expr {$root_y / 1000.0}]] \
       -buffer_name "clock_root_delay_$stage" -net_name "clock_root_$stage"
     estimate_parasitics -placement
+    if {$stage == 0 && $root_driver ne ""} {
+      # The tool appends a number to the names given: the driver is the port's load.
+      set driver_inst [[lindex [[$root_bterm getNet] getITerms] 0] getInst]
+      set trunk_net [[[$driver_inst findITerm X] getNet] getName]
+      set trunk [::cts_post_repeat $trunk_net $root_driver $::env(CLOCK_FEED_STEP_UM) clock_root_trunk]
+      puts [format "ROOT-STAGE: %s driver %s with %d trunk repeaters" $root_clock $root_driver $trunk]
+      # The driver and its trunk are not a step of the delay chain.
+      set mean [::cts_post_mean_register_arrival $root_clock]
+    }
     set root_step [expr {[::cts_post_mean_register_arrival $root_clock] - $mean}]
   }
   puts [format "ROOT-STAGE: %s %d delay cells, mean flop arrival %.3f ns, target %.3f ns" \
@@ -148,7 +221,9 @@ if {[info exists ::env(ROOT_INSERTION)] && $::env(ROOT_INSERTION) ne ""} {
 # divider) takes a partition's or a divider's clock pin off the tree and feeds it from
 # the clock port by a chain of its own: a repeater every CLOCK_FEED_STEP_UM along the
 # band, then delay cells at the pin until the pin arrives the insertion behind it
-# ahead of the flop mean, so that the flops behind it land on that mean.
+# ahead of the flop mean, so that the flops behind it land on that mean. A divider's
+# lead may be capped, follow:CLOCK:MAX, where the pin is itself a register that its
+# master's skew limit holds (in shift, the divider is a core_clk scan flop).
 proc ::cts_post_feed {sta_pin source_net target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -208,8 +283,10 @@ if {[info exists ::env(CLOCK_FEEDS)] && $::env(CLOCK_FEEDS) ne ""} {
       if {[string match "follow:*" $insertion]} {
         # A divider's clock pin: its generated clock's flops lie behind it by the depth
         # of their own tree.
-        set generated [string range $insertion 7 end]
+        lassign [split [string range $insertion 7 end] :] generated cap
         set insertion [expr {[::cts_post_mean_register_arrival $generated] - [::cts_post_arrival $sta_pin]}]
+        puts [format "CLOCK-FEED: %s tree depth behind it %.3f ns" [get_full_name $sta_pin] $insertion]
+        if {$cap ne ""} { set insertion [expr {min($insertion, $cap)}] }
       }
       set target [expr {[::cts_post_mean_register_arrival $clock] - $insertion}]
       lappend feeds [list $sta_pin $clock $target]
@@ -292,18 +369,21 @@ foreach entry $lead_pins {
   set pin_name [get_full_name $sta_pin]
   set net [$iterm getNet]
   set before [::cts_post_arrival $sta_pin]
-  # Climb while the pin is late of the target and a buffer lies above.
+  # Climb while the pin is late of the target and a buffer lies above. A net with no
+  # room under the fanout limit is passed over for the one above it (run r11's trial:
+  # the axi_clk request gate stood on a full leaf, its flops 0.6 ns late).
   set chosen $net
+  set cursor $net
   set arrival $before
   while {$arrival > $target} {
-    set up [::cts_post_parent_net $chosen]
+    set up [::cts_post_parent_net $cursor]
     if {$up eq ""} { break }
     lassign $up parent buffer
-    if {[llength [$parent getITerms]] > 8} { break }
-    set chosen $parent
+    set cursor $parent
     # The parent's arrival is that of the buffer's input pin.
     set arrival [::cts_post_arrival [get_pins "[$buffer getName]/A"]]
     if {$arrival eq ""} { break }
+    if {[llength [$parent getITerms]] <= 8} { set chosen $parent }
   }
   if {$chosen ne $net} {
     $iterm disconnect
