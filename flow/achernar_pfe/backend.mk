@@ -12,7 +12,7 @@
 CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 \
   u_clock_reset/u_axi_clock_mux/u_mux/A1 through:axi_clk *_gate/u_gate/CLK ungated
 BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf_16" \
-  CLOCK_MEASURE=slow
+  CLOCK_MEASURE=slow CLOCK_LEAD_PAST_FULL=1
 # Each partition's core_clk pin is fed from the port by a chain of its own, early by
 # the partition's mean insertion as its slow view gives it, so that its flops land on
 # the top's flop mean. So is the axi_clk divider, early by the depth of the axi_clk

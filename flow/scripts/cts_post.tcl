@@ -370,8 +370,10 @@ foreach entry $lead_pins {
   set net [$iterm getNet]
   set before [::cts_post_arrival $sta_pin]
   # Climb while the pin is late of the target and a buffer lies above. A net with no
-  # room under the fanout limit is passed over for the one above it (run r11's trial:
-  # the axi_clk request gate stood on a full leaf, its flops 0.6 ns late).
+  # room under the fanout limit ends the climb or, with CLOCK_LEAD_PAST_FULL = 1, is
+  # passed over for the one above it (run r11's trial: the axi_clk request gate stood
+  # on a full leaf of its own tree, its flops 0.6 ns late).
+  set past_full [expr {[info exists ::env(CLOCK_LEAD_PAST_FULL)] && $::env(CLOCK_LEAD_PAST_FULL)}]
   set chosen $net
   set cursor $net
   set arrival $before
@@ -379,11 +381,15 @@ foreach entry $lead_pins {
     set up [::cts_post_parent_net $cursor]
     if {$up eq ""} { break }
     lassign $up parent buffer
+    if {[llength [$parent getITerms]] <= 8} {
+      set chosen $parent
+    } elseif {!$past_full} {
+      break
+    }
     set cursor $parent
     # The parent's arrival is that of the buffer's input pin.
     set arrival [::cts_post_arrival [get_pins "[$buffer getName]/A"]]
     if {$arrival eq ""} { break }
-    if {[llength [$parent getITerms]] <= 8} { set chosen $parent }
   }
   if {$chosen ne $net} {
     $iterm disconnect
