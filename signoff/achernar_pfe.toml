@@ -55,6 +55,17 @@ output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# CLOCK OFFSETS
+# The axi_clk divider's flop is clocked ahead of the core_clk mean by the depth of the
+# axi_clk tree behind it (1.76 ns at slow in run r11), so that the axi_clk registers,
+# which time the AXI pins and cross to and from core_clk as one synchronous clock,
+# land at the core_clk mean. With scan_en free in shift, every flop counts as a port
+# register there, the divider too; a lead held within the shift mode's 1.2 ns put the
+# axi_clk registers 0.76 ns late and broke the reset's removal check (run r11).
+[[timing.offset]]
+name = ["u_clock_reset/divider_q*"]
+reason = "clocked ahead of the core_clk mean by the depth of the axi_clk tree that it drives, so that the axi_clk registers land at the core_clk mean"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

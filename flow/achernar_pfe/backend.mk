@@ -12,17 +12,19 @@
 CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 \
   u_clock_reset/u_axi_clock_mux/u_mux/A1 through:axi_clk *_gate/u_gate/CLK ungated
 BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf_16" \
-  CLOCK_MEASURE=slow CLOCK_LEAD_PAST_FULL=1
+  CLOCK_MEASURE=slow CLOCK_LEAD_SEARCH_UM=400
 # Each partition's core_clk pin is fed from the port by a chain of its own, early by
 # the partition's mean insertion as its slow view gives it, so that its flops land on
 # the top's flop mean. So is the axi_clk divider, early by the depth of the axi_clk
-# tree behind it, so that axi_clk reaches its flops at the core_clk mean, but by at
-# most 1.0 ns: in shift the divider is a core_clk scan flop, held within 1.2 ns of
-# the mean (run r08 had it 1.82 ns ahead).
+# tree behind it, so that axi_clk reaches its flops at the core_clk mean. In shift the
+# divider is a core_clk scan flop, which the port skew limit holds within 1.2 ns of the
+# mean; a lead capped at 1.0 ns put the axi_clk flops 0.76 ns late at slow in run
+# r11's trial and broke the reset's removal check from core_clk by 0.41 ns, so the
+# lead stays whole and the divider's own shift skew is left open.
 PARTITION_INSERTION = $(TOP_VIEWS_DIR)/pfe_channel_slow.insertion
 TOP_VIEWS_DIR = $(FLOW_BUILD)/pfe_channel/views_final
 BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $$$$2}' $(PARTITION_INSERTION)) \
-  u_clock_reset/divider_q*/CLK follow:axi_clk:1.0" \
+  u_clock_reset/divider_q*/CLK follow:axi_clk" \
   CLOCK_FEED_CELL=sg13g2_buf_8 CLOCK_FEED_DELAY_CELL=sg13g2_buf_4 CLOCK_FEED_STEP_UM=400 \
   CLOCK_FEED_OFFSET_UM=5.5
 # The two-corner sessions leave the axi clocks' paths to sessions with one corner

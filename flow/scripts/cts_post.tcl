@@ -364,32 +364,82 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
   }
   if {!$matched} { error "cts_post: no clocked pin matches $pattern" }
 }
+# The clock's tree nets below the port, each with its driver's output arrival, place,
+# load count, and whether a clock gate lies above it.
+proc ::cts_post_tree_nets {clock} {
+  set nets [dict create]
+  set queue {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} { continue }
+    set arrival [::cts_post_arrival [get_pins "[[$driver getInst] getName]/X"]]
+    if {$arrival eq ""} { continue }
+    lassign [[$driver getInst] getLocation] x y
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    dict set nets [$net getName] [list $arrival $x $y $loads [::cts_post_gated $net]]
+    set up [::cts_post_parent_net $net]
+    if {$up ne ""} { lappend queue [lindex $up 0] }
+  }
+  return $nets
+}
+
+# Each pin moves to a net of its own clock's tree. By default it climbs: while the pin
+# is late of the target and a buffer lies above, it takes the net one buffer up, until
+# a net has no room under the fanout limit. With CLOCK_LEAD_SEARCH_UM it takes,
+# among the free nets of its clock with room whose driver lies within that distance,
+# the one whose arrival lies nearest the target, 0.05 ns of arrival weighing as much
+# as 100 um of wire. At the top the tree builder clocks the memories from delay chains
+# along the band, and the axi_clk tree's upper buffers stand at the middle of their
+# flops: in run r11's trials the climb took a memory and the axi_clk mux onto chains
+# 1.3 mm away, whose wire the placement estimate hid and global routing showed
+# (2.6 ns late), or, held within 400 um, left them where they were.
+set lead_search [expr {[info exists ::env(CLOCK_LEAD_SEARCH_UM)] && $::env(CLOCK_LEAD_SEARCH_UM) ne ""}]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $lead_pins {
   lassign $entry iterm sta_pin clock target
   set pin_name [get_full_name $sta_pin]
   set net [$iterm getNet]
   set before [::cts_post_arrival $sta_pin]
-  # Climb while the pin is late of the target and a buffer lies above. A net with no
-  # room under the fanout limit ends the climb or, with CLOCK_LEAD_PAST_FULL = 1, is
-  # passed over for the one above it (run r11's trial: the axi_clk request gate stood
-  # on a full leaf of its own tree, its flops 0.6 ns late).
-  set past_full [expr {[info exists ::env(CLOCK_LEAD_PAST_FULL)] && $::env(CLOCK_LEAD_PAST_FULL)}]
   set chosen $net
-  set cursor $net
-  set arrival $before
-  while {$arrival > $target} {
-    set up [::cts_post_parent_net $cursor]
-    if {$up eq ""} { break }
-    lassign $up parent buffer
-    if {[llength [$parent getITerms]] <= 8} {
-      set chosen $parent
-    } elseif {!$past_full} {
-      break
+  if {$lead_search} {
+    if {![info exists tree_nets($clock)]} { set tree_nets($clock) [::cts_post_tree_nets $clock] }
+    # A memory's pins lie along its edge: the pin's own place counts.
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best_cost 1e30
+    dict for {name info} $tree_nets($clock) {
+      lassign $info arrival x y loads gated
+      if {$gated} { continue }
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+      if {$distance > $::env(CLOCK_LEAD_SEARCH_UM)} { continue }
+      if {$name ne [$net getName] && $loads >= 8} { continue }
+      set cost [expr {abs($arrival - $target) / 0.05 + $distance / 100.0}]
+      if {$cost < $best_cost} { set best_cost $cost; set chosen [$block findNet $name] }
     }
-    set cursor $parent
-    # The parent's arrival is that of the buffer's input pin.
-    set arrival [::cts_post_arrival [get_pins "[$buffer getName]/A"]]
-    if {$arrival eq ""} { break }
+    if {$chosen ne $net} {
+      set info [dict get $tree_nets($clock) [$chosen getName]]
+      dict set tree_nets($clock) [$chosen getName] [lreplace $info 3 3 [expr {[lindex $info 3] + 1}]]
+    }
+  } else {
+    set arrival $before
+    while {$arrival > $target} {
+      set up [::cts_post_parent_net $chosen]
+      if {$up eq ""} { break }
+      lassign $up parent buffer
+      if {[llength [$parent getITerms]] > 8} { break }
+      set chosen $parent
+      # The parent's arrival is that of the buffer's input pin.
+      set arrival [::cts_post_arrival [get_pins "[$buffer getName]/A"]]
+      if {$arrival eq ""} { break }
+    }
   }
   if {$chosen ne $net} {
     $iterm disconnect
