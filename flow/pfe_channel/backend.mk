@@ -6,8 +6,10 @@
 CLOCK_LEADS_pfe_channel = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 u_lane_rx/*mux*/A1 through:lclk \
   *_gate/u_gate/CLK ungated
 BACKEND_VARS_pfe_channel = CLOCK_BALANCE="u_lane_rx/u_write_reset/stage*/CLK"
-# Repair keeps a 20% margin on load: run r07 read the snapshot memory's output pin
-# A_DOUT[38] at 72.1 fF after extraction against its 64 fF limit, met at global route.
-BACKEND_VARS_pfe_channel += CAP_MARGIN=20
+# Repair keeps a 35% margin on load. Runs r07 and r11 read the snapshot memory's output
+# pin A_DOUT[38] at 72.1 fF after extraction against its 64 fF limit, where global
+# route's estimate read about 47 fF, inside a 20% margin (51 fF); at 35% (41.6 fF) the
+# global route repair buffers that pin and five other nets.
+BACKEND_VARS_pfe_channel += CAP_MARGIN=35
 # Shift hold repair leaves the lane pins' nets alone.
 BACKEND_VARS_pfe_channel += SHIFT_HOLD_KEEP_PORTS="lane_data[*] lane_frm"

@@ -418,11 +418,14 @@ foreach entry $lead_pins {
     dict for {name info} $tree_nets($clock) {
       lassign $info arrival x y loads gated
       if {$gated} { continue }
+      # A net that an earlier move left without loads is gone.
+      set candidate [$block findNet $name]
+      if {$candidate eq "NULL"} { continue }
       set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
       if {$distance > $::env(CLOCK_LEAD_SEARCH_UM)} { continue }
       if {$name ne [$net getName] && $loads >= 8} { continue }
       set cost [expr {abs($arrival - $target) / 0.05 + $distance / 100.0}]
-      if {$cost < $best_cost} { set best_cost $cost; set chosen [$block findNet $name] }
+      if {$cost < $best_cost} { set best_cost $cost; set chosen $candidate }
     }
     if {$chosen ne $net} {
       set info [dict get $tree_nets($clock) [$chosen getName]]
