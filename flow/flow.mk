@@ -180,7 +180,7 @@ $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/ct
 
 grt-$(1): $(FLOW_BUILD)/$(1)/grt.done
 $(FLOW_BUILD)/$(1)/grt.hash: FORCE
-	@$(stamp) $$@ $(ROUTE_SCRIPTS) flow/$(1)/backend.mk $$(wildcard flow/$(1)/grt_layers.tcl)
+	@$(stamp) $$@ $(ROUTE_SCRIPTS) flow/$(1)/backend.mk $$(wildcard flow/$(1)/grt_*.tcl)
 $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/grt.hash
 	$(call orfs,$(1)) clean_route
 	$(call orfs,$(1)) $(call backend_vars,$(1)) do-5_1_grt

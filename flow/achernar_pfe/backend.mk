@@ -32,7 +32,14 @@ BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $
 FLOW_EXTRA_SDC_achernar_pfe = $(CURDIR)/flow/achernar_pfe/flow_axi.sdc
 BACKEND_VARS_achernar_pfe += FLOW_EXTRA_SDC=$(FLOW_EXTRA_SDC_achernar_pfe)
 CORNER_REPAIR_achernar_pfe = slow fast
-BACKEND_VARS_achernar_pfe += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/achernar_pfe/grt_layers.tcl
+BACKEND_VARS_achernar_pfe += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/achernar_pfe/grt_layers.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/achernar_pfe/grt_post.tcl
+# Hold repair aims 0.15 ns past zero at the top: run r11 came out of extraction with
+# +0.001 ns of hold at fast (AXI delay register into a delay line stage) and +0.006 ns
+# of output hold, from a 0.1 ns aim.
+BACKEND_VARS_achernar_pfe += HOLD_SLACK_MARGIN=0.15
+# Clock leaves keep their sinks within 400 um of the driver (flow/scripts/cts_post.tcl).
+BACKEND_VARS_achernar_pfe += CLOCK_LEAF_MAX_UM=400
 # axi_clk is generated on the divider's mux output, where the tree builder finds no
 # path to its flops: it gets a tree of its own.
 BACKEND_VARS_achernar_pfe += CTS_SOURCE_PINS=u_clock_reset/u_axi_clock_mux/u_mux/X CTS_SOURCE_DRIVER=sg13g2_buf_16

@@ -507,6 +507,52 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
   }
 }
 
+# FAR SINKS
+# With CLOCK_LEAF_MAX_UM, the sinks of a tree net that lie farther than that from its
+# driver get a buffer of their own at their centre, one on each side of the driver, so
+# that the net's wire stays short enough for the clock slew limit. In run r11 the tree
+# builder left a leaf of a register bus stage's gated clock with one flop 1.06 mm from
+# its driver, 193 ps of clock slew at the typical corner against 150.
+if {[info exists ::env(CLOCK_LEAF_MAX_UM)] && $::env(CLOCK_LEAF_MAX_UM) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(CLOCK_LEAF_MAX_UM) * $dbu}]
+  set split 0
+  foreach clock [get_clocks *] {
+    dict for {name info} [::cts_post_tree_nets [get_property $clock full_name]] {
+      lassign $info arrival dx dy
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { continue }
+      # Leaves only: a trunk's branches are balanced by the tree builder.
+      set leaf 1
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match "sg13g2_buf*" [[[$term getInst] getMaster] getName]]} { set leaf 0 }
+      }
+      if {!$leaf} { continue }
+      set sides [dict create]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} { continue }
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $dx) + abs($y - $dy) <= $limit} { continue }
+        dict lappend sides [expr {$x < $dx ? "west" : "east"}] [list $x $y [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+      }
+      dict for {side far} $sides {
+        set xs [lmap f $far { lindex $f 0 }]
+        set ys [lmap f $far { lindex $f 1 }]
+        set cx [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+        set cy [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $far 0 2]]] \
+          -load_pins [lmap f $far { lindex $f 2 }] -buffer_cell $::env(CLOCK_FEED_CELL) -location [list $cx $cy] \
+          -buffer_name "clock_far_$split" -net_name "clock_far_$split"
+        puts [format "CLOCK-FAR: %s %d sinks %s of the driver, buffered at (%.0f, %.0f)" $name [llength $far] $side $cx $cy]
+        incr split
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 repair_timing_helper
