@@ -26,16 +26,16 @@ pfe_channel,bench_latency_cycles_ch1,32
 pfe_channel,bench_latency_cycles_ch2,32
 pfe_channel,bench_latency_cycles_ch3,32
 pfe_channel,bench_samples_per_cycle,8
-pfe_channel,cell_area_um2,545456
+pfe_channel,cell_area_um2,545577
 pfe_channel,core_area_um2,1.37539e+06
 pfe_channel,die_area_um2,1.39818e+06
 pfe_channel,excepted_endpoints,64
 pfe_channel,exceptions,10
-pfe_channel,hold_slack_ns,0.037561
+pfe_channel,hold_slack_ns,0.033453
 pfe_channel,max_delays_ns,49.543
 pfe_channel,period_ns,7.143
-pfe_channel,power_mw,38.9696
-pfe_channel,setup_slack_ns,0.027011
+pfe_channel,power_mw,38.9663
+pfe_channel,setup_slack_ns,0.046367
 pfe_channel,synth_cells,37613
 pfe_channel,timed_endpoints,15395
-pfe_channel,wire_length_um,1.58926e+06
+pfe_channel,wire_length_um,1.58911e+06
