@@ -144,8 +144,50 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - not kept
      - not kept
 
+   * - r11
+     - pfe_channel
+     - GDS, full sign-off (20% load margin)
+     - +0.084
+     - 0.00
+     - +0.038
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 5.455e5 (cells)
+   * - r11
+     - achernar_pfe
+     - tree step reworked, four trials at global route, the last one routed, partial sign-off (slack, clocks, electrical)
+     - +0.923
+     - 0.00
+     - +0.001
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - r12
+     - pfe_channel
+     - GDS, full sign-off, SIGNOFF PASS (35% load margin)
+     - +0.046
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 545,577 (cells)
+   * - r12
+     - achernar_pfe
+     - GDS, full sign-off
+     - +1.073
+     - 0.00
+     - +0.071
+     - 0
+     - see record
+     - 8,826 synthesized
+     - see record
+
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
-``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``. Sign-off figures of
+``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
+``r11_tree_step_rework.rst``, ``r12_both_levels.rst``. Sign-off figures of
 the last full runs are in ``signoff.csv``.

@@ -6,19 +6,19 @@ achernar_pfe,bench_latency_cycles_ch1,32
 achernar_pfe,bench_latency_cycles_ch2,32
 achernar_pfe,bench_latency_cycles_ch3,32
 achernar_pfe,bench_samples_per_cycle,8
-achernar_pfe,cell_area_um2,299694
+achernar_pfe,cell_area_um2,302243
 achernar_pfe,core_area_um2,7.16573e+06
 achernar_pfe,die_area_um2,7.2208e+06
 achernar_pfe,excepted_endpoints,22
 achernar_pfe,exceptions,10
-achernar_pfe,hold_slack_ns,-0.965477
+achernar_pfe,hold_slack_ns,0.071417
 achernar_pfe,max_delays_ns,47.143
 achernar_pfe,period_ns,7.143
-achernar_pfe,power_mw,193.815
-achernar_pfe,setup_slack_ns,0.209101
+achernar_pfe,power_mw,192.723
+achernar_pfe,setup_slack_ns,1.07332
 achernar_pfe,synth_cells,8826
 achernar_pfe,timed_endpoints,14608
-achernar_pfe,wire_length_um,1.34571e+06
+achernar_pfe,wire_length_um,1.31611e+06
 pfe_channel,bench_cycles,6738
 pfe_channel,bench_latency_cycles,32
 pfe_channel,bench_latency_cycles_ch0,32

@@ -13,52 +13,51 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 
 ## Targets and results
 
-Both levels are built on the outline fixed at RTL freeze and routed to GDS, and each has had a full
-`signoff run`: the partition in run r07 (commit 1df612e records it) and the top in run r08 (the flow
-of commit 66a28b3). Neither is signed off; every open item stands in `signoff/pending` with its
-figure and cause. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func
-and shift modes at the slow, typical and fast corners.
+Both levels are built on the outline fixed at RTL freeze, routed to GDS, and have had a full
+`signoff run` with `--record`: the partition in run r12 (flow of commit 6ea3112) and the top in run
+r12 (the same flow). The partition is signed off (SIGNOFF PASS). The top's verdict is in the table
+below. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift
+modes at the slow, typical and fast corners. Figures of the project's own checks come from `make
+checks` on the r12 layouts and on the netlists and parasitics that sign-off wrote for them.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition setup +0.027 ns (slow), top +0.209 ns (slow); flat across both levels +0.027 ns | r07, r08 |
-| hold | no negative slack | partition met in both modes at every corner (worst +0.038 ns, shift fast); top -0.130 ns func (AXI registers into the rate counters), -0.965 ns shift (AXI inputs) | r07, r08 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r07 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r07, r08 (bench) |
-| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r07, r08 (`make check-layout`) |
-| partition utilization | about 52% | 51.8% (545,460 um2 of cells and 167,117 um2 of memories over the core) | r07 (`make check-layout`) |
-| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r08 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | setup at least 2.18 ns, hold at least 1.65 ns against the bare window, every lane at slow and fast | r08 (`make check-lane-slack`, `make check-integration-figures`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.37 to 1.38 ns / 0.392 ns on every lane | r08 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | 6.446 ns / 1.427 ns flat, 7.138 ns over the top's own registers (open) | r08 (`make check-clock-tree`) |
-| flat timing | no negative slack | setup met in both modes (func +0.027 ns slow, +1.780 ns fast); hold func -0.130 ns slow, -0.137 ns fast, shift -1.626 ns slow, -0.592 ns fast (open) | r08 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | two gates over: 200.9 in the band, 254.6 inside partition 0 (the kit's deck passes both) | r08 (`make check-antenna-strict`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r08 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r08 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r08 (`make check-four-state`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.059% (VDD) and 0.068% (VSS) at 38.97 mW; top 0.087% and 0.089% at 193.8 mW | r07, r08 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r07, r08 |
-| mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r07, r08 |
-| power | (figure) | partition 38.97 mW; top 193.8 mW with four partitions, each counted by its own run | r07, r08 |
-| DRC, LVS | no marker | 0 and clean at both levels; the partition's release run passed the kit's extra rules too | r07, r08 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (29 checks pass; open: one memory output's load); top SIGNOFF OPEN (27 checks pass; open: slack, clocks, electrical, levels) | r07, r08 |
+| clock | 140 MHz (7.143 ns) | partition setup +0.046 ns (slow); top +1.073 ns (slow); flat across both levels +0.046 ns | r12 |
+| hold | no negative slack | partition met in both modes at every corner (worst +0.033 ns, shift fast); top met in both modes at every corner (worst +0.071 ns, fast); flat -0.022 ns func fast (open) | r12 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r12 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r12 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r12 (`make check-layout`) |
+| partition utilization | about 52% | 51.8% | r12 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r12 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | every lane met at slow and fast (`make check-lane-slack`; figures in doc/integration.rst) | r12 |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.372 ns / 0.389 ns on every lane | r12 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 4.913 ns flat, 5.162 ns over the top's own registers (met); skew 0.934 ns flat (open) | r12 (`make check-clock-tree`) |
+| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.360 ns (slow), worst clock slew 107.9 ps (typical) | r12 |
+| flat timing | no negative slack | setup met (func +0.046 ns slow, +1.784 ns fast); hold func +0.229 ns slow, -0.022 ns fast (open); shift: see `signoff/pending` | r12 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | see `signoff/pending` | r12 (`make check-antenna-strict`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r12 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r12 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r12 (`make check-four-state`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.068% at 38.97 mW; top: see run record | r12 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r12 |
+| mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r12 |
+| DRC, LVS | no marker | partition 0 and clean; top: see run record | r12 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (30 checks); top: see run record | r12 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02. The partition meets timing in both modes at every corner and
-passes every check but one: a memory output drives 72 fF against its 64 fF limit, which a load
-margin in the partition's repair would close. Its release run (`signoff run --release`) fails on
-that item alone; the kit's extra DRC rules pass. The top's shorts and its IR hole are gone with the
-new floorplan, and its lclk trees meet their skew. The top stays open on its core_clk insertion,
-which the tree step misread by about 2 ns (it took the fast corner's early arrival with both corners
-loaded), on the AXI holds that the flow leaves to a one-corner session not yet built, on the shift
-holds into the AXI registers, and on the slew of the scan_mode net. Fixes for the insertion and for scan_mode
-were tried in runs r09 and r10. In r10, with the root stage set on the slow corner alone, the mean
-over the top's own registers came to 5.311 ns, within its band; the memory leads, still on the old
-measure, then missed hold by 1.06 ns and the scan_mode repeaters came out unrouted, so those
-changes are not in the flow yet. No ECO on the routed
-databases was kept: a scripted attempt on the r06 top restarted detailed routing over the whole
-block (98,000 violations after two passes) and was stopped.
+The RTL is frozen at commit 6be8b02. The partition is signed off. In the top, the tree step now
+takes every clock arrival at the slow corner alone, feeds the root stage through a strong driver
+and trunk repeaters, leads memories and clock-mux inputs by the nearest tree net at the target
+arrival within 400 um, builds the axi_clk tree in compact groups, repairs the axi clocks' paths in
+sessions of one corner each, and buffers scan_mode at placement. Run r12's sign-off of the top
+passed slack, clocks, electrical and levels, which were open in r08 (see the run record for the
+full verdict). Open against the project's own checks: the flat core_clk skew (0.934 ns against
+0.6 ns; the partition's own tree already spans 0.629 ns, and its flops land about 0.25 ns before
+the top's), one flat hold path at the fast corner (-0.022 ns, a partition output into the band,
+which the partition's Liberty view reads at +0.071 ns), and the items in `signoff/pending`. No ECO
+on the routed databases was kept: a scripted attempt on the r06 top restarted detailed routing over
+the whole block (98,000 violations after two passes) and was stopped.
 
 ## Own checks
 
