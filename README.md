@@ -14,9 +14,8 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 ## Targets and results
 
 Both levels are built on the outline fixed at RTL freeze, routed to GDS, and have had a full
-`signoff run` with `--record`: the partition in run r12 (flow of commit 6ea3112) and the top in run
-r12 (the same flow). The partition is signed off (SIGNOFF PASS). The top's verdict is in the table
-below. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift
+`signoff run` with `--record`: both in run r12 (flow of commit 6ea3112). Both print SIGNOFF PASS
+(partition 30 checks, top 31 checks, both modes, every corner). Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift
 modes at the slow, typical and fast corners. Figures of the project's own checks come from `make
 checks` on the r12 layouts and on the netlists and parasitics that sign-off wrote for them.
 
@@ -33,16 +32,17 @@ checks` on the r12 layouts and on the netlists and parasitics that sign-off wrot
 | lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.372 ns / 0.389 ns on every lane | r12 (`make check-clock-tree`) |
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 4.913 ns flat, 5.162 ns over the top's own registers (met); skew 0.934 ns flat (open) | r12 (`make check-clock-tree`) |
 | AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.360 ns (slow), worst clock slew 107.9 ps (typical) | r12 |
-| flat timing | no negative slack | setup met (func +0.046 ns slow, +1.784 ns fast); hold func +0.229 ns slow, -0.022 ns fast (open); shift: see `signoff/pending` | r12 (`make check-flat-timing`) |
+| flat timing | no negative slack | setup met in both modes (func +0.046 ns slow, +1.784 ns fast; shift +18.44 ns slow, +25.29 ns fast); hold func +0.229 ns slow, -0.022 ns fast; shift -0.276 ns slow, -0.111 ns fast, lane pins into the lane capture flops (open) | r12 (`make check-flat-timing`) |
 | antennas, strict deck on the top's GDS | ratio at most 200 | see `signoff/pending` | r12 (`make check-antenna-strict`) |
 | TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r12 (`make check-tm2-spacing`) |
 | scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r12 (`make check-scan-shift`) |
 | four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r12 (`make check-four-state`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.068% at 38.97 mW; top: see run record | r12 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.068% (0.82 mV) at 38.97 mW; top 0.098% (1.18 mV) at 192.7 mW | r12 |
 | coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r12 |
 | mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r12 |
-| DRC, LVS | no marker | partition 0 and clean; top: see run record | r12 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (30 checks); top: see run record | r12 |
+| power | (figure) | partition 38.97 mW; top 192.7 mW with four partitions, each counted by its own run | r12 |
+| DRC, LVS | no marker | 0 and clean at both levels | r12 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks, levels included) | r12 |
 
 ## Status
 
@@ -51,10 +51,10 @@ takes every clock arrival at the slow corner alone, feeds the root stage through
 and trunk repeaters, leads memories and clock-mux inputs by the nearest tree net at the target
 arrival within 400 um, builds the axi_clk tree in compact groups, repairs the axi clocks' paths in
 sessions of one corner each, and buffers scan_mode at placement. Run r12's sign-off of the top
-passed slack, clocks, electrical and levels, which were open in r08 (see the run record for the
-full verdict). Open against the project's own checks: the flat core_clk skew (0.934 ns against
-0.6 ns; the partition's own tree already spans 0.629 ns, and its flops land about 0.25 ns before
-the top's), one flat hold path at the fast corner (-0.022 ns, a partition output into the band,
+passes every check, slack, clocks, electrical and levels among them, which were open in r08. Open
+against the project's own checks: the flat core_clk skew (0.934 ns against
+0.6 ns; the partition's sign-off reads its own skew at 0.629 ns, and its flops land about 0.3 ns
+before the top's), one flat hold path at the fast corner (-0.022 ns, a partition output into the band,
 which the partition's Liberty view reads at +0.071 ns), and the items in `signoff/pending`. No ECO
 on the routed databases was kept: a scripted attempt on the r06 top restarted detailed routing over
 the whole block (98,000 violations after two passes) and was stopped.
