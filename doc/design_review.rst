@@ -155,7 +155,8 @@ Review of the first full pass
 The first full pass, the routed partition and top of runs r04 to r06, was reviewed in the same way
 against the requirements, the plan and the layouts' timing reports. It added five cases (R3-1 to
 R3-5). The fixes are in the constraints, the flow and the own checks, and the last column gives
-the run on the frozen outline that judged each one (partition r07, top r08) and its outcome.
+the runs on the frozen outline that judged each one (partition r07 and r12, top r08 and r12) and
+their outcome.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +184,17 @@ the run on the frozen outline that judged each one (partition r07, top r08) and 
      - high
      - ``scan_en`` is left free in the shift mode with the test input budget, so shift and capture are
        timed together at 40 ns, and the flow repairs the enable's tree.
-     - r07: the partition's shift setup and hold pass at every corner. r08: the top's shift hold
-       misses by 0.965 ns on the AXI inputs (open)
+     - r07, r12: the partition's shift setup and hold pass at every corner. r08: the top's shift
+       hold missed by 0.965 ns on the AXI inputs; r12: the top's shift hold passes at every corner
+       (+0.071 ns at fast)
    * - R3-3
      - ``at_mean_arrival`` counts from the top's own core_clk registers, not the flat population, so
        the correlator budget's 0.25 ns widening holds only if that mean also lies within
        5.1 +/- 0.25 ns.
      - medium
      - The clock-tree script holds that mean to the same band, besides the flat mean and skew.
-     - clock-tree script (figure ``core_clk_budget_mean_insertion_ns``): 7.138 ns in r08 (open)
+     - clock-tree script (figure ``core_clk_budget_mean_insertion_ns``): 7.138 ns in r08; 5.162 ns
+       in r12 (met)
    * - R3-4
      - The core_clk tree misses both targets in run r06: flat mean insertion 4.116 ns against
        5.1 +/- 0.25 ns and skew 0.918 ns against 0.6 ns. The root stage was set on the mean of the
@@ -200,8 +203,9 @@ the run on the frozen outline that judged each one (partition r07, top r08) and 
      - The root stage is set on the top's own registers, and each partition's clock pin is fed from
        the port by a chain of its own, early by the partition's mean insertion as its timing view
        gives it, so that the partitions' registers land on the same mean.
-     - clock-tree script: r08 reads 6.446 ns flat mean and 1.427 ns skew (open); the tree step read
-       the fast corner's early arrival, see runs r08 and r09
+     - clock-tree script: r08 read 6.446 ns flat mean and 1.427 ns skew; the tree step read the
+       fast corner's early arrival (runs r08 to r10). r12, with every arrival at the slow corner:
+       4.913 ns flat mean (met), 0.934 ns skew (open: the partition's own skew is 0.629 ns)
    * - R3-5
      - In shift mode the lane chains shift 1.4 ns and the AXI chain 4.6 ns after the core_clk mean,
        because each test clock mux takes core_clk at the tree's mean and adds its own tree behind it.
@@ -209,5 +213,7 @@ the run on the frozen outline that judged each one (partition r07, top r08) and 
      - high
      - The core_clk input of each test clock mux is taken at a point of the core_clk tree matched to
        the tree behind the mux, and the flow repairs hold in shift mode too.
-     - r07: the partition's shift hold passes (lane chain at the core_clk mean). r08: the top's AXI
-       chain misses hold in shift by 0.965 ns (open)
+     - r07, r12: the partition's shift hold passes (lane chain at the core_clk mean). r08: the top's
+       AXI chain missed hold in shift by 0.965 ns; r12: the top passes shift hold and port skew
+       (0.485 ns against 1.2 ns). Flat timing in shift still misses hold on the lane pins by
+       0.276 ns at slow (open)
