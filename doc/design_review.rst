@@ -205,7 +205,8 @@ their outcome.
        gives it, so that the partitions' registers land on the same mean.
      - clock-tree script: r08 read 6.446 ns flat mean and 1.427 ns skew; the tree step read the
        fast corner's early arrival (runs r08 to r10). r12, with every arrival at the slow corner:
-       4.913 ns flat mean (met), 0.934 ns skew (open: the partition's own skew is 0.629 ns)
+       4.913 ns flat mean (met), 0.934 ns skew (open: the partitions' flops land 0.31 ns before the
+       top's)
    * - R3-5
      - In shift mode the lane chains shift 1.4 ns and the AXI chain 4.6 ns after the core_clk mean,
        because each test clock mux takes core_clk at the tree's mean and adds its own tree behind it.

@@ -115,10 +115,12 @@ from a ``--only slack,clocks,electrical,parasitics,levels`` run on the same layo
 
 What is left and why:
 
-- Flat core_clk skew, 0.934 ns: the partition's sign-off reads its own skew at 0.629 ns, above
-  the 0.6 ns target before the top adds anything, and the partitions' flops land about 0.3 ns
-  before the top's (the feeds' target counts from the slow view's insertion, 1.78 ns). A tighter
-  partition tree and a later feed are the next step; neither was run.
+- Flat core_clk skew, 0.934 ns (flops from 4.538 to 5.472 ns at slow, ``make
+  check-integration-figures``): the partitions' flops span 0.550 ns in place and their mean,
+  4.854 ns, lies 0.31 ns before the top's 5.162 ns; the top's own flops span 0.693 ns. The feeds
+  count from the slow view's insertion (1.78 ns), which the flat netlist reads about 0.3 ns shorter.
+  A later feed of the partitions' pins and tighter leaves at the top are the next step; neither
+  was run.
 - Flat hold -0.022 ns at fast, a partition output into the band: the partition's fast Liberty view
   reads this path 0.093 ns better than the flat netlist with both parasitics does.
 - Flat shift hold on the lane pins: in shift the lane capture flops take core_clk through the

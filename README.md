@@ -53,8 +53,8 @@ arrival within 400 um, builds the axi_clk tree in compact groups, repairs the ax
 sessions of one corner each, and buffers scan_mode at placement. Run r12's sign-off of the top
 passes every check, slack, clocks, electrical and levels among them, which were open in r08. Open
 against the project's own checks: the flat core_clk skew (0.934 ns against
-0.6 ns; the partition's sign-off reads its own skew at 0.629 ns, and its flops land about 0.3 ns
-before the top's), one flat hold path at the fast corner (-0.022 ns, a partition output into the band,
+0.6 ns; the partitions' flops span 0.550 ns in place and land 0.31 ns before the top's, whose
+own flops span 0.693 ns), one flat hold path at the fast corner (-0.022 ns, a partition output into the band,
 which the partition's Liberty view reads at +0.071 ns), and the items in `signoff/pending`. No ECO
 on the routed databases was kept: a scripted attempt on the r06 top restarted detailed routing over
 the whole block (98,000 violations after two passes) and was stopped.
