@@ -9,12 +9,65 @@ pins. Clock, resets, AXI4-Lite and scan enter on the west edge. These notes are 
 ADC bank, the correlator and the chip. What the ports and registers do is in the Achernar-PFE
 interface, and the function in the Achernar-PFE specification.
 
-The block is not signed off. The figures below come from the runs on the outline fixed at RTL
-freeze: the partition of run r07 and the top of run r08, both with extracted parasitics, 5% derates
-and the constraints of ``flow/``. Each table names the run and the command that made it. Figures
+Both levels are signed off in run r12 (``signoff run``: SIGNOFF PASS at the partition and at the
+top). The section Run r12 below gives the figures of the signed-off layouts that bear on
+integration. The sections after it are those of the first pass on the frozen outline, the partition
+of run r07 and the top of run r08, and were not redone for r12: where they differ, the section Run
+r12 holds. All come with extracted parasitics, 5% derates and the constraints of ``flow/``. Each table names the run and the command that made it. Figures
 marked ``check-integration-figures`` or ``check-lane-slack`` were taken by those make targets on the
 netlists and parasitics of the r07 and r08 sign-off runs, flat across both levels. Figures marked
 ``check-layout-figures`` were read from the r07 and r08 databases.
+
+Run r12
+=======
+
+Flat across both levels on the netlists and parasitics of the r12 sign-off runs, at the slow corner
+(1.08 V, 125 C), by ``make check-integration-figures``, ``make check-clock-tree`` and ``make
+check-lane-slack``; slack and clock figures of the block by its ``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r12, slow
+   * - core_clk mean insertion, flat
+     - 4.913 ns (4.538 to 5.472 ns, skew 0.934 ns)
+   * - core_clk mean insertion, the top's own registers
+     - 5.162 ns (4.780 to 5.472 ns, skew 0.693 ns)
+   * - core_clk mean insertion, the partitions' registers
+     - 4.854 ns (4.538 to 5.088 ns, skew 0.550 ns)
+   * - partition core_clk pins
+     - u_channel0 3.393 ns, u_channel1 3.251 ns, u_channel2 3.064 ns, u_channel3 3.096 ns
+   * - delay line memories' clock pins ahead of the flat mean
+     - -0.206 to 0.935 ns, 0.520 ns on average
+   * - axi_clk divider's clock pin
+     - 3.473 ns (1.439 ns ahead of the flat mean)
+   * - axi_clk mean insertion
+     - 5.191 ns (4.982 to 5.551 ns)
+   * - ``axi_clk_out`` at its pin
+     - 5.166 ns, 0.004 ns after the top's core_clk mean
+   * - lclk0 to lclk3 insertion / skew
+     - 1.372 ns / 0.389 ns on every lane
+   * - lane capture slack against the bare window
+     - setup 2.255 ns, hold 1.663 ns on every lane (fast: 2.184 ns, 2.007 ns)
+   * - correlator ports, setup / hold at the correlator's flops
+     - corr0 2.378 / 1.207 ns, corr1 1.830 / 0.849 ns, corr2 2.266 / 1.119 ns, corr3 2.352 / 0.775 ns
+   * - AXI4-Lite inputs, setup / hold
+     - 1.587 / 1.220 ns
+   * - AXI4-Lite outputs, setup / hold
+     - 4.729 / 0.442 ns
+   * - block sign-off, worst slack
+     - setup +1.073 ns (slow), hold +0.071 ns (fast), both modes; axi_clk port skew 0.360 ns; worst
+       clock slew 107.9 ps (typical)
+   * - static IR drop
+     - 0.098% on VDD (1.18 mV) and 0.095% on VSS at 192.7 mW
+   * - partition sign-off, worst slack
+     - setup +0.046 ns (slow), hold +0.033 ns (shift, fast); IR 0.068% at 38.97 mW
+
+The flat core_clk skew misses its 0.6 ns target, and flat timing finds hold misses that the block's
+views do not show: -0.022 ns at fast from ``u_channel3/evt_lost`` into ``g_band[3].event_stage[2]``,
+and in shift mode -0.276 ns at slow on the lane pins into the partitions' lane capture flops. Both
+stand in the project's pending list.
 
 Block
 =====

@@ -28,7 +28,7 @@ checks` on the r12 layouts and on the netlists and parasitics that sign-off wrot
 | outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r12 (`make check-layout`) |
 | partition utilization | about 52% | 51.8% | r12 (`make check-layout`) |
 | channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r12 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | every lane met at slow and fast (`make check-lane-slack`; figures in doc/integration.rst) | r12 |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.184 ns, hold at least 1.663 ns against the bare window, every lane at slow and fast | r12 (`make check-lane-slack`) |
 | lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.372 ns / 0.389 ns on every lane | r12 (`make check-clock-tree`) |
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 4.913 ns flat, 5.162 ns over the top's own registers (met); skew 0.934 ns flat (open) | r12 (`make check-clock-tree`) |
 | AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.360 ns (slow), worst clock slew 107.9 ps (typical) | r12 |
