@@ -134,3 +134,7 @@ tree step gained code that only the top's settings switch on (see the partition 
 
 Picture: ``runs/achernar_pfe_final.png`` (cell density; partitions blue, delay line memories
 green).
+
+``make pin-order`` on the r12 top placement wrote the same south and north pin orders as
+``doc/pin_order.rst`` ("No pin moved" against it); the committed file, which lists the moves since
+the order issued at freeze, was kept.
