@@ -8,7 +8,8 @@
 # so that the top's flops, the partitions and the divider keep their order at every
 # corner: in run r11's trial seven delay cells put the axi_clk flops 1.1 ns behind
 # the core_clk flops at slow and 0.5 ns ahead of them at fast. Every arrival is taken
-# at the slow corner alone.
+# at the slow corner alone, and each lead takes the tree net nearest its target arrival
+# whose driver lies within 400 um of the pin.
 CLOCK_LEADS_achernar_pfe = */u_macro/A_CLK 0.5 */u_macro/B_CLK 0.5 \
   u_clock_reset/u_axi_clock_mux/u_mux/A1 through:axi_clk *_gate/u_gate/CLK ungated
 BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf_16" \
@@ -20,7 +21,8 @@ BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf
 # divider is a core_clk scan flop, which the port skew limit holds within 1.2 ns of the
 # mean; a lead capped at 1.0 ns put the axi_clk flops 0.76 ns late at slow in run
 # r11's trial and broke the reset's removal check from core_clk by 0.41 ns, so the
-# lead stays whole and the divider's own shift skew is left open.
+# lead stays whole and the divider is listed as a clock offset in the top's sign-off
+# configuration.
 PARTITION_INSERTION = $(TOP_VIEWS_DIR)/pfe_channel_slow.insertion
 TOP_VIEWS_DIR = $(FLOW_BUILD)/pfe_channel/views_final
 BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $$$$2}' $(PARTITION_INSERTION)) \
