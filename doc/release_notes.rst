@@ -22,7 +22,8 @@ Runs and verdicts
      - SIGNOFF PASS: 30 checks pass
    * - pfe_channel
      - r12, ``signoff run --release``
-     - RELEASE_PFE
+     - SIGNOFF PASS: 31 checks pass. Its notes say that the kit's extra DRC rules were not run
+       (a release of over 10,000 cells) and that density was not checked
    * - achernar_pfe
      - r12, full sign-off with ``--record``
      - SIGNOFF PASS: 31 checks pass, levels among them

@@ -138,3 +138,16 @@ green).
 ``make pin-order`` on the r12 top placement wrote the same south and north pin orders as
 ``doc/pin_order.rst`` ("No pin moved" against it); the committed file, which lists the moves since
 the order issued at freeze, was kept.
+
+Release runs
+------------
+
+``signoff run signoff/pfe_channel.toml --release --out build/signoff/release_pfe_channel`` on the
+r12 partition::
+
+   SIGNOFF PASS pfe_channel: 31 passed; not applicable: frozen, levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+
+The kit's extra DRC rules were therefore not run at either release; the notes of the first pass,
+which said a release runs them, were wrong on that point.
