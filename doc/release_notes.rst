@@ -140,7 +140,8 @@ own checks and the plan, with the reasons the rows give:
 - ``core_clk_insertion``: the flat mean and the top's own mean are within 5.1 +/- 0.25 ns; the flat
   skew is 0.934 ns against 0.6 ns (partitions' flops 0.31 ns before the top's, the top's own flops
   spanning 0.693 ns).
-- ``antenna_strict``: ANTENNA_STRICT
+- ``antenna_strict``: under the strict antenna deck four gates exceed 200: three in the band at
+  203.2, 205.9 and 218.7, and one inside partition 0 at 254.6; the kit's deck passes all four.
 - ``partition_cells``: 37,613 synthesized cells against the planned 18,000.
 
 The testbench keeps no pending row.

@@ -151,3 +151,16 @@ r12 partition::
 
 The kit's extra DRC rules were therefore not run at either release; the notes of the first pass,
 which said a release runs them, were wrong on that point.
+
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` on the r12 top GDS (about 30 minutes)::
+
+   FIGURE antenna_strict_Ant.b_Metal3_markers 8, worst cumulative ratio 254.6
+   ANTENNA-STRICT FAIL: 40 markers over 31 rules
+
+Four gates, each counted on every metal from Metal3 up: three in the band, at (120.6, 1017.6) um
+with a cumulative ratio of 203.2, at (4685.3, 1075.3) um with 205.9 and at (1625.5, 1075.3) um with
+218.7, and one inside partition 0 at (1161.6, 78.5) um, near its south lane pins, with 254.6 (the
+same figure as in r08). The kit's own deck passes all four (sign-off's antenna check).

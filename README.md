@@ -33,7 +33,7 @@ checks` on the r12 layouts and on the netlists and parasitics that sign-off wrot
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 4.913 ns flat, 5.162 ns over the top's own registers (met); skew 0.934 ns flat (open) | r12 (`make check-clock-tree`) |
 | AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.360 ns (slow), worst clock slew 107.9 ps (typical) | r12 |
 | flat timing | no negative slack | setup met in both modes (func +0.046 ns slow, +1.784 ns fast; shift +18.44 ns slow, +25.29 ns fast); hold func +0.229 ns slow, -0.022 ns fast; shift -0.276 ns slow, -0.111 ns fast, lane pins into the lane capture flops (open) | r12 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | see `signoff/pending` | r12 (`make check-antenna-strict`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | four gates over: 203.2, 205.9 and 218.7 in the band, 254.6 inside partition 0 (the kit's deck passes all four; open) | r12 (`make check-antenna-strict`) |
 | TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r12 (`make check-tm2-spacing`) |
 | scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r12 (`make check-scan-shift`) |
 | four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r12 (`make check-four-state`) |
