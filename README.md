@@ -14,9 +14,10 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 ## Targets and results
 
 Both levels are built on the outline fixed at RTL freeze, routed to GDS, and have had a full
-`signoff run` with `--record`: both in run r12 (flow of commit 6ea3112). Both print SIGNOFF PASS
-(partition 30 checks, top 31 checks, both modes, every corner). Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift
-modes at the slow, typical and fast corners. Figures of the project's own checks come from `make
+`signoff run` with `--record`, both in run r12 (flow of commit 6ea3112). Both print SIGNOFF PASS
+(partition 30 checks, top 31 checks, both modes, every corner), and the partition's release run
+passes too. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and
+shift modes at the slow, typical and fast corners. Figures of the project's own checks come from `make
 checks` on the r12 layouts and on the netlists and parasitics that sign-off wrote for them.
 
 | target | requirement | measured | run |
@@ -115,7 +116,8 @@ unconnected supply), the floorplan and scan check, the bad-input tests of both c
 the default 4 threads. `make place` places both levels, and `make bench` runs the bench alone.
 
 `make signoff` builds both levels from the committed files to GDS, runs `signoff run` on the
-partition and then on the top, and the own checks. In this pass the partition took about 1 hour from
-synthesis to GDS (placement on 4 threads, the rest on 8) and 12 minutes of sign-off; the top about
-40 minutes to GDS and 70 minutes of sign-off on 8 threads. A clean `make signoff` was not run end to
-end; it is not part of the landing check.
+partition and then on the top, and the own checks. In run r12 the partition took about 37 minutes
+from the clock tree to GDS (its placement, about 25 minutes on 4 threads, was that of r07) and 12
+minutes of sign-off; the top about 55 minutes from the floorplan to GDS and about 70 minutes of
+sign-off, on 8 threads; `make checks` about 20 minutes, and the strict antenna deck 30 more. A clean
+`make signoff` was not run end to end; it is not part of the landing check.
