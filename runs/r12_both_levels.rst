@@ -117,8 +117,10 @@ What is left and why:
 
 - Flat core_clk skew, 0.934 ns (flops from 4.538 to 5.472 ns at slow, ``make
   check-integration-figures``): the partitions' flops span 0.550 ns in place and their mean,
-  4.854 ns, lies 0.31 ns before the top's 5.162 ns; the top's own flops span 0.693 ns. The feeds
-  count from the slow view's insertion (1.78 ns), which the flat netlist reads about 0.3 ns shorter.
+  4.854 ns, lies 0.31 ns before the top's 5.162 ns; the top's own flops span 0.693 ns. The top's own
+  flops came out of extraction 0.21 ns later than the tree step's estimate (4.948 ns), while the
+  partitions' pins landed near their targets (3.06 to 3.39 ns against 3.17 ns), and the partitions'
+  insertion reads about 1.65 ns flat against the 1.78 ns of their slow view.
   A later feed of the partitions' pins and tighter leaves at the top are the next step; neither
   was run.
 - Flat hold -0.022 ns at fast, a partition output into the band: the partition's fast Liberty view
