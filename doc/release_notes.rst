@@ -5,7 +5,7 @@ Achernar-PFE release notes
 Release 1.0 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
 1,201.68 um, partition 1,483.20 x 942.68 um), built by the flow of commit 6ea3112 in run r12. Both
-levels print SIGNOFF PASS in a full ``signoff run``. These notes say what the release is, which runs
+levels print SIGNOFF PASS in a full ``signoff run`` and in ``signoff run --release``. These notes say what the release is, which runs
 its figures come from, and what the project's own checks leave open.
 
 Runs and verdicts
@@ -29,7 +29,8 @@ Runs and verdicts
      - SIGNOFF PASS: 31 checks pass, levels among them
    * - achernar_pfe
      - r12, ``signoff run --release``
-     - RELEASE_TOP
+     - SIGNOFF PASS: 32 checks pass, record among them. Its notes say that the kit's extra DRC rules
+       were not run (a release of over 10,000 cells) and that density was not checked
 
 Figures
 =======

@@ -151,6 +151,13 @@ r12 partition::
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
    note: density was not checked
 
+``signoff run signoff/achernar_pfe.toml --release --out build/signoff/release_achernar_pfe`` on the
+r12 top::
+
+   SIGNOFF PASS achernar_pfe: 32 passed; not applicable: frozen, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+
 The kit's extra DRC rules were therefore not run at either release; the notes of the first pass,
 which said a release runs them, were wrong on that point.
 

@@ -15,8 +15,8 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 
 Both levels are built on the outline fixed at RTL freeze, routed to GDS, and have had a full
 `signoff run` with `--record`, both in run r12 (flow of commit 6ea3112). Both print SIGNOFF PASS
-(partition 30 checks, top 31 checks, both modes, every corner), and the partition's release run
-passes too. Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and
+(partition 30 checks, top 31 checks, both modes, every corner), and both pass `signoff run
+--release` (whose notes say the kit's extra DRC rules are not run for a block of this size). Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and
 shift modes at the slow, typical and fast corners. Figures of the project's own checks come from `make
 checks` on the r12 layouts and on the netlists and parasitics that sign-off wrote for them.
 
