@@ -4,9 +4,10 @@ Achernar-PFE release notes
 
 Release 1.0 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
-1,201.68 um, partition 1,483.20 x 942.68 um), built by the flow of commit 6ea3112 in run r12. Both
-levels print SIGNOFF PASS in a full ``signoff run`` and in ``signoff run --release``. These notes say what the release is, which runs
-its figures come from, and what the project's own checks leave open.
+1,201.68 um, partition 1,483.20 x 942.68 um), built by the flow of commit 6ea3112 in run r12.
+Both levels print SIGNOFF PASS in a full ``signoff run`` and in ``signoff run --release``. These
+notes say what the release is, which runs its figures come from, and what the project's own checks
+leave open.
 
 Runs and verdicts
 =================

@@ -166,7 +166,7 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - not kept
    * - r12
      - pfe_channel
-     - GDS, full sign-off, SIGNOFF PASS (35% load margin)
+     - GDS, full sign-off, SIGNOFF PASS (35% load margin); release run SIGNOFF PASS
      - +0.046
      - 0.00
      - +0.033
@@ -176,14 +176,14 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 545,577 (cells)
    * - r12
      - achernar_pfe
-     - GDS, full sign-off
+     - GDS, full sign-off, SIGNOFF PASS; release run SIGNOFF PASS
      - +1.073
      - 0.00
      - +0.071
      - 0
-     - see record
+     - 0
      - 8,826 synthesized
-     - see record
+     - 302,243 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
