@@ -98,3 +98,6 @@ at slow, within 5.1 +/- 0.25 ns (r08: 7.138 ns). The three misses left, and thei
 Global route's estimate read the core_clk mean at 5.52 ns (the tree step's placement estimate
 4.96 ns, sign-off 5.158 ns): the platform's layer values read clock wires slower than the kit's
 extraction, as r08 saw.
+
+No picture was kept of the routed trial: run r12 rebuilt the top in the same folder, and its
+picture (``runs/achernar_pfe_final.png``) shows the same floorplan and placement scheme.
