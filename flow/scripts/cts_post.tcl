@@ -344,11 +344,13 @@ foreach {pattern lead} $::env(CLOCK_LEADS) {
     set mean [::cts_post_mean_register_arrival $clock]
     if {[string match "through:*" $lead]} {
       # A test clock mux's input: in test mode the other clock's tree behind the mux
-      # carries this clock, so the pin leads by that tree's depth from the mux output.
-      set other [string range $lead 8 end]
+      # carries this clock, so the pin leads by that tree's depth from the mux output,
+      # and by a further lead in ns if one follows the clock (through:CLOCK:LEAD).
+      lassign [split [string range $lead 8 end] :] other extra
+      if {$extra eq ""} { set extra 0.0 }
       set output [get_pins -of_objects [get_cells -of_objects $sta_pin] -filter "direction == output"]
       set depth [expr {[::cts_post_mean_register_arrival $other] - [::cts_post_arrival $output]}]
-      set target [expr {$mean - $depth}]
+      set target [expr {$mean - $depth - $extra}]
     } elseif {$lead eq "ungated"} {
       # A clock gate's pin: its flops are late of the free ones by the gate's delay, so
       # the pin leads by that difference.

@@ -4,7 +4,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_DB)
+# NO DRIVING CELLS
+# write_timing_model counts a driving cell on a clock pin into every arc of the model,
+# and set_drive 0 below does not replace one. Run r12's views so carried the SDC's
+# sg13g2_buf_4 into the 142 fF clock pin net: 0.11 ns at slow in every arc and in the
+# insertion below, against the partition's own tree in flat timing (1.774 ns against
+# 1.652 ns), which hid a hold miss at the fast corner from the top. set_driving_cell
+# is a no-op while the SDC is read, then restored.
+rename ::set_driving_cell ::write_views_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
+rename ::set_driving_cell {}
+rename ::write_views_set_driving_cell ::set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(VIEWS_SPEF)]} {
