@@ -29,6 +29,11 @@ BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $
   u_clock_reset/divider_q*/CLK follow:axi_clk" \
   CLOCK_FEED_CELL=sg13g2_buf_8 CLOCK_FEED_DELAY_CELL=sg13g2_buf_4 CLOCK_FEED_STEP_UM=400 \
   CLOCK_FEED_OFFSET_UM=5.5
+# Once placed, the fed pins are trimmed to the flop mean of that moment, their chains
+# estimated at the wire values that run r12's extraction gave them (0.73 ohm and
+# 0.12 fF per um; flow/scripts/cts_post.tcl, FEED TRIM). A clock gate that no tree
+# net brings to its target gets delay cells ahead of it.
+BACKEND_VARS_achernar_pfe += CLOCK_FEED_RC="0.73e-3 0.12e-3" CLOCK_LEAD_PAD_CELL=sg13g2_buf_4
 # The two-corner sessions leave the axi clocks' paths to sessions with one corner
 # loaded, slow then fast (flow/achernar_pfe/flow_axi.sdc says why).
 FLOW_EXTRA_SDC_achernar_pfe = $(CURDIR)/flow/achernar_pfe/flow_axi.sdc

@@ -83,6 +83,20 @@ proc ::cts_post_drop_unloaded {net keep} {
   }
 }
 
+# Takes out the buffer that drives a pin and nothing else, the pin going back to the
+# buffer's input net.
+proc ::cts_post_unbuffer {iterm} {
+  set out_net [$iterm getNet]
+  set cell [[$out_net getFirstOutput] getInst]
+  if {[llength [$out_net getITerms]] != 2} { error "cts_post: [$cell getName] drives more than one pin" }
+  set in_net [[$cell findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $in_net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+  estimate_parasitics -placement
+}
+
 set block [ord::get_db_block]
 
 # GENERATED CLOCK TREES
@@ -289,7 +303,7 @@ if {[info exists ::env(CLOCK_FEEDS)] && $::env(CLOCK_FEEDS) ne ""} {
         if {$cap ne ""} { set insertion [expr {min($insertion, $cap)}] }
       }
       set target [expr {[::cts_post_mean_register_arrival $clock] - $insertion}]
-      lappend feeds [list $sta_pin $clock $target]
+      lappend feeds [list $sta_pin $clock $target $insertion]
     }
   }
   foreach feed $feeds {
@@ -453,8 +467,29 @@ foreach entry $lead_pins {
     estimate_parasitics -placement
   }
   set after [::cts_post_arrival $sta_pin]
-  puts [format "CLOCK-LEAD: %s clock %s target %.3f before %.3f after %.3f net %s" \
-    $pin_name $clock $target $before $after [$chosen getName]]
+  # With CLOCK_LEAD_PAD_CELL, a pin that no tree net brings to its target, early, gets
+  # cells of that kind ahead of it, one at a time, while each brings it nearer. In run
+  # r12 the clock gate of a register bus stage had no later net within reach and
+  # stayed 0.21 ns early; its 54 flops were the top's earliest by 0.17 ns.
+  set pads 0
+  if {[info exists ::env(CLOCK_LEAD_PAD_CELL)] && $::env(CLOCK_LEAD_PAD_CELL) ne ""} {
+    while {$pads < 8 && $after < $target} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
+        -buffer_cell $::env(CLOCK_LEAD_PAD_CELL) -location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] \
+        -buffer_name "clock_lead_pad" -net_name "clock_lead_pad"
+      estimate_parasitics -placement
+      set padded [::cts_post_arrival $sta_pin]
+      if {abs($padded - $target) >= abs($after - $target)} {
+        ::cts_post_unbuffer $iterm
+        break
+      }
+      set after $padded
+      incr pads
+    }
+  }
+  puts [format "CLOCK-LEAD: %s clock %s target %.3f before %.3f after %.3f net %s pads %d" \
+    $pin_name $clock $target $before $after [$chosen getName] $pads]
 }
 
 # BALANCED PINS
@@ -547,12 +582,132 @@ if {[info exists ::env(CLOCK_LEAF_MAX_UM)] && $::env(CLOCK_LEAF_MAX_UM) ne ""} {
         insert_buffer -net [get_full_name [get_nets -of_objects [lindex $far 0 2]]] \
           -load_pins [lmap f $far { lindex $f 2 }] -buffer_cell $::env(CLOCK_FEED_CELL) -location [list $cx $cy] \
           -buffer_name "clock_far_$split" -net_name "clock_far_$split"
-        puts [format "CLOCK-FAR: %s %d sinks %s of the driver, buffered at (%.0f, %.0f)" $name [llength $far] $side $cx $cy]
+        # The new buffer takes its input from the net ahead of the leaf's driver where
+        # that net has room, so that the far sinks keep the leaf's depth: behind the
+        # leaf's driver, run r12's far sinks came 0.17 to 0.31 ns after the top's mean,
+        # the latest of its flops.
+        set far_pin [sta::sta_to_db_pin [lindex $far 0 2]]
+        set far_buffer [[[$far_pin getNet] getFirstOutput] getInst]
+        set leaf_driver [[$net getFirstOutput] getInst]
+        set leaf_input [$leaf_driver findITerm A]
+        # Where that net is full, a free tree net of the same arrival takes it, the
+        # nearest to the sinks, 0.05 ns of arrival weighing as much as the leaf limit
+        # of wire (at 100 um, the buffer of a far sink nearby, one stage late, won).
+        set sibling ""
+        if {$leaf_input ne "NULL" && [string match "sg13g2_buf*" [[$leaf_driver getMaster] getName]]} {
+          set parent [$leaf_input getNet]
+          if {$parent ne "NULL" && [llength [$parent getITerms]] >= 8} {
+            set wanted [::cts_post_arrival [get_pins "[$leaf_driver getName]/A"]]
+            set best_cost 1e30
+            set best ""
+            if {$wanted ne "" && ![::cts_post_gated $net]} {
+              dict for {other other_info} [::cts_post_tree_nets [get_property $clock full_name]] {
+                lassign $other_info other_arrival ox oy other_loads other_gated
+                set candidate [$block findNet $other]
+                if {$other_gated || $candidate eq "NULL" || [llength [$candidate getITerms]] >= 8} { continue }
+                set cost [expr {abs($other_arrival - $wanted) / 0.05 + \
+                  (abs($ox - $cx * $dbu) + abs($oy - $cy * $dbu)) / double($limit)}]
+                if {$cost < $best_cost} { set best_cost $cost; set best $candidate }
+              }
+            }
+            set parent $best
+          }
+          if {$parent ne "" && $parent ne "NULL"} {
+            set far_input [$far_buffer findITerm A]
+            $far_input disconnect
+            $far_input connect $parent
+            estimate_parasitics -placement
+            set sibling " from [$parent getName]"
+          }
+        }
+        puts [format "CLOCK-FAR: %s %d sinks %s of the driver, buffered at (%.0f, %.0f)%s" $name [llength $far] $side $cx $cy $sibling]
         incr split
       }
     }
   }
   estimate_parasitics -placement
+}
+
+# FEED TRIM
+# The fed chains' delay cells are placed on one spot and legalization spreads them:
+# in run r12 each came out about 8.5 ps slower than the estimate it was counted
+# with, and the leads, balanced pins and far-sink buffers moved the flop mean after
+# the chains were built, so that the partitions' pins landed from 0.05 to 0.34 ns
+# ahead of the top's flop mean. Once everything is placed and legalized, each fed pin
+# is measured again against the flop mean of that moment, and loses the delay cell
+# ahead of it while late, or gains one while early, as long as each step brings it
+# nearer. The flop mean is taken with the level's clock wire estimate, which read run
+# r12's mean within 0.011 ns of extraction. The pins are taken with CLOCK_FEED_RC
+# (ohm and farad per um, in the units of set_wire_rc): the chains' long wires run on
+# Metal3 under the tree's non-default rule, whose doubled spacing gave them about
+# 0.73 ohm and 0.12 fF per um in run r12's extraction, against the Metal4 estimate's
+# 0.63 ohm and 0.166 fF; with the estimate, the pins behind more repeaters read up to
+# 0.17 ns late of extraction, with CLOCK_FEED_RC within 0.03 to 0.08 ns early of it.
+if {[info exists feeds] && [llength $feeds]} {
+  detailed_placement
+  estimate_parasitics -placement
+  set trims {}
+  foreach feed $feeds {
+    lassign $feed sta_pin clock old_target insertion
+    lappend trims [list $sta_pin [expr {[::cts_post_mean_register_arrival $clock] - $insertion}]]
+  }
+  if {[info exists ::env(CLOCK_FEED_RC)] && $::env(CLOCK_FEED_RC) ne ""} {
+    lassign $::env(CLOCK_FEED_RC) feed_r feed_c
+    set_wire_rc -clock -resistance $feed_r -capacitance $feed_c
+    estimate_parasitics -placement
+  }
+  foreach trim $trims {
+    lassign $trim sta_pin target
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set name [string map {/ _} [get_full_name $sta_pin]]
+    set start [::cts_post_arrival $sta_pin]
+    set removed 0
+    set added 0
+    # One delay cell at a time, kept only if it brings the pin nearer its target.
+    for {set round 0} {$round < 40} {incr round} {
+      set arrival [::cts_post_arrival $sta_pin]
+      set out_net [$iterm getNet]
+      set cell [[$out_net getFirstOutput] getInst]
+      set own [string match "clock_feed_${name}_delay_*" [$cell getName]]
+      if {$arrival > $target && $own && [llength [$out_net getITerms]] == 2 && $added == 0} {
+        set in_net [[$cell findITerm A] getNet]
+        set kept [list [$cell getMaster] [$cell getLocation]]
+        ::cts_post_unbuffer $iterm
+        set trimmed [::cts_post_arrival $sta_pin]
+        if {abs($trimmed - $target) >= abs($arrival - $target)} {
+          lassign $kept master location
+          insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
+            -buffer_cell [$master getName] -location [lmap v $location { expr {$v / double($dbu)} }] \
+            -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_delay_trim"
+          estimate_parasitics -placement
+          break
+        }
+        incr removed
+      } elseif {$arrival < $target && $removed == 0} {
+        lassign [$cell getLocation] cx cy
+        insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
+          -buffer_cell $::env(CLOCK_FEED_DELAY_CELL) -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+          -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_delay_trim"
+        estimate_parasitics -placement
+        if {abs([::cts_post_arrival $sta_pin] - $target) >= abs($arrival - $target)} {
+          ::cts_post_unbuffer $iterm
+          break
+        }
+        incr added
+      } else {
+        break
+      }
+    }
+    puts [format "CLOCK-FEED-TRIM: %s target %.3f arrival %.3f, %d delay cells removed, %d added, arrival %.3f" \
+      [get_full_name $sta_pin] $target $start $removed $added [::cts_post_arrival $sta_pin]]
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  detailed_placement
+  estimate_parasitics -placement
+  foreach trim $trims {
+    lassign $trim sta_pin target
+    puts [format "CLOCK-FEED-TRIM: %s after legalization %.3f (level's estimate)" [get_full_name $sta_pin] [::cts_post_arrival $sta_pin]]
+  }
 }
 
 estimate_parasitics -placement
