@@ -454,6 +454,11 @@ foreach entry $lead_pins {
       if {$up eq ""} { break }
       lassign $up parent buffer
       if {[llength [$parent getITerms]] > 8} { break }
+      # The climb ends below a port's net, which carries the pin's whole load at the
+      # slew that the level above gives it: in run r13's first pass the lane mux took
+      # the partition's clock pin net, where sign-off read its delay 0.28 ns off the
+      # tree step's estimate and the shift hold of a slip synchronizer at -0.18 ns.
+      if {[llength [$parent getBTerms]]} { break }
       set chosen $parent
       # The parent's arrival is that of the buffer's input pin.
       set arrival [::cts_post_arrival [get_pins "[$buffer getName]/A"]]
