@@ -25,7 +25,16 @@ BACKEND_VARS_achernar_pfe = ROOT_INSERTION="core_clk 5.0 sg13g2_buf_4 sg13g2_buf
 # configuration.
 PARTITION_INSERTION = $(TOP_VIEWS_DIR)/pfe_channel_slow.insertion
 TOP_VIEWS_DIR = $(FLOW_BUILD)/pfe_channel/views_final
-BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $$$$2}' $(PARTITION_INSERTION)) \
+# The partitions' flops land 0.10 ns ahead of that mean: in shift their lane capture
+# flops take core_clk through the lane clock mux, behind the top's shift budget that
+# counts from the top's mean (run r12: -0.276 ns of flat hold at slow on the lane pins,
+# with the partitions' flops 0.31 ns ahead of the mean but the lane flops behind it).
+# The partition's mux lead gives 0.40 ns of that back; the 0.10 ns here keeps a margin.
+# It costs no skew: the top's earliest flops (a register bus stage behind its clock
+# gate) sit 0.28 ns ahead of the mean in the tree step's estimate, the partitions'
+# earliest 0.18 ns ahead of theirs.
+PARTITION_LEAD_NS = 0.10
+BACKEND_VARS_achernar_pfe += CLOCK_FEEDS="u_channel*/core_clk $$$$(awk '{print $$$$2 + $(PARTITION_LEAD_NS)}' $(PARTITION_INSERTION)) \
   u_clock_reset/divider_q*/CLK follow:axi_clk" \
   CLOCK_FEED_CELL=sg13g2_buf_8 CLOCK_FEED_DELAY_CELL=sg13g2_buf_4 CLOCK_FEED_STEP_UM=400 \
   CLOCK_FEED_OFFSET_UM=5.5
