@@ -83,6 +83,10 @@ proc ::cts_post_drop_unloaded {net keep} {
   }
 }
 
+# Buffers and nets that these steps add take names of different stems: the tool
+# appends one counter to both, and a repeated stem gave a net the name of a buffer
+# (run r13's first top), which sign-off's extraction left without parasitics.
+
 # Takes out the buffer that drives a pin and nothing else, the pin going back to the
 # buffer's input net.
 proc ::cts_post_unbuffer {iterm} {
@@ -482,7 +486,7 @@ foreach entry $lead_pins {
       lassign [[$iterm getInst] getLocation] lx ly
       insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
         -buffer_cell $::env(CLOCK_LEAD_PAD_CELL) -location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] \
-        -buffer_name "clock_lead_pad" -net_name "clock_lead_pad"
+        -buffer_name "clock_lead_pad" -net_name "clock_lead_pad_net"
       estimate_parasitics -placement
       set padded [::cts_post_arrival $sta_pin]
       if {abs($padded - $target) >= abs($after - $target)} {
@@ -586,7 +590,7 @@ if {[info exists ::env(CLOCK_LEAF_MAX_UM)] && $::env(CLOCK_LEAF_MAX_UM) ne ""} {
         set cy [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
         insert_buffer -net [get_full_name [get_nets -of_objects [lindex $far 0 2]]] \
           -load_pins [lmap f $far { lindex $f 2 }] -buffer_cell $::env(CLOCK_FEED_CELL) -location [list $cx $cy] \
-          -buffer_name "clock_far_$split" -net_name "clock_far_$split"
+          -buffer_name "clock_far_$split" -net_name "clock_far_net_$split"
         # The new buffer takes its input from the net ahead of the leaf's driver where
         # that net has room, so that the far sinks keep the leaf's depth: behind the
         # leaf's driver, run r12's far sinks came 0.17 to 0.31 ns after the top's mean,
@@ -683,7 +687,7 @@ if {[info exists feeds] && [llength $feeds]} {
           lassign $kept master location
           insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
             -buffer_cell [$master getName] -location [lmap v $location { expr {$v / double($dbu)} }] \
-            -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_delay_trim"
+            -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_trim_net"
           estimate_parasitics -placement
           break
         }
@@ -692,7 +696,7 @@ if {[info exists feeds] && [llength $feeds]} {
         lassign [$cell getLocation] cx cy
         insert_buffer -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
           -buffer_cell $::env(CLOCK_FEED_DELAY_CELL) -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
-          -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_delay_trim"
+          -buffer_name "clock_feed_${name}_delay_trim" -net_name "clock_feed_${name}_trim_net"
         estimate_parasitics -placement
         if {abs([::cts_post_arrival $sta_pin] - $target) >= abs($arrival - $target)} {
           ::cts_post_unbuffer $iterm
