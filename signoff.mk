@@ -38,10 +38,10 @@ early-achernar_pfe-synth: views-pfe_channel
 # Every level from the committed files to GDS, the partition's whole run first, since
 # the top's levels check needs it, then the project's own checks.
 .PHONY: signoff signoff-pfe_channel signoff-achernar_pfe
-signoff-pfe_channel: final-pfe_channel $(PARTITION_COPY)/views.done
+signoff-pfe_channel: eco-pfe_channel $(PARTITION_COPY)/views.done
 	signoff run signoff/pfe_channel.toml
 
-signoff-achernar_pfe: final-achernar_pfe views-final-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
+signoff-achernar_pfe: final-achernar_pfe views-eco-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
 	signoff run signoff/achernar_pfe.toml
 
 signoff: signoff-pfe_channel signoff-achernar_pfe checks

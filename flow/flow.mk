@@ -207,11 +207,36 @@ $(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/report.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-# The top's GDS holds the routed partition's layout under its four instances.
-PARTITION_GDS = $(call results,pfe_channel)/6_final.gds
+# ECO
+# A level with ECO_EDITS_<level> gets a scripted ECO on its routed database, in the flow
+# variant 'eco' (flow/scripts/eco.tcl): the final database is copied as its start, the
+# edits are placed and routed incrementally, and the flow's final report and GDS stages
+# run on the result. Sign-off judges the ECO's layout and compares it with its start.
+eco_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
+.PHONY: $(addprefix eco-,$(LEVELS))
+define eco_rules
+eco-$(1): $(FLOW_BUILD)/$(1)/eco.done
+$(FLOW_BUILD)/$(1)/eco.hash: FORCE
+	@$(stamp) $$@ flow/scripts/eco.tcl flow/$(1)/backend.mk
+$(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
+	rm -rf $(call eco_results,$(1)) $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/eco
+	mkdir -p $(call eco_results,$(1))
+	cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_0_start.odb
+	for sdc in 6_0_start 5_route 6_1_fill; do cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/$$$$sdc.sdc; done
+	$(call orfs,$(1)) $(call backend_vars,$(1)) FLOW_VARIANT=eco ECO_START=6_0_start \
+	  ECO_EDITS="$(ECO_EDITS_$(1))" RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+	$(call orfs,$(1)) $(call backend_vars,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(call orfs,$(1)) $(call backend_vars,$(1)) FLOW_VARIANT=eco $$(FINAL_GDS_$(1)) do-gds
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# The top's GDS holds the partition's final layout, after its ECO, under its four
+# instances.
+PARTITION_GDS = $(call eco_results,pfe_channel)/6_final.gds
 FINAL_GDS_achernar_pfe = ADDITIONAL_GDS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
   $(PARTITION_GDS)"
-$(FLOW_BUILD)/achernar_pfe/final.done: $(FLOW_BUILD)/pfe_channel/final.done
+$(FLOW_BUILD)/achernar_pfe/final.done: $(FLOW_BUILD)/pfe_channel/eco.done
 
 # FINAL PARTITION VIEWS
 # The top is placed, clocked and routed against these.
@@ -225,6 +250,21 @@ $(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done flow/scripts/wri
 	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=6_final.odb VIEWS_DIR=$(FINAL_VIEWS) \
 	    VIEWS_SPEF=$(call results,pfe_channel)/6_final.spef \
 	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_final_$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
+	done
+	touch $@
+
+# The partition's views after its ECO, which sign-off, the committed copies and the
+# top's own views time the partition by. The top is placed, clocked and routed against
+# the views from before the ECO, whose edits touch no path from a port but scan_out[3].
+ECO_VIEWS = $(FLOW_BUILD)/pfe_channel/views_eco
+.PHONY: views-eco-pfe_channel
+views-eco-pfe_channel: $(ECO_VIEWS)/views.done
+$(ECO_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/eco.done flow/scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  $(call orfs,pfe_channel) FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DB=6_final.odb VIEWS_DIR=$(ECO_VIEWS) \
+	    VIEWS_SPEF=$(call eco_results,pfe_channel)/6_final.spef \
+	    VIEWS_SDC=$(CURDIR)/flow/pfe_channel/func.sdc RUN_LOG_NAME_STEM=views_eco_$$corner \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl || exit 1; \
 	done
 	touch $@

@@ -3,9 +3,10 @@ include = "signoff/achernar_pfe.limits.toml"
 patience = 4
 design = "design.json"
 
-# The routed partition's views; the early run on the synthesized netlist takes the placed ones.
+# The routed partition's views after its ECO; the early run on the synthesized netlist takes
+# the placed ones.
 [vars]
-partition_views = "views_final"
+partition_views = "views_eco"
 
 [files]
 synth = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/1_2_yosys.v"
@@ -25,7 +26,7 @@ sdc = ["flow/achernar_pfe/shift.sdc"]
 [[macro]]
 name = "pfe_channel"
 lef = "build/flow/pfe_channel/$partition_views/pfe_channel.lef"
-gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.gds"
+gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds"
 lib = { slow = "build/flow/pfe_channel/$partition_views/pfe_channel_slow.lib", typical = "build/flow/pfe_channel/$partition_views/pfe_channel_typ.lib", fast = "build/flow/pfe_channel/$partition_views/pfe_channel_fast.lib" }
 
 [[macro]]
