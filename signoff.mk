@@ -41,7 +41,7 @@ early-achernar_pfe-synth: views-pfe_channel
 signoff-pfe_channel: eco-pfe_channel $(PARTITION_COPY)/views.done
 	signoff run signoff/pfe_channel.toml
 
-signoff-achernar_pfe: final-achernar_pfe views-eco-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
+signoff-achernar_pfe: eco-achernar_pfe views-eco-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
 	signoff run signoff/achernar_pfe.toml
 
 signoff: signoff-pfe_channel signoff-achernar_pfe checks

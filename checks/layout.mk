@@ -3,9 +3,9 @@
 # TM2.bR spacing of the top's TopMetal2 on its final GDS.
 LAYOUT_BUILD = $(CURDIR)/build/checks/layout
 LAYOUT_FLOW ?= $(CURDIR)/build/flow
-LAYOUT_PARTITION_DB ?= $(LAYOUT_FLOW)/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.odb
-LAYOUT_TOP_DB ?= $(LAYOUT_FLOW)/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.odb
-LAYOUT_TOP_GDS ?= $(LAYOUT_FLOW)/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.gds
+LAYOUT_PARTITION_DB ?= $(LAYOUT_FLOW)/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.odb
+LAYOUT_TOP_DB ?= $(LAYOUT_FLOW)/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.odb
+LAYOUT_TOP_GDS ?= $(LAYOUT_FLOW)/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds
 LAYOUT_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 layout_openroad = openroad -no_init -no_splash -threads 2 -exit

@@ -3,8 +3,8 @@
 # pfe_channel as a module, so the partition's netlist is read with it.
 SIM_PYTHON ?= python3
 SIM_BUILD ?= $(CURDIR)/build/checks/sim
-SIM_CHANNEL_NETLIST ?= $(CURDIR)/build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/base/6_final.v
-SIM_TOP_NETLIST ?= $(CURDIR)/build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base/6_final.v
+SIM_CHANNEL_NETLIST ?= $(CURDIR)/build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v
+SIM_TOP_NETLIST ?= $(CURDIR)/build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v
 
 .PHONY: check-sim check-sim-bad check-scan-shift check-scan-shift-pfe_channel check-scan-shift-achernar_pfe \
   check-scan-shift-bad check-four-state check-four-state-netlist check-four-state-bad

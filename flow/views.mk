@@ -10,8 +10,8 @@ BLOCK_VIEWS = $(VIEWS_BUILD)/achernar_pfe
 PARTITION_COPY = $(VIEWS_BUILD)/pfe_channel
 VIEWS_CORES ?= 4
 OPENSTA_EXE ?= $(abspath $(FLOW_HOME)/../tools/install/OpenROAD/bin/sta)
-TOP_RESULTS = $(call results,achernar_pfe)
-TOP_RESULTS_NAME = build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/base
+TOP_RESULTS = $(call eco_results,achernar_pfe)
+TOP_RESULTS_NAME = build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco
 CHANNEL_RESULTS = $(call eco_results,pfe_channel)
 CHANNEL_RESULTS_NAME = build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco
 
@@ -45,7 +45,7 @@ views-achernar_pfe: $(BLOCK_VIEWS)/views.done
 # they can be rewritten from a database that another checkout routed. A missing
 # database is built by its own stage, which also writes the partition's views.
 $(TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory final-achernar_pfe
+	$(MAKE) --no-print-directory eco-achernar_pfe
 
 $(BLOCK_VIEWS)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PARTITION_COPY)/views.done \
   flow/views.mk flow/scripts/block_views.tcl flow/scripts/block_views_merge.tcl \

@@ -28,5 +28,5 @@ BACKEND_VARS_pfe_channel += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pfe_channel/grt_
 # tree step's estimate had repaired the first to +0.10 ns. Each gets a delay cell ahead
 # of its load pin; both are shift-only paths (in func the first is a lclk to core_clk
 # crossing, bounded to one period, and the second is bounded to 40 ns).
-ECO_EDITS_pfe_channel = u_lane_rx/u_sync_slip/stage1*/D sg13g2_dlygate4sd3_1 \
-  scan_port_buffer_scan_out_3/A sg13g2_dlygate4sd1_1
+ECO_EDITS_pfe_channel = pin u_lane_rx/u_sync_slip/stage1*/D sg13g2_dlygate4sd3_1 \
+  pin scan_port_buffer_scan_out_3/A sg13g2_dlygate4sd1_1

@@ -1,17 +1,43 @@
-# ECO on a routed database (RUN_SCRIPT of the ECO flow variant). Each edit of ECO_EDITS
-# (pin pattern, cell) puts one cell of that kind ahead of the one pin that the pattern
-# matches, beside the pin's cell. The cells already placed are locked while the new ones
-# are legalized; fill cells are taken out first and put back after. The nets that the
-# edits cut lose their wires, and only those are routed again, by an incremental global
-# route and the detailed router. The result is written as 6_1_fill.odb, from which the
-# flow's final report and GDS stages run.
+# ECO on a routed database (RUN_SCRIPT of the ECO flow variant). ECO_EDITS lists the
+# edits, each a kind and its words:
+#   pin PATTERN CELL        one cell ahead of the one pin that PATTERN matches
+#   driver PIN CELL         one cell behind the output PIN, driving all its loads
+#   split PIN MAX CELL      the gate loads of the net that output PIN drives cut into
+#                           groups of at most MAX along x, each behind a cell of its
+#                           own; a diode goes with the group of its nearest gate
+# New cells stand beside the pin, the driver or the group's centre. The cells already
+# placed are locked while the new ones are legalized; fill cells are taken out first
+# and put back after. The nets that the edits cut lose their wires, and only those are
+# routed again, by an incremental global route and the detailed router. The result is
+# written as 6_1_fill.odb, from which the flow's final report and GDS stages run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-if {![info exists ::env(ECO_EDITS)] || [llength $::env(ECO_EDITS)] % 2 != 0 || ![llength $::env(ECO_EDITS)]} {
-  error "eco: ECO_EDITS must list pin pattern and cell pairs"
+if {![info exists ::env(ECO_EDITS)] || ![llength $::env(ECO_EDITS)]} {
+  error "eco: ECO_EDITS lists no edit"
+}
+
+proc ::eco_one_pin {pattern} {
+  set pins [get_pins -hierarchical $pattern]
+  if {[llength $pins] != 1} { error "eco: $pattern matches [llength $pins] pins, not one" }
+  return [lindex $pins 0]
+}
+proc ::eco_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+}
+proc ::eco_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 remove_fillers
@@ -27,19 +53,85 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set count 0
-foreach {pattern cell} $::env(ECO_EDITS) {
-  set pins [get_pins -hierarchical $pattern]
-  if {[llength $pins] != 1} { error "eco: $pattern matches [llength $pins] pins, not one" }
-  set pin [lindex $pins 0]
-  set iterm [sta::sta_to_db_pin $pin]
-  set old_net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $cell \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name "eco_cell_$count" -net_name "eco_net_$count"
-  lappend touched $old_net [$iterm getNet]
-  puts "ECO: $cell ahead of [get_full_name $pin], net [$old_net getName]"
-  incr count
+set edits $::env(ECO_EDITS)
+while {[llength $edits]} {
+  set kind [lindex $edits 0]
+  switch -- $kind {
+    pin {
+      lassign $edits kind pattern cell
+      set edits [lrange $edits 3 end]
+      set pin [::eco_one_pin $pattern]
+      set iterm [sta::sta_to_db_pin $pin]
+      set old_net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "eco_cell_$count" -net_name "eco_net_$count"
+      lappend touched $old_net [$iterm getNet]
+      puts "ECO: $cell ahead of [get_full_name $pin], net [$old_net getName]"
+      incr count
+    }
+    driver {
+      lassign $edits kind pattern cell
+      set edits [lrange $edits 3 end]
+      set pin [::eco_one_pin $pattern]
+      set iterm [sta::sta_to_db_pin $pin]
+      set old_net [$iterm getNet]
+      set loads [lmap term [$old_net getITerms] { if {$term eq $iterm} continue; ::eco_sta_pin $term }]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $loads -buffer_cell $cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "eco_cell_$count" -net_name "eco_net_$count"
+      lappend touched $old_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+      puts "ECO: $cell behind [get_full_name $pin], [llength $loads] loads, net [$old_net getName]"
+      incr count
+    }
+    split {
+      lassign $edits kind pattern limit cell
+      set edits [lrange $edits 4 end]
+      set pin [::eco_one_pin $pattern]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set gates {}
+      set diodes {}
+      foreach term [$net getITerms] {
+        if {$term eq $iterm || ![$term isInputSignal]} { continue }
+        if {[string match "*antenna*" [[[$term getInst] getMaster] getName]]} {
+          lappend diodes $term
+        } else {
+          lappend gates [list [lindex [[$term getInst] getLocation] 0] $term]
+        }
+      }
+      set gates [lmap g [lsort -integer -index 0 $gates] { lindex $g 1 }]
+      set groups {}
+      for {set i 0} {$i < [llength $gates]} {incr i $limit} {
+        lappend groups [lrange $gates $i [expr {$i + $limit - 1}]]
+      }
+      # Each diode joins the group of its nearest gate.
+      foreach diode $diodes {
+        lassign [[$diode getInst] getLocation] dx dy
+        set best 0
+        set best_distance 1e30
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+          foreach gate [lindex $groups $g] {
+            lassign [[$gate getInst] getLocation] gx gy
+            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $g }
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $diode]]
+      }
+      lappend touched $net
+      foreach group $groups {
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [lmap term $group { ::eco_sta_pin $term }] \
+          -buffer_cell $cell -location [::eco_centre $group] -buffer_name "eco_cell_$count" -net_name "eco_net_$count"
+        lappend touched [[lindex $group 0] getNet]
+        incr count
+      }
+      puts "ECO: [llength $gates] gates and [llength $diodes] diodes of net [$net getName] behind [llength $groups] cells $cell"
+    }
+    default { error "eco: unknown edit kind '$kind'" }
+  }
 }
 
 detailed_placement
