@@ -145,8 +145,17 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# Rerouted long nets can break the antenna rule again: diodes and another detailed
+# route, up to three rounds (the first top ECO of run r13 left two nets at a ratio of
+# 370 and 480 on Metal3 without them).
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  incr rounds
+}
+if {[check_antennas]} { error "eco: antenna violations remain after $rounds rounds of repair" }
 set violations [detailed_route_num_drvs]
 if {$violations != 0} { error "eco: detailed route left $violations violations" }
-check_antennas
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: $count cells added, [llength [lsort -unique $touched]] nets routed again"
