@@ -150,7 +150,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 # 370 and 480 on Metal3 without them).
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  # The diodes need room: fill cells come out for them and go back after.
+  remove_fillers
   repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   incr rounds
 }
