@@ -90,7 +90,7 @@ set_load 0.010 [get_ports {axi_clk_out corr0_est[0] corr0_est[10] corr0_est[11] 
 
 # PORTS (core_clk)
 set_input_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[0].running[5]$_DFF_PN0_/CLK}] -max 10.0 \
+    [get_pins {g_band[0].u_delay_line/fill_count[0]$_DFFE_PN0P_/CLK}] -max 10.0 \
     [get_ports {core_rst_n axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] s_axi_awaddr[13] \
     s_axi_awaddr[12] s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] s_axi_awaddr[8] \
     s_axi_awaddr[7] s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] s_axi_awaddr[3] \
@@ -123,7 +123,7 @@ set_input_delay -clock core_clk -reference_pin \
     scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
     scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
 set_input_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[0].running[5]$_DFF_PN0_/CLK}] -min 0.0 \
+    [get_pins {g_band[0].u_delay_line/fill_count[0]$_DFFE_PN0P_/CLK}] -min 0.0 \
     [get_ports {core_rst_n axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] s_axi_awaddr[13] \
     s_axi_awaddr[12] s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] s_axi_awaddr[8] \
     s_axi_awaddr[7] s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] s_axi_awaddr[3] \
@@ -156,7 +156,7 @@ set_input_delay -clock core_clk -reference_pin \
     scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
     scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
 set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[0].running[5]$_DFF_PN0_/CLK}] -max 10.0 \
+    [get_pins {g_band[0].u_delay_line/fill_count[0]$_DFFE_PN0P_/CLK}] -max 10.0 \
     [get_ports {s_axi_awready s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid \
     s_axi_arready s_axi_rdata[31] s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] \
     s_axi_rdata[27] s_axi_rdata[26] s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] \
@@ -179,7 +179,7 @@ set_output_delay -clock core_clk -reference_pin \
     scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] \
     scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[0].running[5]$_DFF_PN0_/CLK}] -min 0.0 \
+    [get_pins {g_band[0].u_delay_line/fill_count[0]$_DFFE_PN0P_/CLK}] -min 0.0 \
     [get_ports {s_axi_awready s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid \
     s_axi_arready s_axi_rdata[31] s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] \
     s_axi_rdata[27] s_axi_rdata[26] s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] \
