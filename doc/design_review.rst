@@ -155,8 +155,8 @@ Review of the first full pass
 The first full pass, the routed partition and top of runs r04 to r06, was reviewed in the same way
 against the requirements, the plan and the layouts' timing reports. It added five cases (R3-1 to
 R3-5). The fixes are in the constraints, the flow and the own checks, and the last column gives
-the runs on the frozen outline that judged each one (partition r07 and r12, top r08 and r12) and
-their outcome.
+the runs on the frozen outline that judged each one (partition r07, r12 and r13, top r08, r12 and
+r13) and their outcome.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,9 @@ their outcome.
        gives it, so that the partitions' registers land on the same mean.
      - clock-tree script: r08 read 6.446 ns flat mean and 1.427 ns skew; the tree step read the
        fast corner's early arrival (runs r08 to r10). r12, with every arrival at the slow corner:
-       4.913 ns flat mean (met), 0.934 ns skew (open: the partitions' flops land 0.31 ns before the
-       top's)
+       4.913 ns flat mean (met), 0.934 ns skew (the partitions' flops landed 0.31 ns before the
+       top's). r13, with views free of the SDC's driving cell and the feeds trimmed after
+       legalization: 5.167 ns flat mean, 0.414 ns skew (both met)
    * - R3-5
      - In shift mode the lane chains shift 1.4 ns and the AXI chain 4.6 ns after the core_clk mean,
        because each test clock mux takes core_clk at the tree's mean and adds its own tree behind it.
@@ -216,5 +217,6 @@ their outcome.
        the tree behind the mux, and the flow repairs hold in shift mode too.
      - r07, r12: the partition's shift hold passes (lane chain at the core_clk mean). r08: the top's
        AXI chain missed hold in shift by 0.965 ns; r12: the top passes shift hold and port skew
-       (0.485 ns against 1.2 ns). Flat timing in shift still misses hold on the lane pins by
-       0.276 ns at slow (open)
+       (0.485 ns against 1.2 ns). Flat timing in shift still missed hold on the lane pins by
+       0.276 ns at slow; r13, with the lane mux's input led 0.40 ns further: flat shift hold
+       passes (worst +0.079 ns slow, +0.070 ns fast, neither on a lane pin)

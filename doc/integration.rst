@@ -9,65 +9,84 @@ pins. Clock, resets, AXI4-Lite and scan enter on the west edge. These notes are 
 ADC bank, the correlator and the chip. What the ports and registers do is in the Achernar-PFE
 interface, and the function in the Achernar-PFE specification.
 
-Both levels are signed off in run r12 (``signoff run``: SIGNOFF PASS at the partition and at the
-top). The section Run r12 below gives the figures of the signed-off layouts that bear on
-integration. The sections after it are those of the first pass on the frozen outline, the partition
-of run r07 and the top of run r08, and were not redone for r12: where they differ, the section Run
-r12 holds. All come with extracted parasitics, 5% derates and the constraints of ``flow/``. Each table names the run and the command that made it. Figures
-marked ``check-integration-figures`` or ``check-lane-slack`` were taken by those make targets on the
-netlists and parasitics of the r07 and r08 sign-off runs, flat across both levels. Figures marked
-``check-layout-figures`` were read from the r07 and r08 databases.
+Both levels are signed off in run r13 (``signoff run``: SIGNOFF PASS at the partition and at the
+top, each on its layout after a scripted ECO). The section Run r13 below gives the figures of the
+signed-off layouts that bear on integration. The sections after it are those of the first pass on
+the frozen outline, the partition of run r07 and the top of run r08, and were not redone for r13:
+where they differ, the section Run r13 holds. All come with extracted parasitics, 5% derates and the
+constraints of ``flow/``. Each table names the run and the command that made it. Figures marked
+``check-integration-figures`` or ``check-lane-slack`` were taken by those make targets on the
+netlists and parasitics of the sign-off runs named, flat across both levels. Figures marked
+``check-layout-figures`` were read from the databases named.
 
-Run r12
+Run r13
 =======
 
-Flat across both levels on the netlists and parasitics of the r12 sign-off runs, at the slow corner
-(1.08 V, 125 C), by ``make check-integration-figures``, ``make check-clock-tree`` and ``make
-check-lane-slack``; slack and clock figures of the block by its ``signoff run``.
+Flat across both levels on the netlists and parasitics of the r13 sign-off runs, by ``make
+check-integration-figures``, ``make check-clock-tree`` and ``make check-lane-slack``; slack and clock
+figures of the block by its ``signoff run``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r12, slow
+     - r13, slow (1.08 V, 125 C)
+     - r13, fast (1.32 V, -40 C)
    * - core_clk mean insertion, flat
-     - 4.913 ns (4.538 to 5.472 ns, skew 0.934 ns)
+     - 5.167 ns (4.870 to 5.284 ns, skew 0.414 ns)
+     - 2.216 ns (2.082 to 2.371 ns, skew 0.288 ns)
    * - core_clk mean insertion, the top's own registers
-     - 5.162 ns (4.780 to 5.472 ns, skew 0.693 ns)
+     - 5.104 ns
+     - 2.246 ns
    * - core_clk mean insertion, the partitions' registers
-     - 4.854 ns (4.538 to 5.088 ns, skew 0.550 ns)
+     - 5.182 ns (4.982 to 5.284 ns)
+     - 2.209 ns (2.082 to 2.258 ns)
    * - partition core_clk pins
-     - u_channel0 3.393 ns, u_channel1 3.251 ns, u_channel2 3.064 ns, u_channel3 3.096 ns
+     - u_channel0 3.534 ns, u_channel1 3.494 ns, u_channel2 3.505 ns, u_channel3 3.585 ns
+     - 1.466, 1.442, 1.443, 1.471 ns
    * - delay line memories' clock pins ahead of the flat mean
-     - -0.206 to 0.935 ns, 0.520 ns on average
+     - 0.247 to 0.705 ns
+     - 0.059 to 0.352 ns
    * - axi_clk divider's clock pin
-     - 3.473 ns (1.439 ns ahead of the flat mean)
+     - 3.441 ns
+     - 1.433 ns
    * - axi_clk mean insertion
-     - 5.191 ns (4.982 to 5.551 ns)
+     - 5.157 ns (4.933 to 5.573 ns)
+     - 2.110 ns (2.008 to 2.287 ns)
    * - ``axi_clk_out`` at its pin
-     - 5.166 ns, 0.004 ns after the top's core_clk mean
+     - 5.136 ns, 0.032 ns after the top's core_clk mean
+     - 2.099 ns, 0.147 ns before it
    * - lclk0 to lclk3 insertion / skew
-     - 1.372 ns / 0.389 ns on every lane
-   * - lane capture slack against the bare window
-     - setup 2.255 ns, hold 1.663 ns on every lane (fast: 2.184 ns, 2.007 ns)
+     - 1.373 ns / 0.389 ns on every lane
+     - 0.567 ns / 0.170 ns
+   * - lane capture slack against the bare window, setup / hold
+     - 2.256 / 1.661 ns (worst lane)
+     - 2.184 / 2.006 ns
    * - correlator ports, setup / hold at the correlator's flops
-     - corr0 2.378 / 1.207 ns, corr1 1.830 / 0.849 ns, corr2 2.266 / 1.119 ns, corr3 2.352 / 0.775 ns
+     - corr0 2.437 / 1.148 ns, corr1 2.720 / 0.722 ns, corr2 2.306 / 0.802 ns, corr3 2.912 / 0.731 ns
+     - see ``build/checks/integration``
    * - AXI4-Lite inputs, setup / hold
-     - 1.587 / 1.220 ns
+     - 2.263 / 1.131 ns
+     -
    * - AXI4-Lite outputs, setup / hold
-     - 4.729 / 0.442 ns
+     - 4.805 / 0.485 ns
+     - hold 0.153 ns
    * - block sign-off, worst slack
-     - setup +1.073 ns (slow), hold +0.071 ns (fast), both modes; axi_clk port skew 0.360 ns; worst
-       clock slew 107.9 ps (typical)
+     - setup +1.305 ns (func), hold +0.079 ns
+     - setup +1.823 ns, hold +0.083 ns (func)
+   * - block sign-off, port skew
+     - core_clk 0.071 ns, axi_clk 0.416 ns (func); 0.701 ns in shift
+     - core_clk 0.058 ns, axi_clk 0.177 ns
    * - static IR drop
-     - 0.098% on VDD (1.18 mV) and 0.095% on VSS at 192.7 mW
+     - 0.098% on VDD (1.17 mV) and 0.086% on VSS at 192.5 mW (typical, the bench's workload)
+     -
    * - partition sign-off, worst slack
-     - setup +0.046 ns (slow), hold +0.033 ns (shift, fast); IR 0.068% at 38.97 mW
+     - setup +0.026 ns, hold +0.302 ns (shift); IR 0.064% at 38.97 mW
+     - hold +0.036 ns (shift)
 
-The flat core_clk skew misses its 0.6 ns target, and flat timing finds hold misses that the block's
-views do not show: -0.022 ns at fast from ``u_channel3/evt_lost`` into ``g_band[3].event_stage[2]``,
-and in shift mode -0.276 ns at slow on the lane pins into the partitions' lane capture flops. Both
-stand in the project's pending list.
+Flat timing passes in both modes at both corners (hold at least +0.070 ns). The partitions' views
+are written without the SDC's driving cell since this run; earlier views carried 0.10 to 0.11 ns of
+it in every clock arc and in the insertion that the top's feeds aim by.
 
 Block
 =====

@@ -184,10 +184,30 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 302,243 (top cells)
+   * - r13
+     - pfe_channel
+     - GDS and scripted ECO (two delay cells), full sign-off on the ECO, SIGNOFF PASS
+     - +0.026
+     - 0.00
+     - +0.036
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 546,385 (cells)
+   * - r13
+     - achernar_pfe
+     - GDS and scripted ECO (four buffers, 7 diodes), full sign-off on the ECO, SIGNOFF PASS
+     - +1.305
+     - 0.00
+     - +0.079
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 304,357 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
-``r11_tree_step_rework.rst``, ``r12_both_levels.rst``. Sign-off figures of
+``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``. Sign-off figures of
 the last full runs are in ``signoff.csv``.

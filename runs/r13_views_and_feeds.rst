@@ -3,7 +3,8 @@ r13: partition views without the driving cell, lane mux lead, feed trim
 ===========================================================================
 
 Date 2026-12-25. RTL of commit 6be8b02, 8 routing threads. Two passes of both levels: a first
-(r13a) whose partition failed its own shift hold, and the second (r13b) that was signed off.
+(r13a) whose partition failed its own shift hold, and the second (r13b), whose last misses were
+mended by scripted ECOs on the routed databases of both levels and then signed off.
 
 Diagnosis of run r12
 --------------------
@@ -86,4 +87,136 @@ session, not the check), the first pass gave::
 Second pass (r13b)
 ------------------
 
-To be completed from the second pass's runs.
+Partition (flow of commit 166580d): the lane mux's core_clk input now on the first net below the
+clock pin's (0.365 ns after the pin in the tree step's estimate, 0.40 ns more lead than r12 against
+the 0.6 ns asked for), 35 diodes at memory inputs. Its slow view gives a mean insertion of
+1.549 ns. Its sign-off failed only the slip synchronizer's shift hold again::
+
+   fail hold/shift/slow_1p08V_125C: -0.073116 ns, u_lane_rx/slip_toggle to u_lane_rx/u_sync_slip/stage1
+   fail hold/shift/fast_1p32V_m40C: -0.13655 ns (same path)
+   fail output_hold/shift/fast_1p32V_m40C: -0.004114 ns, u_lane_rx/slip_toggle to scan_out[3]
+
+where the tree step's shift hold repair had read the path at +0.10 ns. The cause of that 0.2 ns
+between the estimate and extraction was not found. The two paths are shift-only (in func the first
+is a lclk to core_clk crossing bounded to one period, the second is bounded to 40 ns), so they were
+mended by the ECO stage that this run adds (``make eco-pfe_channel``, ``flow/scripts/eco.tcl``): a
+``sg13g2_dlygate4sd3_1`` ahead of the synchronizer's first stage and a ``sg13g2_dlygate4sd1_1``
+ahead of the scan port buffer of ``scan_out[3]``, legalized with every other cell locked, the four
+cut nets routed again incrementally (detailed route 169, 3, 1, 1, 0 violations), then the flow's
+final report and GDS in the flow variant ``eco``. Full sign-off with ``--record`` on the ECO's
+layout::
+
+   PASS  frozen       5 of 5 items passed   (cells_added 2, cells_moved 0, nets_rerouted 84)
+   SIGNOFF PASS pfe_channel: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - func
+     - +0.026 / +0.319
+     - +1.525 / +0.164
+     - +1.826 / +0.070
+   * - shift
+     - +22.66 / +0.302
+     - +25.54 / +0.145
+     - +27.18 / +0.036
+
+Worst setup: ``u_template/index[1]`` to ``u_template/acc[12]``. IR drop 0.064% (0.772 mV) at
+38.97 mW; LVS 109,308 instances. The views written after the ECO differ from those the top was
+built against by 0.23 ns (slow) on ``scan_out[3]``'s arcs, 8 ps on ``scan_out[1]`` and at most 2 ps
+elsewhere.
+
+Top (flow of commit 37a2759, against the partition's views from before its ECO): the tree step's
+log::
+
+   ROOT-STAGE: core_clk 11 delay cells, mean flop arrival 4.952 ns, target 5.000 ns
+   CLOCK-LEAD: g_band[1].u_delay_line/u_memory/u_macro/A_CLK ... before 5.298 after 4.505 ... pads 5
+   CLOCK-LEAD: g_bus[1].u_reg_pipe/u_payload_gate/u_gate/CLK ... target 4.349 after 4.335 ... pads 1
+   CLOCK-FAR: 7 far-sink buffers, 6 on a net ahead of their leaf, 1 on another far sink's net
+   CLOCK-FEED-TRIM: u_channel0/core_clk target 3.459 arrival 3.494, 0 delay cells removed, 0 added
+   CLOCK-FEED-TRIM: u_channel3/core_clk target 3.459 arrival 3.148, 0 delay cells removed, 3 added
+   [INFO RSZ-0032] Inserted 963, 220, 6, 110 hold buffers   (func, shift, slow, fast)
+   Total  1226965  182166  14.85%  0 / 0 / 0                  (global route)
+
+A delay line memory's clock pins took a tree net 0.79 ns early and five pad cells back to the
+target. The first sign-off of the routed top failed only on electrical::
+
+   fail capacitance/func/slow_1p08V_125C: g_bus[2].u_reg_pipe/down_req$_DFF_PN0_/Q 309.8 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: load_slew7242/X 23 (at most 8)
+
+The second is a slew buffer that global route's load repair put behind partition 1's
+``channel_ack``, with the 23 gates and 19 diodes of that net. The top's ECO (``make
+eco-achernar_pfe``) put a ``sg13g2_buf_8`` behind the flop and cut the 23 gates into three groups
+behind buffers of their own, each diode with its nearest gate. Its first routing left two rerouted
+nets over the antenna ratio (370 and 480 on Metal3), which sign-off failed; the script now repairs
+antennas after its detailed route (7 diodes, fill cells taken out for them) and routes again. Full
+sign-off with ``--record`` on the ECO's layout::
+
+   PASS  frozen       5 of 5 items passed   (cells_added 4, cells_moved 0, nets_rerouted 210)
+   SIGNOFF PASS achernar_pfe: 32 passed; not applicable: faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - func
+     - +1.305 / +0.079
+     - +1.873 / +0.092
+     - +1.823 / +0.083
+   * - shift
+     - +15.76 / +0.079
+     - +20.96 / +0.092
+     - +23.95 / +0.083
+
+Worst setup at slow: a delay line memory's read data (``g_band[3]`` ``B_DOUT[5]``); worst hold at
+slow: ``g_band[1].u_delay_line/read_addr[1]`` into its memory. Clocks: port skew at slow 0.071 ns on
+core_clk (mean 5.103 ns) and 0.416 ns on axi_clk (mean 5.157 ns), 0.701 ns in shift; worst clock
+slew 78.2 ps (typical). Electrical: the worst slew is a delay line memory's address at 0.499 ns
+against 0.595 ns. IR drop 0.098% (1.17 mV) at 192.5 mW; LVS 87,494 instances; levels pass on the
+partition's ECO run.
+
+Own checks (``make check-timing check-layout check-sim check-integration-figures`` on these layouts
+and on sign-off's netlists and parasitics)::
+
+   flat setup func +0.026 (slow) +1.784 (fast); shift +18.21 / +25.37          PASS
+   flat hold  func +0.079 (slow) +0.083 (fast); shift +0.079 / +0.070          PASS
+   core_clk mean insertion 5.167 ns (flat), 5.103 ns over the top's own registers   PASS
+   core_clk skew 0.414 ns (flat, 4.870 to 5.284 ns), target at most 0.600 ns   PASS
+   lclk0..3 insertion 1.373 ns, skew 0.389 ns                                  PASS
+   lane capture slack against the bare window: setup >= 2.184, hold >= 1.661   PASS
+   layout figures, TopMetal2 spacing, scan shift (13,561 flops), four-state    PASS
+
+The partitions' flops landed 0.08 ns after the top's mean (5.182 against 5.104 ns), not 0.10 ns
+ahead as the feeds aimed, and the four pins within 0.09 ns of each other (3.494 to 3.585 ns, against
+3.064 to 3.393 ns in r12). The flat hold on the lane pins in shift is no longer among the worst
+paths (worst shift hold +0.079 ns, a delay line address).
+
+``make views-achernar_pfe`` on the ECO's top: the fast view passes its read-back check (largest
+difference 3.1 ps); the slow view fails it on one figure of 433, ``axi_clk_out``'s latency from
+core_clk, 7.6 ps over the layout's (4.9277 against 4.9201 ns) against the check's 5 ps, and the
+target stops before its manifest. It stands in ``signoff/pending``; the committed views are those
+the target wrote.
+
+Pictures: ``runs/pfe_channel_final.png`` (the partition after its ECO) and
+``runs/achernar_pfe_final.png`` (the top after its ECO); cell density, memories and partitions
+coloured.
+
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` on the top's GDS after its ECO (about 30 minutes)::
+
+   FIGURE antenna_strict_worst_ratio 210.5
+   ANTENNA-STRICT FAIL: 10 markers over 31 rules
+
+One gate, counted twice on every metal from Metal3 up, in the band at (1643.1, 1075.0) um of the
+top's frame: cumulative ratio 203.9 up to Metal3 and 210.5 from Metal4 up. The gate inside the
+snapshot memory (254.6 in r12) and the other band gates (203.2, 205.9 and 218.7 in r12) no longer
+appear. The kit's own deck passes it (sign-off's antenna check).
