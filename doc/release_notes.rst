@@ -31,7 +31,8 @@ Runs and verdicts
      - SIGNOFF PASS: 32 checks pass, levels and frozen among them
    * - achernar_pfe
      - r13, ``signoff run --release``
-     - RELEASE_TOP
+     - SIGNOFF PASS: 33 checks pass, record among them. Its notes say that the kit's extra DRC rules
+       were not run (a release of over 10,000 cells) and that density was not checked
 
 Figures
 =======

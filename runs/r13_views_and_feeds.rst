@@ -208,6 +208,23 @@ Pictures: ``runs/pfe_channel_final.png`` (the partition after its ECO) and
 ``runs/achernar_pfe_final.png`` (the top after its ECO); cell density, memories and partitions
 coloured.
 
+Release runs
+------------
+
+``signoff run signoff/pfe_channel.toml --release --out build/signoff/release_pfe_channel`` on the
+partition after its ECO::
+
+   SIGNOFF PASS pfe_channel: 32 passed; not applicable: levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+
+``signoff run signoff/achernar_pfe.toml --release --out build/signoff/release_achernar_pfe`` on the
+top after its ECO::
+
+   SIGNOFF PASS achernar_pfe: 33 passed; not applicable: faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+
 Strict antenna deck
 -------------------
 
