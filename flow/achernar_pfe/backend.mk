@@ -64,10 +64,3 @@ BACKEND_VARS_achernar_pfe += CTS_SOURCE_PINS=u_clock_reset/u_axi_clock_mux/u_mux
 BACKEND_VARS_achernar_pfe += SLEW_MARGIN=20 CAP_MARGIN=20
 # Shift hold repair leaves the lane pins' nets alone.
 BACKEND_VARS_achernar_pfe += SHIFT_HOLD_KEEP_PORTS="lane*_data[*] lane*_frm"
-# ECO on the routed top (flow/scripts/eco.tcl), from run r13's sign-off: the register bus
-# stage's down_req flop drove 309.8 fF at slow against its 300 fF limit, and the buffer
-# that global route's load repair put behind partition 1's channel_ack drove 23 gates
-# against the fanout limit of 8. The first gets a buffer behind the flop, the second
-# its gates cut into groups of eight behind buffers of their own.
-ECO_EDITS_achernar_pfe = driver g_bus?2?.u_reg_pipe/down_req*/Q sg13g2_buf_8 \
-  split load_slew7242/X 8 sg13g2_buf_8

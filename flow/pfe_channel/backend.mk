@@ -21,12 +21,3 @@ BACKEND_VARS_pfe_channel += CAP_MARGIN=35
 BACKEND_VARS_pfe_channel += SHIFT_HOLD_KEEP_PORTS="lane_data[*] lane_frm"
 # Memory inputs on long nets get a diode beside the pin (flow/pfe_channel/grt_layers.tcl).
 BACKEND_VARS_pfe_channel += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pfe_channel/grt_layers.tcl
-# ECO on the routed partition (flow/scripts/eco.tcl), from run r13's sign-off: in shift
-# mode the slip toggle, a lane chain flop that the lane mux's lead clocks ahead of the
-# core_clk mean, reaches the first stage of its synchronizer 0.073 to 0.137 ns before
-# hold (slow to fast) and scan_out[3] 0.004 ns before output hold at fast, where the
-# tree step's estimate had repaired the first to +0.10 ns. Each gets a delay cell ahead
-# of its load pin; both are shift-only paths (in func the first is a lclk to core_clk
-# crossing, bounded to one period, and the second is bounded to 40 ns).
-ECO_EDITS_pfe_channel = pin u_lane_rx/u_sync_slip/stage1*/D sg13g2_dlygate4sd3_1 \
-  pin scan_port_buffer_scan_out_3/A sg13g2_dlygate4sd1_1

@@ -5,6 +5,10 @@
 #   split PIN MAX CELL      the gate loads of the net that output PIN drives cut into
 #                           groups of at most MAX along x, each behind a cell of its
 #                           own; a diode goes with the group of its nearest gate
+#   diode PATTERN           an antenna diode (sg13g2_antennanp) beside the one input pin
+#                           that PATTERN matches, on its net; for a gate that the kit's
+#                           deck passes and the strict deck does not, as the diode
+#                           that repair_antennas would not place
 # New cells stand beside the pin, the driver or the group's centre. The cells already
 # placed are locked while the new ones are legalized; fill cells are taken out first
 # and put back after. The nets that the edits cut lose their wires, and only those are
@@ -129,6 +133,27 @@ while {[llength $edits]} {
         incr count
       }
       puts "ECO: [llength $gates] gates and [llength $diodes] diodes of net [$net getName] behind [llength $groups] cells $cell"
+    }
+    diode {
+      lassign $edits kind pattern
+      set edits [lrange $edits 2 end]
+      set pin [::eco_one_pin $pattern]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isInputSignal]} { error "eco: diode at [get_full_name $pin], which is no input" }
+      set net [$iterm getNet]
+      set master [[ord::get_db] findMaster sg13g2_antennanp]
+      set diode [odb::dbInst_create $block $master "eco_diode_$count"]
+      # Started one row below the pin's centre (memory pins lie on the macro's lower
+      # edge); legalization takes it to the nearest free site.
+      set box [$iterm getBBox]
+      $diode setLocation [$box xCenter] [expr {[$box yMin] - [$master getHeight]}]
+      $diode setPlacementStatus PLACED
+      set diode_pin [$diode findITerm A]
+      if {$diode_pin eq "NULL"} { error "eco: sg13g2_antennanp has no pin A" }
+      $diode_pin connect $net
+      lappend touched $net
+      puts "ECO: diode beside [get_full_name $pin], net [$net getName]"
+      incr count
     }
     default { error "eco: unknown edit kind '$kind'" }
   }
