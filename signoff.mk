@@ -36,7 +36,10 @@ early-achernar_pfe-synth: views-pfe_channel
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the partition's whole run first, since
-# the top's levels check needs it, then the project's own checks.
+# the top's levels check needs it, then the project's own checks, each run to its end
+# (make -k) so that one failing check does not hide another: the layout, simulation
+# and timing checks, the block views' read-back, the hand-off SDCs read back on the
+# layout, and the integration figures.
 .PHONY: signoff signoff-pfe_channel signoff-achernar_pfe
 signoff-pfe_channel: eco-pfe_channel $(PARTITION_COPY)/views.done
 	signoff run signoff/pfe_channel.toml
@@ -44,7 +47,9 @@ signoff-pfe_channel: eco-pfe_channel $(PARTITION_COPY)/views.done
 signoff-achernar_pfe: eco-achernar_pfe views-eco-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
 	signoff run signoff/achernar_pfe.toml
 
-signoff: signoff-pfe_channel signoff-achernar_pfe checks
+SIGNOFF_CHECKS = checks check-views check-handoff-sdc check-integration-figures
+signoff: signoff-pfe_channel signoff-achernar_pfe
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the final layouts and on sign-off's

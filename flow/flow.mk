@@ -30,7 +30,7 @@ define level_rules
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
 $(FLOW_BUILD)/$(1)/synth.hash: FORCE
 	@$(stamp) $$@ $$(sort $$(wildcard $$(RTL_DIR)/*.sv)) flow/scripts/synth.tcl \
-	  flow/scripts/abc_delay.script flow/common.mk flow/$(1)/config.mk
+	  flow/scripts/abc_delay.script flow/common.mk flow/$(1)/config.mk $$(SYNTH_INPUTS_$(1))
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	rm -rf $(call results,$(1))/1_* $(FLOW_BUILD)/$(1)/*/ihp-sg13g2/$(1)/base/1_*
 	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
@@ -149,7 +149,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/place.done
 # After the tree the level's own SDC is read with ::clock_tree_built set; the stages
 # load it through a two-line SDC in the results folder, since OpenSTA's written copy
 # loses the port budgets' reference pins.
-include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk)
+include flow/backend.mk $(foreach level,$(LEVELS),flow/$(level)/backend.mk flow/$(level)/eco.mk)
 CTS_SCRIPTS = flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/flow_scan_en.sdc \
   flow/scripts/shift_hold.tcl flow/scripts/corner_repair.tcl
 ROUTE_SCRIPTS = flow/backend.mk flow/scripts/grt_layers.tcl
@@ -217,7 +217,7 @@ eco_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 define eco_rules
 eco-$(1): $(FLOW_BUILD)/$(1)/eco.done
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	@$(stamp) $$@ flow/scripts/eco.tcl flow/$(1)/backend.mk
+	@$(stamp) $$@ flow/scripts/eco.tcl flow/backend.mk flow/$(1)/backend.mk flow/$(1)/eco.mk
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -rf $(call eco_results,$(1)) $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/eco
 	mkdir -p $(call eco_results,$(1))
@@ -269,9 +269,16 @@ $(ECO_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/eco.done flow/scripts/write_v
 	done
 	touch $@
 
-LEVEL_INPUTS_achernar_pfe = $(FINAL_VIEWS)/pfe_channel.lef $(FINAL_VIEWS)/pfe_channel_slow.lib \
-  $(FINAL_VIEWS)/pfe_channel_fast.lib
-$(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(FINAL_VIEWS)/views.done
+# Every stage of the top reads the partition's views, from its synthesis on (black box
+# and LEF). Its synthesis and floorplan stamps hash them, so that new views redo the
+# top, and their stamps wait for the views to be written. TOP_PARTITION_VIEWS names
+# them (flow/achernar_pfe/config.mk): the routed ones here, the placed ones for the
+# early synthesis of the landing check.
+TOP_PARTITION_VIEWS ?= $(FINAL_VIEWS)
+TOP_VIEW_FILES = $(addprefix $(TOP_PARTITION_VIEWS)/,pfe_channel.lef pfe_channel_slow.lib pfe_channel_fast.lib)
+SYNTH_INPUTS_achernar_pfe = $(TOP_VIEW_FILES)
+LEVEL_INPUTS_achernar_pfe = $(TOP_VIEW_FILES)
+$(FLOW_BUILD)/achernar_pfe/synth.hash $(FLOW_BUILD)/achernar_pfe/floorplan.hash: $(TOP_PARTITION_VIEWS)/views.done
 
 # PIN ORDER
 # The integration note of the top's south and north pin orders.

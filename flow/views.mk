@@ -41,11 +41,9 @@ $(PARTITION_COPY)/views.done: $(ECO_VIEWS)/views.done flow/views.mk
 views-achernar_pfe: $(BLOCK_VIEWS)/views.done
 	cp $(addprefix $(BLOCK_VIEWS)/,$(BLOCK_VIEW_FILES)) $(addprefix $(PARTITION_COPY)/,$(PARTITION_VIEW_FILES)) views/
 
-# The views follow the routed database's files rather than the flow's stamps, so that
-# they can be rewritten from a database that another checkout routed. A missing
-# database is built by its own stage, which also writes the partition's views.
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory eco-achernar_pfe
+# The routed top comes from its ECO stage.
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds: $(FLOW_BUILD)/achernar_pfe/eco.done
+	test -s $@
 
 $(BLOCK_VIEWS)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PARTITION_COPY)/views.done \
   flow/views.mk flow/scripts/block_views.tcl flow/scripts/block_views_merge.tcl \
@@ -63,10 +61,20 @@ $(BLOCK_VIEWS)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spe
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl || exit 1; \
 	done
 
+# MANIFEST
+	cd $(CURDIR) && for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \
+	done > $(BLOCK_VIEWS)/manifest.txt
+	touch $@
+
 # VIEWS CHECK
 # Each Liberty view is read back by the standalone timer and instantiated alone,
 # with axi_clk_out generated from core_clk, and its AXI4-Lite slacks must match
-# those that the views session took on the full layout.
+# those that the views session took on the full layout. A check of its own, after
+# the views and their manifest are written.
+.PHONY: check-views
+check-views: $(BLOCK_VIEWS)/views.done
 	for corner in slow fast; do \
 	  mkdir -p $(BLOCK_VIEWS)/check_$$corner && \
 	  VIEWS_LIB=$(BLOCK_VIEWS)/achernar_pfe_$$corner.lib VIEWS_REFERENCE=$(BLOCK_VIEWS)/achernar_pfe_$${corner}_axi.txt \
@@ -77,9 +85,9 @@ $(BLOCK_VIEWS)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spe
 	  test $$status -eq 0 || { echo "views: the $$corner Liberty view fails its check"; exit 1; }; \
 	done
 
-# MANIFEST
-	cd $(CURDIR) && for file in $(HANDOFF_FILES); do \
-	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
-	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \
-	done > $(BLOCK_VIEWS)/manifest.txt
-	touch $@
+# LAYOUT PICTURE
+# The routed top from its final GDS, for the README: partitions, memories and the
+# straps of Metal5, TopMetal1 and TopMetal2.
+.PHONY: layout-picture
+layout-picture: $(TOP_RESULTS)/6_final.gds
+	$(or $(PYTHON_EXE),python3) flow/scripts/gds_png.py $< achernar_pfe runs/achernar_pfe_gds.png 1600
