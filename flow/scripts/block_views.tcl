@@ -134,6 +134,14 @@ set model_lines [liberty_set_timing $model_lines axi_clk_out \
 set axi_line [expr {[liberty_find_pin $model_lines axi_clk_out] + 1}]
 if {[string trim [lindex $model_lines $axi_line]] ne "direction : output;"} { error "views: axi_clk_out has no direction line" }
 lset model_lines $axi_line "      direction : inout;"
+
+# As an inout, axi_clk_out's pin capacitance (the port's own wire, already inside the
+# arc) becomes a load on its own arc: run r13's read-back came back 7.6 ps late at slow,
+# exactly the table read at 6.4 fF. An output's capacitance loads nothing, so it is
+# written as 0.
+set axi_cap_line [expr {$axi_line + 1}]
+if {![regexp {^\s*capacitance : } [lindex $model_lines $axi_cap_line]]} { error "views: axi_clk_out has no capacitance line" }
+lset model_lines $axi_cap_line "      capacitance : 0.0000;"
 write_with_header $lib_file "/* " " */" $header_lines [join $model_lines "\n"]
 
 # ABSTRACT LEF
