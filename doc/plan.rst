@@ -207,7 +207,7 @@ template:
 
   R[m] = sum over j = 0..L-1-m of h[j] * h[j+m],    rho[m] = trunc(R[m] * 1024 / R[0]),  m = 1..L-1
 
-trunc rounds toward zero, and rho[m] = 0 for every m when R[0] = 0. Since |R[m]| <= R[0], rho lies in
+trunc rounds toward zero, and rho[m] = 0 for every m when R[0] = 0. Since ``|R[m]| <= R[0]``, rho lies in
 [-1024, 1024] (12-bit signed; a non-zero template gives at most 1023 in magnitude for m >= 1). ``rho[0]`` is 1024 by definition and is not stored. The unit clears
 ``tmpl_ready`` when a tap is written and sets it when rho matches the shadow template, within 256 cycles
 of the last write.
@@ -245,7 +245,7 @@ y_1 = y:
 - Subtraction. Each peak contributes q_i,p[0] = a_i(p) and q_i,p[m] = (a_i(p) * rho_b[m]) >>> 10 for
   m = 1..L-1, where b is the bank of the peak's word. The next signal is
 
-  y_{i+1}(j) = sat_s16( y_i(j) - sum over peaks p with |j - p| <= L-1 of q_i,p[|j - p|] )
+  ``y_{i+1}(j) = sat_s16( y_i(j) - sum over peaks p with |j - p| <= L-1 of q_i,p[|j - p|] )``
 
   The sum is exact (20 bits), and saturation is applied once.
 
@@ -412,8 +412,8 @@ Rounded up to whole rows (3.78 um) in height and to the 0.48 um track grid in wi
    * - die area
      - 7.22 mm2
 
-These figures hold from the freeze on. The flow still builds the first-cut outline; the next pass
-moves it to these.
+These figures hold from the freeze on. The flow builds them from runs r07 (partition) and r08 (top)
+on.
 
 RTL freeze
 ----------
@@ -422,6 +422,129 @@ The RTL is frozen at commit 6be8b02, the last change to ``rtl/``. The first rout
 levels (runs r04 to r06) called for no change to it: its misses are closed in the flow, in the
 constraints or by ECO on the routed databases. From here an RTL change needs its reason from a
 report, a review finding or a failing test, and coverage runs in the landing check.
+
+Floorplan
+=========
+
+The floorplan follows the data. Each lane enters on the south edge and its samples climb north through
+their partition. The estimates leave the partition's north edge into a band of top-level logic, pass
+its delay line and leave on the north edge to the correlator. core_clk, the resets, AXI4-Lite and scan
+enter at the west end of the band, by the pad ring. Placed figures below are from run r13
+(``check-layout-figures`` and the final databases).
+
+Block
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - die
+     - 6,008.92 x 1,201.68 um, 5.0:1
+     - section Outline at RTL freeze
+   * - core
+     - 4.80 um in from the west edge, 4.64 um from the east, 3.78 um from the south, 3.42 um from
+       the north
+     - ten tracks across and one row up, on the cells' grid, the rest at the east and north
+   * - south strip
+     - 18.90 um (5 rows), full core width
+     - lane input buffers
+   * - partitions
+     - 1,483.20 x 942.68 um each, R0, from y = 25.20 to 967.88 um
+     - 2.52 um above the strip
+   * - partition pitch
+     - 1,503.36 um
+     - 1,483.20 + 20 um rounded up to the 0.48 um track grid
+   * - channels
+     - 20.16 um, no rows
+     - the pitch less the partition
+   * - west and east ends
+     - 10.08 and 5.56 um
+     - the die less four partitions and three channels
+   * - north band
+     - 230.38 um, from the partitions to the core top
+     - 3.58 um of clearance and 60 rows
+   * - delay lines
+     - 419.95 x 136.97 um, R0, flush with the core top (y = 1,061.29 um), 100.32 um east of their
+       partition's west edge
+     - pins on the bottom edge face the band rows
+   * - band rows under the delay lines
+     - 21 rows (79.38 um) over the full length
+     - 60 rows less the delay line and its 10 um keep-out
+
+The partitions stand over their lanes. The top's lane pins lie exactly under the partition's (22 per
+lane on Metal2 at 2.88 um, from 200.16 um east of the partition's west edge), so that a lane wire
+crosses only the strip. The strip holds the lane input buffers (84 in r13, one per data and FRM pin)
+and the diodes at the partition inputs. Its rows run the full core width.
+
+The 2.52 um under each partition and the 3.58 um over it keep every strip and band rail, and the
+TopMetal1 vias that feed it, outside TopMetal1 spacing of the partition's obstruction. In run r06,
+with the rows touching the partitions, the strip's top rail shorted into the abstracts and the band's
+first VDD rail lost its vias (23% static drop).
+
+The channels carry wires only. The top's rows are cut exactly at the partitions and delay lines (no
+halo), and row pieces shorter than 40 um are dropped, so no cell lands in a channel or at the ends.
+The floorplan keeps 213 row pieces of the core's 316 rows (r13): 5 in the strip, 23 full rows in the
+band and 37 rows cut in five by the delay lines.
+
+Each delay line lies over its partition's north pins, upright, so that its pins face south into the
+band rows, where its registers and the correlator output registers sit. A placement blockage of 10 um
+covers the delay line's west, south and east sides up to the core top. The correlator pins of channel
+N (16 on Metal2 at 3.84 um) start 600.00 um east of the partition's west edge, just east of the delay
+line, which ends at 520.27 um. The 21 full-length rows under the keep-outs carry the band pipeline,
+the register bus (one stage per partition pitch, repeaters at most 700 um apart), the rate counters,
+the core_clk root trunk and the partitions' clock feeds.
+
+The AXI slave, the global registers and the clock and reset unit take the west end of the band. The
+160 west pins lie on Metal3 at 0.84 um (two tracks each), from y = 976.08 to 1,109.64 um, with
+core_clk at 1,013.04 um. The first delay line stands 100.32 um in from partition 0's edge so that the
+column fans out beside it. At 40.32 um the AXI read data pins beside the memory overflowed global
+routing (run r08).
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 1,483.20 x 942.68 um
+   * - core
+     - 1,473.56 x 933.66 um (247 rows), 4.80 and 4.84 um in from the west and east edges, 3.78 and
+       5.24 um from the south and north
+   * - utilization
+     - 51.9% in r13 (546,385 um2 of cells and 167,117 um2 of memories over 1,375,393 um2)
+   * - snapshot memory
+     - 596.48 x 118.78 um, MX, at (881.28, 3.78) um, flush with the south and east core edges
+   * - histogram memory
+     - 702.83 x 136.97 um, R0, at (774.72, 800.47) um, flush with the north and east core edges
+   * - memory keep-out
+     - rows cut 10 um round each memory
+   * - lane pins
+     - 22 on the south edge, Metal2, 2.88 um pitch, from x = 200.16 to 260.64 um
+   * - other pins
+     - 115 on the north edge, Metal2, 3.84 um pitch, from x = 40.32 to 478.08 um
+   * - signal layers
+     - Metal2 to Metal5
+
+Inside a partition the pipeline runs north. The lane receiver sits at the south edge by the lane pins,
+with lclk in the middle of them (x = 228.96 um). The snapshot memory takes the east end of the south
+edge. It is mirrored, so that its pins, which the kit puts on the macro's bottom edge, face north into
+the baseline restorer whose output it records. The histogram memory takes the east end of the north
+edge, upright, its pins facing south to the resolver and the histogram pipeline. With both memories at
+the east end, the west of the north edge is left to the pins above the photon estimator and the
+channel registers. The north pins run in this order: scan, alignment and commit, register bus
+requests, core_clk and rst_n (x = 266.88 and 270.72 um), register bus responses, estimates and rate
+events.
+
+The memories are placed R0 or MX only, which keep their Metal4 supplies upright under the Metal5
+straps of the grid (see Power grid). In the placed partition of run r13 the units' cell centres climb
+with the data: the lane receiver at y = 118 um, the restorer at 151 um, the filter at 277 um, the
+resolver at 529 um, the histogram pipeline at 754 um and the photon estimator at 846 um.
 
 Clocks and resets
 =================
@@ -478,11 +601,281 @@ Modes
 =====
 
 - ``func``: ``scan_mode`` = 0, ``scan_en`` = 0.
-- ``shift``: ``scan_mode`` = 1, ``scan_en`` = 1. Every clock is the core_clk pin at 25 MHz. A clock mux
+- ``shift``: ``scan_mode`` = 1, and ``scan_en`` is left free as an input with the shift budget (0 to
+  10 ns after the core_clk mean arrival), so that the shift cycles, the capture cycle and the enable's
+  own tree are timed together at 40 ns. Every clock is the core_clk pin at 25 MHz. A clock mux
   bypasses the axi_clk divider, and a clock mux in each lane receiver replaces lclk by core_clk.
+
+The flow's repair steps also leave ``scan_en`` free in ``func``, with its own fan-out untimed, so that
+they see the shift paths into the scan inputs. Sign-off holds it at 0 in that mode.
 
 Every register is a scan flop. Register banks with a common enable sit behind ``pfe_clock_gate``, whose
 test enable is ``scan_en``. In ``scan_mode`` every reset is held inactive after the last register on its
 path, so shifting through the reset pipeline cannot reset anything (design review DR-4). The partition has
 4 chains and the top 4 of its own. Chains stay within one clock domain or are joined by a lockup latch,
 and never end on a synchronizer's first stage.
+
+Clock structure
+===============
+
+core_clk has one root, at the west pin. The insertion delay of every core_clk sink is built in three
+parts: a root stage that carries the delay common to all sinks, the tree builder's tree over the
+band's registers, and a feed of its own from the port to each partition's clock pin and to the axi_clk
+divider, which lands the flops behind it on the top's mean. Pins that must leave the mean (memories,
+clock gates, test clock muxes) are moved to a tree net of the right arrival. The targets hold at the
+slow corner. The top's tree step reads every arrival there, midway between the late arrival and the
+early one scaled by the derates' ratio, as sign-off measures insertion. The partition's tree step
+takes the middle of the late arrival at slow and the early one at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - built to
+     - r13
+     - margin
+   * - core_clk mean insertion, flat over all 11,988 registers
+     - 5.1 +/- 0.25 ns
+     - 5.167 ns
+     - 0.183 ns
+   * - core_clk mean insertion, the top's own registers
+     - 5.1 +/- 0.25 ns
+     - 5.103 ns
+     - 0.247 ns
+   * - core_clk skew, flat
+     - at most 0.6 ns
+     - 0.414 ns (4.870 to 5.284 ns)
+     - 0.186 ns
+   * - partition core_clk pins
+     - the top's mean less 1.649 ns
+     - 3.494 to 3.585 ns (flops 0.078 ns after the top's mean)
+     -
+   * - memory clock pins
+     - 0.5 ns ahead of the flop mean
+     - 0.247 to 0.705 ns ahead of the flat mean
+     -
+   * - axi_clk divider clock pin
+     - ahead by the axi_clk tree's depth
+     - 3.441 ns, 1.727 ns ahead of the flat mean
+     -
+   * - axi_clk mean insertion
+     - the core_clk mean
+     - 5.157 ns, 0.054 ns after the top's mean
+     -
+   * - lclk insertion, each lane
+     - at most 2.7 ns
+     - 1.373 ns
+     - 1.327 ns
+   * - lclk skew, each lane
+     - at most 0.5 ns
+     - 0.389 ns
+     - 0.111 ns
+
+Source: ``check-clock-tree`` and ``check-integration-figures`` on the netlists and parasitics of the
+r13 sign-off runs, flat across both levels. The fast corner figures are in the Achernar-PFE
+integration notes, section Run r13.
+
+Root stage. A ``sg13g2_buf_16`` next to the port drives the tree, with a ``sg13g2_buf_16`` repeater
+every 400 um of trunk to the tree builder's root (three in r13, up to x = 943 um). Between the port
+and that driver, ``sg13g2_buf_4`` cells are added one at a time while the mean flop arrival stays more
+than half a cell short of 5.0 ns. The target is the specification's 5.1 ns less the 0.12 ns that
+extraction added to the tree step's estimate in run r10. In r13 eleven cells of about 0.12 ns took the
+mean from 3.74 to 4.95 ns in the tree step's estimate, and the top's mean came to 5.103 ns after
+extraction. The correlator port's budget counts from that mean, so it is held to 5.1 +/- 0.25 ns as
+well as the flat mean. The root's delay is common to every path, so it adds insertion but no skew. The
+driver is the last cell, so no delay cell drives the trunk (in run r08 one did, at 0.95 ns on 197 fF).
+
+Band tree. The tree builder clusters the top's registers by eight, the kit's fanout limit, with
+buffers at most 100 um apart. Clock nets are routed with the tree builder's non-default rule (double
+spacing on Metal2 to Metal5). A clock gate's pin is moved ahead by the gate's own delay, so that gated
+flops land with the free ones (5.035 against 5.045 ns in the r13 tree step), and a gate that no tree
+net within 400 um brings to its target gets ``sg13g2_buf_4`` cells ahead of it. A leaf sink more than
+400 um from its driver gets a buffer of its own, fed from the net ahead of that driver so that it
+keeps the leaf's depth (seven in r13). The worst clock slew in r13 was 78.2 ps at the typical corner
+(sign-off).
+
+Partition feeds. The tree builder cannot see the 1.549 ns of insertion inside a partition's abstract
+(mean over its 2,427 core_clk registers, from its slow view). Each partition's core_clk pin is
+therefore taken off the tree and fed by a chain of its own. The chain has a ``sg13g2_buf_8`` every 400
+um along the band's first row and ``sg13g2_buf_4`` delay cells at the pin, added until the pin arrives
+1.549 + 0.10 ns ahead of the top's flop mean. The near partitions take more delay cells and the far
+ones more repeaters (in r13 partition 0 took 2 repeaters and 24 delay cells, partition 3 took 13
+repeaters and 8 delay cells, and 3 more at the trim). Once placed, each pin is trimmed by one delay
+cell at a time against the flop mean of that moment, with the feed wires at 0.73 ohm and 0.12 fF per
+um, as run r12 extracted them. The extra 0.10 ns is for the lane pins in shift (see below). It costs
+no skew, since in the tree step's estimate the top's earliest flops sit about 0.28 ns and the
+partitions' earliest about 0.18 ns ahead of their means. In r13 the four pins landed within 0.091 ns
+of each other, and the partitions' flops 0.078 ns after the top's mean instead of 0.10 ns ahead.
+
+Memory clock pins. All 20 memory clock pins (the delay lines' A_CLK and B_CLK, and in each partition
+the snapshot's A_CLK and the histogram's A_CLK and B_CLK) take a tree net 0.5 ns ahead of the flop
+mean. The kit's memories need 5.1 to 5.4 ns from clock to read data at the slow corner, 5.67 ns with
+the 5% derate, and the register next to the macro must take it within 7.143 - 0.21 = 6.93 ns. With the
+memory at the flop mean that leaves 1.26 ns for the wire and the register's setup. The memory's inputs
+need 0.85 to 1.03 ns of hold, and their setup is negative. The 0.5 ns lead moves time from the inputs,
+where it is free, to the read path (1.76 ns), and takes 0.5 ns off the hold that the address and data
+registers must cover with hold buffers. In r13 the top's worst setup path is still a delay line's read
+data (+1.305 ns) and its worst hold a delay line's address (+0.079 ns). The leads reached 0.605 to
+0.705 ns in the partitions and 0.247 to 0.636 ns at the delay lines. The 0.247 ns is ``g_band[3]``,
+for which no tree net within 400 um came nearer the target.
+
+axi_clk. The divider's register is fed from the port like a partition pin, ahead of the core_clk mean
+by the depth of the axi_clk tree behind it (1.706 ns in the r13 tree step, 3 repeaters and 23 delay
+cells), so that axi_clk reaches its 156 registers at the core_clk mean. The tree builder finds no path
+through the mux on which axi_clk is generated, so that tree is built by script. The loads are halved
+across their longer side down to groups of eight, a ``sg13g2_buf_8`` stands at each group's centre
+(two levels) and a ``sg13g2_buf_16`` beside the mux. In r13 axi_clk lands 0.054 ns after the top's
+core_clk mean, ``axi_clk_out`` 0.032 ns after it, and sign-off reads 0.416 ns of skew over the AXI
+port registers (at most 0.5 ns). In shift the divider is a core_clk scan flop 1.73 ns ahead of the
+mean, beyond the 1.2 ns that sign-off's port skew check allows in that mode. It is listed as a clock
+offset in the top's sign-off configuration, because a lead capped at 1.0 ns put the axi_clk registers
+0.76 ns late and broke a reset removal check (run r11).
+
+Test clock muxes. In shift both muxes pass core_clk into the tree of the clock that they replace,
+so each mux's core_clk input is led by the depth of that tree:
+
+- The axi_clk bypass mux leads by the depth of the axi_clk tree, so that the AXI chain shifts at the
+  core_clk mean (target 4.253 ns, reached 4.347 ns in the r13 tree step). Sign-off reads 0.701 ns of
+  core_clk skew over the top's port registers in shift, against 1.2 ns.
+- The lane clock mux in each partition leads by the depth of the lclk tree and 0.6 ns more. The top's
+  shift budget on the lane pins counts from its own mean, about 5.1 ns deep, where the 5% derates open
+  about 0.5 ns between an early launch and a late capture. Lane capture flops at the mean missed hold
+  by 0.276 ns at slow (run r12, flat). The mux's input may not take the partition's clock pin net
+  itself, whose delay came out 0.28 ns off the estimate (run r13a), so it takes the first net below,
+  which gave about 0.40 ns of the 0.6 ns. In r13 the worst flat shift hold of the block is +0.079 ns
+  at slow and +0.070 ns at fast, and not on a lane pin. In func the mux passes lclk and its core_clk
+  arc is disabled, so the lead changes nothing there.
+
+lclk trees. Each lclk tree is local to its lane receiver, from the partition's lclk pin to the 354
+lane registers (capture, FIFO entries behind their clock gates, Gray pointer). The entry gates lead by
+their own delay, which took the skew from 0.55 ns (run r06) to 0.39 ns (run r07), and the write side's
+reset synchronizer is moved to a leaf at the lclk mean. In r13 every lane reads 1.373 ns of insertion
+and 0.389 ns of skew at slow. The capture slack against the bare window is at least 2.184 ns for setup
+and 1.661 ns for hold over both corners, against the 0.4 ns required.
+
+Power grid
+==========
+
+Each level has a grid of its own. The partition's supply pins are its TopMetal1 straps, and the top's
+are its TopMetal2 straps, which run over the whole block and join the partitions from above. The
+memories' supplies run upright on Metal4, and Metal5 straps cross them at both levels. VDD and VSS
+alternate on every strap layer, so the pitch below, between straps of one net, puts the other net
+halfway (18.9 um on the TopMetal layers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width (um)
+     - pitch (um)
+     - offset (um)
+   * - partition
+     - Metal1, horizontal
+     - rail on every row
+     - 0.44
+     - 3.78
+     -
+   * - partition
+     - Metal5, horizontal
+     - over the two memories, 1 um halo
+     - 2.0
+     - 10.0
+     - 1.5
+   * - partition
+     - TopMetal1, vertical
+     - over the core, supply pins (39 per net)
+     - 2.2
+     - 37.8
+     - 13.6
+   * - top
+     - Metal1, horizontal
+     - rails in the band and the strip
+     - 0.44
+     - 3.78
+     -
+   * - top
+     - Metal5, horizontal
+     - over the delay lines, 1 um halo
+     - 2.0
+     - 10.0
+     - 1.5
+   * - top
+     - TopMetal1, vertical
+     - over the band and the strip
+     - 2.2
+     - 37.8
+     - 13.6
+   * - top
+     - TopMetal2, horizontal
+     - over the whole core, supply pins
+     - 4.0
+     - 37.8
+     - 9.45
+
+In the partition the Metal1 rails are joined straight to TopMetal1 by via stacks wherever a strap of
+their net crosses them. No strap runs on Metal2 to Metal5 over the standard cells, so those layers
+stay free for signals. Metal5 serves the memories alone. Its straps cross the Metal4 supplies
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``, the first two tied to VDD) and carry them up to TopMetal1. R0
+and MX keep those supplies upright, across the Metal5 straps, which is why the memories take no other
+orientation, and the offset keeps every strap clear of the supplies' ends in both. The 10 um pitch
+puts about a dozen straps of each net across a memory.
+
+The top repeats that grid in the band and the strip, and on the delay lines. Its TopMetal2 straps run
+the full core width (x = 4.80 to 6,003.84 um), 32 of VSS and 31 of VDD with a 2 um VDD line near the
+south edge (read back in r08, on the outline and grid script that r13 uses). Wherever a TopMetal2
+strap crosses a partition's TopMetal1 strap of its net, a via joins them. Each partition is crossed by
+25 straps of each net, so it is fed at 39 x 25 = 975 points per net. TopMetal2 carries nothing else,
+since it is the chip's power layer.
+
+The TopMetal2 straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing applies. A chip
+line wider than 5 um that runs beside one of them for more than 50 um must keep 5 um from it. In r13
+``check-tm2-spacing`` found 64 TopMetal2 shapes, none wider than 5 um, and 4.23 um between the closest
+parallel pair (the 2 um VDD line and the first VSS strap).
+
+IR drop
+-------
+
+The limit is 3% static drop per rail, 36 mV at the nominal 1.20 V. A cell in a partition sees its
+partition's drop on top of the top's drop at the partition's pins, so the limit is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - r13 VDD
+     - r13 VSS
+     - power at the workload
+     - margin
+   * - ``pfe_channel``
+     - 2.0% (24 mV)
+     - 0.059% (0.70 mV)
+     - 0.064% (0.77 mV)
+     - 38.97 mW
+     - 1.94 points
+   * - ``achernar_pfe``
+     - 1.0% (12 mV)
+     - 0.098% (1.17 mV)
+     - 0.086% (1.03 mV)
+     - 192.5 mW
+     - 0.90 points
+   * - sum of the worst
+     - 3.0% (36 mV)
+     - 0.162%
+     -
+     -
+     - 2.84 points
+
+Source: the r13 sign-off runs, static drop with ideal supplies on each level's pin shapes, at the
+typical corner with the activity of the testbench's sustained workload.
+
+The partition takes two thirds of the limit because its four copies draw most of the current (156 of
+192.5 mW in r13) and carry it the longest way, from the rails through five via levels to TopMetal1.
+The top's own share covers one via level from TopMetal2 to the partitions, and the band's grid. The
+sizes are far from binding. A partition draws 32.5 mA at 1.20 V, 89 nA per um of rail on average over
+its 247 rows. A rail meets a strap of its net every 37.8 um, so its worst point is 18.9 um from a via,
+and with 0.307 ohm per um (0.135 ohm per square on 0.44 um) the drop there is i r L^2 / 8, about 5 uV.
+Each TopMetal1 strap carries about 0.83 mA, and each TopMetal2 via about 33 uA. The worst points that
+sign-off found are clock buffers at both levels, where the current is densest.
