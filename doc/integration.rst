@@ -2,91 +2,23 @@
 Achernar-PFE integration notes
 ==============================
 
-``achernar_pfe`` is delivered as one hard block: the four channel partitions (``pfe_channel``,
-``u_channel0`` to ``u_channel3``) stand in a row along the south edge, each over its ADC lane, and the
-band of top-level logic with the four delay lines runs along the north edge under the correlator
-pins. Clock, resets, AXI4-Lite and scan enter on the west edge. These notes are for the owners of the
-ADC bank, the correlator and the chip. What the ports and registers do is in the Achernar-PFE
-interface, and the function in the Achernar-PFE specification.
+``achernar_pfe`` is the digital front end of the readout chip's four photomultiplier channels,
+delivered as one hard block. Four copies of the channel partition ``pfe_channel`` (``u_channel0`` to
+``u_channel3``) stand in a row along the south edge, each over its ADC lane, and a band of top-level
+logic with the four delay lines runs along the north edge under the correlator pins. Clock, resets,
+AXI4-Lite and scan enter on the west edge. These notes are for whoever places the block in the chip,
+and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
+Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Both levels are signed off in run r13 (``signoff run``: SIGNOFF PASS at the partition and at the
-top, each on its layout after a scripted ECO). The section Run r13 below gives the figures of the
-signed-off layouts that bear on integration. The sections after it are those of the first pass on
-the frozen outline, the partition of run r07 and the top of run r08, and were not redone for r13:
-where they differ, the section Run r13 holds. All come with extracted parasitics, 5% derates and the
-constraints of ``flow/``. Each table names the run and the command that made it. Figures marked
-``check-integration-figures`` or ``check-lane-slack`` were taken by those make targets on the
-netlists and parasitics of the sign-off runs named, flat across both levels. Figures marked
-``check-layout-figures`` were read from the databases named.
-
-Run r13
-=======
-
-Flat across both levels on the netlists and parasitics of the r13 sign-off runs, by ``make
-check-integration-figures``, ``make check-clock-tree`` and ``make check-lane-slack``; slack and clock
-figures of the block by its ``signoff run``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - r13, slow (1.08 V, 125 C)
-     - r13, fast (1.32 V, -40 C)
-   * - core_clk mean insertion, flat
-     - 5.167 ns (4.870 to 5.284 ns, skew 0.414 ns)
-     - 2.216 ns (2.082 to 2.371 ns, skew 0.288 ns)
-   * - core_clk mean insertion, the top's own registers
-     - 5.104 ns
-     - 2.246 ns
-   * - core_clk mean insertion, the partitions' registers
-     - 5.182 ns (4.982 to 5.284 ns)
-     - 2.209 ns (2.082 to 2.258 ns)
-   * - partition core_clk pins
-     - u_channel0 3.534 ns, u_channel1 3.494 ns, u_channel2 3.505 ns, u_channel3 3.585 ns
-     - 1.466, 1.442, 1.443, 1.471 ns
-   * - delay line memories' clock pins ahead of the flat mean
-     - 0.247 to 0.705 ns
-     - 0.059 to 0.352 ns
-   * - axi_clk divider's clock pin
-     - 3.441 ns
-     - 1.433 ns
-   * - axi_clk mean insertion
-     - 5.157 ns (4.933 to 5.573 ns)
-     - 2.110 ns (2.008 to 2.287 ns)
-   * - ``axi_clk_out`` at its pin
-     - 5.136 ns, 0.032 ns after the top's core_clk mean
-     - 2.099 ns, 0.147 ns before it
-   * - lclk0 to lclk3 insertion / skew
-     - 1.373 ns / 0.389 ns on every lane
-     - 0.567 ns / 0.170 ns
-   * - lane capture slack against the bare window, setup / hold
-     - 2.256 / 1.661 ns (worst lane)
-     - 2.184 / 2.006 ns
-   * - correlator ports, setup / hold at the correlator's flops
-     - corr0 2.437 / 1.148 ns, corr1 2.720 / 0.722 ns, corr2 2.306 / 0.802 ns, corr3 2.912 / 0.731 ns
-     - see ``build/checks/integration``
-   * - AXI4-Lite inputs, setup / hold
-     - 2.263 / 1.131 ns
-     -
-   * - AXI4-Lite outputs, setup / hold
-     - 4.805 / 0.485 ns
-     - hold 0.153 ns
-   * - block sign-off, worst slack
-     - setup +1.305 ns (func), hold +0.079 ns
-     - setup +1.823 ns, hold +0.083 ns (func)
-   * - block sign-off, port skew
-     - core_clk 0.071 ns, axi_clk 0.416 ns (func); 0.701 ns in shift
-     - core_clk 0.058 ns, axi_clk 0.177 ns
-   * - static IR drop
-     - 0.098% on VDD (1.17 mV) and 0.086% on VSS at 192.5 mW (typical, the bench's workload)
-     -
-   * - partition sign-off, worst slack
-     - setup +0.026 ns, hold +0.302 ns (shift); IR 0.064% at 38.97 mW
-     - hold +0.036 ns (shift)
-
-Flat timing passes in both modes at both corners (hold at least +0.070 ns). The partitions' views
-are written without the SDC's driving cell since this run; earlier views carried 0.10 to 0.11 ns of
-it in every clock arc and in the insertion that the top's feeds aim by.
+Every figure in these notes comes from run r13 (RTL of commit 6be8b02, layouts built by the flow of
+commit 166580d for the partition and of commit 37a2759 for the top, each then mended by its scripted
+ECO). Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
+and at the top). Timing is taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns
+setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output,
+as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C). Figures called flat are taken by the project's own checks across both levels
+at once, on the netlists and parasitics that sign-off wrote, each partition copy with its own
+parasitics.
 
 Block
 =====
@@ -95,41 +27,82 @@ Block
    :header-rows: 1
 
    * - item
-     - r07, r08
+     - value
    * - die
      - 6,008.92 x 1,201.68 um (aspect ratio 5.000)
-   * - partition outline
-     - 1,483.20 x 942.68 um
-   * - partition pitch
-     - 1,503.36 um, with 20.16 um channels between partitions
-   * - first partition's lower left corner
-     - 10.08 um from the west edge and 25.20 um up from the south edge
+   * - partitions
+     - 1,483.20 x 942.68 um each, lower left corners at x = 10.08 + N x 1,503.36 um and y = 25.20 um
+   * - channels between partitions
+     - 20.16 um
    * - last partition to the east edge
      - 5.56 um
    * - south strip under the partitions
-     - 18.90 um (5 rows), with the partitions 2.52 um above it
+     - 18.90 um (5 rows)
    * - band over the partitions
      - 230.38 um to the top of the core
    * - delay lines
-     - flush with the core's north edge, each 100.32 um east of its partition's west edge
-   * - signal layers
-     - Metal2 to TopMetal1 (partitions Metal2 to Metal5)
+     - in the band, each 100.32 um east of its partition's west edge
    * - placed cells
-     - 15,032 in the top (r08) and 42,257 in each partition (r07)
+     - 15,430 in the top and 42,330 in each partition
    * - partition utilization (cells and macros over the core)
-     - 51.8%
+     - 51.9%
+   * - signal routing
+     - Metal2 to Metal5 in the partitions, up to TopMetal1 in the top
 
-Source: r07 and r08 sign-off, and ``check-layout-figures`` on r07 and r08 for the channels, the strip, the
-band and the utilization.
+Source: ``make check-layout-figures``, the sign-off reports and the top's final DEF.
 
-The outline is derived in the Achernar-PFE specification, section Sizing. The first routed pass
-(r04, r06) was built on the first-cut outline of 5,936 x 1,179 um. The frozen outline widens the
-partition pitch by 18.24 um and raises the north edge by 22.68 um. TopMetal2 is the chip's power layer,
-and the block uses it only for its supply straps, which are its supply pins. Signal pins are on
-Metal2 (south and north edges) and Metal3 (west edge).
+TopMetal2 carries only the block's supply straps, since it is the chip's power layer. Signal pins are
+on Metal2 on the south and north edges and on Metal3 on the west edge.
 
-Every timing figure assumes the constraints' boundary: inputs driven like a ``sg13g2_buf_4`` and
-10 fF on every output.
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - abstract
+     - ``views/achernar_pfe.lef``
+     - outline, signal pins, supply pins on TopMetal2, obstructions
+   * - timing
+     - ``views/achernar_pfe_slow.lib``, ``views/achernar_pfe_fast.lib``
+     - the block in func mode at the slow and fast corners, with the AXI4-Lite arcs against
+       ``axi_clk_out`` and the arc from ``core_clk`` to ``axi_clk_out``
+   * - partition abstract and timing
+     - ``views/pfe_channel.lef``, ``views/pfe_channel_slow.lib``, ``views/pfe_channel_fast.lib``
+     - needed only where the chip reads the block's netlist, which instantiates ``pfe_channel``
+   * - layout
+     - ``6_final.gds`` of the top and of the partition, from their ECO stage
+     -
+   * - netlists
+     - ``6_final.v`` of the top and of the partition
+     - the top instantiates ``pfe_channel`` four times
+   * - parasitics
+     - ``6_final.spef`` of the top and of the partition
+     -
+   * - constraints
+     - ``handoff/achernar_pfe_func.sdc``, ``handoff/achernar_pfe_shift.sdc``
+     - the top's two modes, with every object and clock arrival resolved on the routed database
+
+``make views-achernar_pfe`` writes the LEF and Liberty views and a manifest of the GDS, netlists and
+SPEF with their sizes and SHA-256 sums. ``make handoff-sdc`` writes the constraints. The Liberty views
+carry no driving cell on their pins, since the chip drives them itself, so their clock arcs are shorter
+than the figures in these notes by the delay of the ``sg13g2_buf_4`` that the constraints put on each
+input.
+
+The slow Liberty view misses the target's own read-back check on one figure of 433: its latency from
+``core_clk`` to ``axi_clk_out`` is 7.6 ps over the layout's (4.9277 against 4.9201 ns), where the check
+allows 5 ps. The target then stops before writing its manifest. The fast view passes (largest
+difference 3.1 ps). The committed views are the ones the target wrote, and sign-off holds them to the
+build.
+
+Sign-off ran the kit's 590 DRC rules with no marker at either level, and LVS is clean at both. It did
+not run the kit's extra rules or check density. The kit's antenna rules pass at both levels, though
+at the top they cannot judge the nets into the partitions' inputs, since the partition's LEF gives no
+gate area. A stricter antenna deck of the project (ratio at most 200) flags one gate in the band at
+(1643.1, 1075.0) um, at a ratio of 210.5.
 
 Power
 =====
@@ -154,23 +127,26 @@ x = 4.80 um to 6,003.84 um, and VDD and VSS alternate.
      - 13.23 um
    * - VDD
      - TopMetal2, horizontal
-     - 31, and a 2 um line at 6.0 um
+     - 31, and a 2 um line centred at 6.0 um
      - 4.0 um
      - 37.8 um
      - 32.13 um
 
-Source: ``flow/achernar_pfe/pdn.tcl``, read back from the r08 database.
+Source: ``views/achernar_pfe.lef``.
 
-Under them the top has TopMetal1 straps (2.2 um, 37.8 um pitch) over Metal1 rails in the band and the
-south strip, and Metal5 straps across the delay lines. The partitions join TopMetal2 through their own
-TopMetal1 straps. No TopMetal2 line of the block is wider than 5 um, so the kit's TM2.bR spacing only
-binds chip lines over 5 um wide that run beside a strap for more than 50 um (5 um from it). The
-closest pair of parallel TopMetal2 lines in the block is 4.23 um apart, the 2 um VDD line and the
-first VSS strap (``check-tm2-spacing`` on the r08 GDS).
+Under them the top has TopMetal1 straps (2.2 um wide, 37.8 um pitch) over Metal1 rails in the band and
+the south strip, and Metal5 straps (2.0 um wide, 10 um pitch) across the delay lines' Metal4 supplies.
+Each partition's supply pins are its own TopMetal1 straps, joined by a via wherever a TopMetal2 strap of
+the same net crosses them. The grid is derived in the Achernar-PFE specification, section Power grid.
 
-The 3% static IR limit per rail is split 2.0% to the partition and 1.0% to the top. Both figures are
-static drops with the supply ideal at the pins, at the typical corner (1.20 V, 25 C) with the activity
-of the testbench's sustained workload. The drop in the chip's own grid comes on top.
+No TopMetal2 line of the block is wider than 5 um, so the kit's TM2.bR spacing only binds a chip line
+over 5 um wide that runs beside one of our straps for more than 50 um. Such a line must keep 5 um from
+the strap. The closest parallel TopMetal2 lines in the block are 4.23 um apart (the 2 um VDD line and
+the first VSS strap, ``make check-tm2-spacing``).
+
+The 3% static IR limit per rail is split 2.0% to the partition and 1.0% to the top. Both drops below
+are static, with the supply ideal at the level's pins, at the typical corner with the activity of the
+testbench's sustained workload. The drop in the chip's own grid comes on top.
 
 .. list-table::
    :header-rows: 1
@@ -180,30 +156,28 @@ of the testbench's sustained workload. The drop in the chip's own grid comes on 
      - VDD drop
      - VSS drop
      - power at the workload
-     - run
    * - ``pfe_channel``
      - 2.0%
-     - 0.059% (0.70 mV)
-     - 0.068% (0.81 mV)
+     - 0.0585% (0.702 mV)
+     - 0.0643% (0.772 mV)
      - 38.97 mW
-     - r07 sign-off
    * - ``achernar_pfe``
      - 1.0%
-     - 0.087% (1.04 mV)
-     - 0.089% (1.07 mV)
-     - 193.8 mW, an estimate, since the partitions and memories count by their Liberty (166.2 mW)
-     - r08 sign-off
+     - 0.0976% (1.17 mV)
+     - 0.0862% (1.03 mV)
+     - 192.5 mW, of which 166.2 mW in the macros (each partition counted with its own 38.97 mW)
 
-The worst drop of the top lies in the band near the middle of the strip, at a core_clk buffer. The
-23.1% drop of r06 at the west end of the band is gone. It came from the band's first VDD rail, which
-had lost its TopMetal1 vias next to the partitions' obstruction. In r08 the partitions stand 2.52 um
-above the south strip and the band's rows start 3.58 um above the partitions, so every rail keeps its
-vias.
+Source: the sign-off runs of both levels.
+
+The top's worst drops lie in the band at core_clk buffers, at (1168.08, 975.75) um on VDD and
+(2904.72, 1024.77) um on VSS. The activity comes from a simulation without cell delays, so glitch power
+is left out.
+
 Clocks
 ======
 
-All clock pins are on the west edge except the lane clocks, which come in on the south edge with
-their lanes.
+All clock pins are on the west edge except the lane clocks, which come in on the south edge with their
+lanes.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +196,8 @@ their lanes.
      - the AXI4-Lite slave inside, and the control processor's AXI master outside
 
 Insertion delay is taken midway between the early and late arrival at each register clock pin,
-measured from the clock pin of the block. Skew is the spread over the registers of the group.
+measured from the clock pin of the block. Skew is the spread over the registers of the group. The
+targets apply at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -232,110 +207,128 @@ measured from the clock pin of the block. Skew is the spread over the registers 
      - skew slow (ns)
      - insertion fast (ns)
      - skew fast (ns)
-     - target (slow)
+     - target
    * - core_clk, all 11,988 registers (flat)
-     - 6.446
-     - 1.427
-     - 2.718
-     - 0.608
-     - 5.1 +/- 0.25 mean, 0.6 skew
+     - 5.167 (4.870 to 5.284)
+     - 0.414
+     - 2.216 (2.082 to 2.371)
+     - 0.288
+     - mean 5.1 +/- 0.25, skew at most 0.6
    * - core_clk, the top's 2,280 registers
-     - 7.138
-     - 0.480
-     - 2.932
-     - 0.249
-     - 5.1 +/- 0.25 mean
+     - 5.104 (4.870 to 5.283)
+     - 0.414
+     - 2.246 (2.122 to 2.371)
+     - 0.248
+     - mean 5.1 +/- 0.25
    * - core_clk, the partitions' 9,708 registers
-     - 6.284
-     - 0.735
-     - 2.668
-     - 0.388
+     - 5.182 (4.982 to 5.284)
+     - 0.302
+     - 2.209 (2.082 to 2.258)
+     - 0.176
      -
-   * - core_clk, the 20 memory clock pins, lead on the flat mean
-     - -0.017 to 1.137
-     -
-     - 0.074 to 0.513
-     -
-     - about 0.5
-   * - core_clk, the axi_clk divider register
-     - 5.339
-     -
-     - 2.214
-     -
-     - about 1.2 ahead of the mean
    * - axi_clk, 156 registers
-     - 7.336
-     - 1.040
-     - 2.981
-     - 0.424
+     - 5.157 (4.933 to 5.573)
+     - 0.640
+     - 2.110 (2.008 to 2.287)
+     - 0.279
      - at the core_clk mean
-   * - ``axi_clk_out`` pin, rising edge
-     - 7.561
-     -
-     - 3.062
-     -
-     -
-   * - ``axi_clk_out`` pin after the top's core_clk mean
-     - 0.422
-     -
-     - 0.130
-     -
-     -
-   * - core_clk in shift mode, the top's 2,437 registers
-     - 7.157
-     -
-     - 2.937
-     -
-     -
+   * - lclkN, 354 registers of each lane
+     - 1.198 (0.984 to 1.373)
+     - 0.389
+     - 0.492 (0.397 to 0.567)
+     - 0.170
+     - latest at most 2.7, skew at most 0.5
 
-Source: r08 on r07, ``check-integration-figures``, except the shift row, which is the r08 sign-off's
-mean arrival over the top's port registers. The lane clocks are in the lane table below.
+Source: ``make check-integration-figures``, flat. The four lanes give the same figures to the ps.
 
-The correlator's tree is balanced to 5.1 ns at the slow corner. Our flat mean of 6.446 ns and the
-top's own mean of 7.138 ns are both above the 5.35 ns that the tolerance allows, and the flat skew of
-1.427 ns is over 0.6 ns. Both misses are open. The r08 tree step took each register's arrival as the
-middle of its early and late arrival with both corners loaded, so its early arrival was the fast
-corner's and every figure it read was about 2 ns early. The last cell of the root stage was also a
-delay cell driving the 197 fF trunk (0.95 ns). The flow now takes the slow arrival from the late one
-by the derates' ratio and starts the root stage with a strong buffer, but no routed layout has been
-built with it yet.
+The correlator's tree is balanced to 5.1 ns at the slow corner, and our core_clk mean meets it within
+the 0.25 ns tolerance, flat and over the top's own registers. Sign-off's port skew at the slow corner is
+0.071 ns on core_clk (70 port registers) and 0.416 ns on axi_clk (91 port registers), against 0.5 ns,
+and 0.701 ns on core_clk in shift mode, against 1.2 ns. The worst clock slew is 78.2 ps at the typical
+corner, against 150 ps.
 
-The four delay lines' clock pins sit at the flat mean in r08 (no lead), and the partitions' memories
-lead it by 0.61 to 1.14 ns at the slow corner. Sign-off finds no hold miss into a memory in either
-run.
-
-Each partition's core_clk pin is fed ahead of the band's registers by its own internal insertion. The
-flow feeds each pin from the port by a repeater chain of its own, with delay cells at the pin.
+Single clock pins inside the block arrive at:
 
 .. list-table::
    :header-rows: 1
 
-   * - partition pin
+   * - pin
      - arrival slow (ns)
      - arrival fast (ns)
    * - ``u_channel0/core_clk``
-     - 4.908
-     - 2.033
+     - 3.534
+     - 1.466
    * - ``u_channel1/core_clk``
-     - 4.708
-     - 1.949
+     - 3.494
+     - 1.442
    * - ``u_channel2/core_clk``
-     - 4.490
-     - 1.857
+     - 3.505
+     - 1.443
    * - ``u_channel3/core_clk``
-     - 4.391
-     - 1.800
+     - 3.585
+     - 1.471
+   * - axi_clk divider register, clock pin
+     - 3.441
+     - 1.433
+   * - ``axi_clk_out`` port
+     - 5.136
+     - 2.099
 
-Source: r08 on r07, ``check-integration-figures``.
+Source: ``make check-integration-figures``, flat.
 
-The four pins differ by 0.52 ns at the slow corner. This spread is part of the partitions' skew in
-the table above.
+Each partition's core_clk pin is fed ahead of the band's registers by the partition's own internal
+insertion, through a repeater chain of its own from the port with delay cells at the pin. The four pins
+lie within 0.091 ns of each other at the slow corner.
 
 ``axi_clk`` is a generated clock on the divider's bypass mux, and ``axi_clk_out`` a generated clock on
-the output pin. The divider register is clocked from its own feed from the port, ahead of the leaves,
-so that axi_clk reaches its registers near the core_clk mean. In r08 the axi_clk registers sit
-0.20 ns after the top's core_clk mean at the slow corner. The processor must clock its AXI master from
-``axi_clk_out`` itself, since the budgets below count from that pin.
+the output pin. The divider register is fed from the port ahead of the core_clk leaves (1.727 ns ahead
+of the flat mean at the slow corner), by the depth of the axi_clk tree behind it, so that axi_clk
+reaches its registers at the core_clk mean. ``axi_clk_out`` leaves the pin 0.032 ns after the top's
+core_clk mean at the slow corner and 0.147 ns before it at the fast corner. The processor must clock
+its AXI master from ``axi_clk_out`` itself, since the AXI4-Lite budgets count from that pin.
+
+Memory clock pins
+-----------------
+
+The 20 memory clock pins take a tree net about 0.5 ns ahead of the register mean. The kit's
+memories need 5.1 to 5.4 ns from clock to read data at the slow corner, of the 7.143 ns period, and
+0.85 to 1.03 ns of hold on their address and data inputs, while their setup is negative. The lead
+moves time from the inputs, where it is free, to the read path, and takes it off the hold that the
+address and data registers must cover with hold buffers (Achernar-PFE specification, section Clock
+structure). Every read data bus is registered next to its macro with no logic in between.
+
+Lead of each memory clock pin on the flat core_clk mean, slow corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory, pins
+     - channel 0
+     - channel 1
+     - channel 2
+     - channel 3
+   * - delay line, ``A_CLK`` / ``B_CLK``
+     - 0.520 / 0.520
+     - 0.633 / 0.613
+     - 0.636 / 0.636
+     - 0.247 / 0.248
+   * - histogram, ``A_CLK`` / ``B_CLK``
+     - 0.664 / 0.664
+     - 0.705 / 0.705
+     - 0.693 / 0.693
+     - 0.612 / 0.612
+   * - snapshot, ``A_CLK``
+     - 0.657
+     - 0.698
+     - 0.686
+     - 0.605
+
+Source: ``make check-clock-tree``, flat.
+
+At the fast corner the leads range from 0.059 to 0.352 ns (``make check-integration-figures``). The
+delay line of channel 3 leads by only 0.247 ns, since no tree net within reach came nearer the target.
+Its read data path is the top's worst setup path at the slow corner, at +1.305 ns. The top's worst
+hold path runs into the delay line of channel 1 (address, +0.079 ns slow).
 
 Lane interface
 ==============
@@ -346,8 +339,8 @@ captures them on the rising edge in scan flops next to the partition's south pin
 front. The constraints take the 0.4 ns capture margin off the window on each side, so they set input
 delays of -max 5.243 ns and -min 1.9 ns against ``lclkN`` at the pin.
 
-The slack columns are against the bare window, where at least 0.4 ns is required on each side.
-Insertion is the latest lane register, and skew the spread over the lane's 354 registers.
+The slack below is against the bare window, where at least 0.4 ns is required on each side. In the
+constraints, which already hold the margin, the same paths show 0.4 ns less.
 
 .. list-table::
    :header-rows: 1
@@ -357,53 +350,65 @@ Insertion is the latest lane register, and skew the spread over the lane's 354 r
      - hold slow (ns)
      - setup fast (ns)
      - hold fast (ns)
-     - lclk insertion slow / fast (ns)
-     - lclk skew slow / fast (ns)
    * - 0
-     - 2.249
-     - 1.668
-     - 2.180
-     - 2.011
-     - 1.370 / 0.566
-     - 0.392 / 0.173
+     - 2.256
+     - 1.661
+     - 2.184
+     - 2.006
    * - 1
-     - 2.249
-     - 1.660
-     - 2.181
-     - 2.002
-     - 1.374 / 0.571
-     - 0.392 / 0.173
+     - 2.256
+     - 1.663
+     - 2.184
+     - 2.007
    * - 2
-     - 2.249
-     - 1.655
-     - 2.181
-     - 1.999
-     - 1.376 / 0.572
-     - 0.392 / 0.173
+     - 2.256
+     - 1.661
+     - 2.184
+     - 2.006
    * - 3
-     - 2.249
-     - 1.655
-     - 2.181
-     - 1.999
-     - 1.377 / 0.572
-     - 0.392 / 0.173
-   * - target
+     - 2.256
+     - 1.661
+     - 2.184
+     - 2.006
+   * - required
      - 0.4
      - 0.4
      - 0.4
      - 0.4
-     - at most 2.7 (slow)
-     - at most 0.5 (slow)
 
-Source: r08 on r07, slack by ``check-lane-slack``, clock figures by ``check-integration-figures``.
+Source: ``make check-lane-slack``, flat. The worst bits are ``laneN_data[15]`` for setup and
+``laneN_data[2]`` for hold on every lane.
 
-Capture slack and the lclk targets are met on every lane. The lane receiver is hardened once, so the
-four lanes differ only by a few ps of wire from the pins. The r07 tree leads the clock gates of the
-FIFO entries by the gates' own delay, so that gated and free lclk registers land together, which
-brought the skew from 0.55 ns (r06) to 0.39 ns.
+The lane receiver is hardened once, so the four lanes differ only by a few ps of wire from the pins.
+The lclk insertion and skew of every lane are in the clock table above.
 
 lclk must be frequency-locked to core_clk. The 16-entry FIFO then holds a constant occupancy, and its
 sticky overflow and underflow flags (LANE_STATUS) show a lane that drifts.
+
+Lane alignment
+--------------
+
+FRM marks the same sample on all four lanes, with the same timing as the data. Its period must be a
+multiple of 16 words and at most 2,048 words. After a core reset each lane discards words until its
+first FRM and writes that word at FIFO address 0. An FRM at any other write address sets the lane's
+sticky ``slip`` flag, and an enabled lane (LANE_MASK) whose FRM has not come 4,096 cycles after the
+core reset ends is flagged in SYNC_STATUS. When every enabled lane has seen FRM, the top sends one start
+strobe with equal depth to all partitions, and every lane reads the same sample index in the same core
+cycle, so the latency is equal on all channels.
+
+A pointer synchronizer can resolve one core cycle later after one reset than after another. The start
+then comes one cycle later and the latency grows by one cycle on all channels. SYNC_TRIM (global
+register 0x008, signed, -2 to 1) moves the read address of all lanes together to correct it:
+
+1. At bring-up, with SYNC_TRIM at 0, reset the core, wait for SYNC_STATUS ``started`` and record each
+   lane's ``occ_min`` and ``occ_max`` (LANE_STATUS bits 12:8 and 20:16) with the latency that the
+   correlator sees.
+2. After each later core reset, read them again once started. If every lane reads one more than the
+   recorded values, write SYNC_TRIM one higher and reset the core again. If every lane reads one less,
+   write it one lower and do the same.
+
+SYNC_TRIM is applied at the start strobe and kept through a core reset (an AXI reset clears it), so it
+can be written before the core reset that it is meant for.
 
 Correlator port
 ===============
@@ -411,8 +416,8 @@ Correlator port
 ``corrN_est[15:0]`` carries channel N's two 8-bit estimates (older in bits 7:0) on every core cycle,
 from a register clocked by core_clk in the band above partition N. There is no valid pin. The port
 reads 0 until the channel's stream has delivered DELAYN words past its delay line, and the correlator
-takes the word alignment from the fixed latency. The bench measures 32 core cycles from the lclk
-capture at the lane pins to the port, at zero delay and on every channel (r08 sign-off, bench).
+takes the word alignment from the fixed latency. The testbench measures 32 core cycles from the lclk
+capture at the lane pins to the port, at zero delay and on every channel, against at most 36.
 
 The outputs change within this window after the rising edge of ``core_clk`` at the block pin:
 
@@ -425,38 +430,36 @@ The outputs change within this window after the rising edge of ``core_clk`` at t
      - earliest fast (ns)
      - latest fast (ns)
    * - ``corr0_est``
-     - 7.804
-     - 9.275
-     - 3.210
-     - 3.811
+     - 6.298
+     - 7.096
+     - 2.745
+     - 3.079
    * - ``corr1_est``
-     - 7.605
-     - 9.408
-     - 3.143
-     - 3.887
+     - 5.872
+     - 6.813
+     - 2.585
+     - 2.952
    * - ``corr2_est``
-     - 7.786
-     - 9.440
-     - 3.202
-     - 3.789
+     - 5.952
+     - 7.227
+     - 2.574
+     - 3.126
    * - ``corr3_est``
-     - 7.661
-     - 8.764
-     - 3.130
-     - 3.614
+     - 5.881
+     - 6.621
+     - 2.581
+     - 2.888
 
-Source: r08 on r07, ``check-integration-figures``.
+Source: ``make check-integration-figures``, flat.
 
-At the slow corner the top's tree is deeper than one period, so the outputs change after the next
-core_clk edge has reached the pin. The window is counted from the edge that launched them.
+The window is counted from the edge that launched the data. At the slow corner the latest change on
+``corr2_est`` comes just after the next core_clk edge has reached the pin.
 
-The correlator needs its data 2.5 ns before the capturing edge at its flops. Its flops are taken at a
-reference insertion T, and the slack is T + 7.143 - 0.21 - 2.5 - latest for setup and
-earliest - T - 0.05 for hold (0.21 and 0.05 ns are the clock uncertainties). Sign-off counts the port
-budget with T at the top's own core_clk mean at each corner (7.138 ns slow, 2.932 ns fast). At the
-slow corner the table also gives T = 5.1 ns, where the correlator's tree is balanced. Our constraints
-widen the budget by the 0.25 ns tolerance on each side (-max 2.75 ns, -min -0.25 ns), which these
-figures leave out.
+The correlator needs its data 2.5 ns before the capturing edge at its flops. With its flops at a
+reference insertion T, the slack is T + 7.143 - 0.21 - 2.5 - latest for setup and earliest - T - 0.05
+for hold. The table takes T at the top's own core_clk mean (5.104 ns slow, 2.246 ns fast), from which
+sign-off counts the port budget, and at the slow corner also at 5.1 ns, where the correlator's tree is
+balanced.
 
 .. list-table::
    :header-rows: 1
@@ -469,42 +472,40 @@ figures leave out.
      - setup, T = 5.1 ns, slow
      - hold, T = 5.1 ns, slow
    * - ``corr0_est``
-     - 2.296
-     - 0.616
-     - 3.554
-     - 0.227
-     - 0.258
-     - 2.654
+     - 2.440
+     - 1.145
+     - 3.600
+     - 0.449
+     - 2.437
+     - 1.148
    * - ``corr1_est``
-     - 2.163
-     - 0.416
-     - 3.479
-     - 0.160
-     - 0.125
-     - 2.455
+     - 2.723
+     - 0.718
+     - 3.727
+     - 0.289
+     - 2.720
+     - 0.722
    * - ``corr2_est``
-     - 2.131
-     - 0.597
-     - 3.577
-     - 0.220
-     - 0.093
-     - 2.636
+     - 2.310
+     - 0.799
+     - 3.553
+     - 0.279
+     - 2.306
+     - 0.802
    * - ``corr3_est``
-     - 2.807
-     - 0.473
-     - 3.751
-     - 0.148
-     - 0.769
-     - 2.511
+     - 2.916
+     - 0.728
+     - 3.791
+     - 0.285
+     - 2.912
+     - 0.731
 
-Source: r08 on r07, ``check-integration-figures``, in ns.
+Source: ``make check-integration-figures``, flat, in ns.
 
-Against our own mean the port meets setup by 2.1 ns and hold by 0.148 ns or more at both corners.
-Against a correlator balanced to 5.1 ns the outputs come about 2 ns late. Setup is then met by only
-93 ps on ``corr2_est``, and with the 0.25 ns tolerance counted it fails on ``corr1_est`` and
-``corr2_est``, by up to 0.16 ns. This closes
-with the core_clk insertion above. Until then the correlator owner should count on the latest figures
-of the first table.
+Our constraints widen the budget by the 0.25 ns insertion tolerance on each side (-max 2.75 ns,
+-min -0.25 ns), which these figures leave out. Every slack in the table is above 0.25 ns, so the port
+meets the widened budget too. Sign-off, which times it from a register at the top's mean, passes it at
+every corner (worst output hold +0.141 ns at the fast corner, on ``corr2_est[7]``).
 
 AXI4-Lite
 =========
@@ -529,23 +530,20 @@ that pin:
      - hold fast (ns)
      - worst register
    * - inputs
-     - 3.199
-     - 0.254
-     - 5.040
-     - 0.055
-     - ``u_axi_regs/s_axi_wready`` (setup), ``u_axi_regs/request_addr[15]`` (hold)
+     - 2.263
+     - 1.131
+     - 4.695
+     - 0.424
+     - ``u_axi_regs/request_addr[8]`` (setup), ``u_axi_regs/request_strobe_ok`` (hold)
    * - outputs
-     - 4.525
-     - -0.001
-     - 5.702
-     - -0.043
-     - ``u_axi_regs/s_axi_rdata[8]`` (setup), ``u_axi_regs/s_axi_rresp[1]`` (hold)
+     - 4.805
+     - 0.485
+     - 5.761
+     - 0.153
+     - ``u_axi_regs/s_axi_rdata[3]`` (setup slow), ``u_axi_regs/s_axi_bvalid`` (setup fast),
+       ``u_axi_regs/s_axi_wready`` (hold)
 
-Source: r08 on r07, ``check-integration-figures``.
-
-The input holds are met in r08. The output hold on ``s_axi_rresp[1]`` is open by up to 43 ps (0.1 ps
-slow, 24 ps typical and 43 ps fast in the r08 sign-off). Its register is in the axi_clk domain, whose
-hold the flow leaves to a repair session at one corner that is not built yet.
+Source: ``make check-integration-figures``, flat.
 
 Resets
 ======
@@ -575,7 +573,7 @@ The wire from each pin to its first stage is held to one core period, with no ho
    * - lane write side
      - ``pfe_reset_sync`` on lclkN, asserted with the partition and released 2 lclk edges after it
      -
-   * - minimum assertion (specification)
+   * - minimum assertion
      - 16 core cycles
      - 8 core cycles
 
@@ -591,48 +589,18 @@ We ask the chip for this sequence:
 3. Release them in either order. The AXI slave takes its first request in the first cycle after
    ``axi_rst_n`` is released. Channel and broadcast addresses wait (AWREADY and ARREADY low) until the
    core domain and the partitions are out of reset.
-4. Each lane leaves reset on its own lclk, waits for FRM, and the block starts as described below.
+4. Each lane leaves reset on its own lclk, waits for FRM, and the block starts as described under Lane
+   alignment.
 
 A reset of one domain alone, in the middle of traffic, is allowed. What each port does during it is
 in the Achernar-PFE interface, section Resets. In ``scan_mode`` every reset is held inactive after the
 last register on its path, so the reset pins do nothing in test.
 
-Lane alignment
-==============
-
-FRM marks the same sample on all four lanes, with the same timing as the data. Its period must be a
-multiple of 16 words and at most 2,048 words. After a core reset each lane discards words until its
-first FRM and writes that word at FIFO address 0. Two lanes that lock to different FRM words then still
-hold the same samples at the same addresses. An FRM at any other write address sets the lane's sticky
-``slip`` flag, and an enabled lane (LANE_MASK) whose FRM has not come 4,096 cycles after the core reset
-ends is flagged in SYNC_STATUS.
-
-When every enabled lane has seen FRM, the top sends one start strobe with equal depth to all
-partitions. Each lane then loads its read pointer with K + SYNC_TRIM, K = 5, which leaves an occupancy
-of about 4 words. Every lane reads the same sample index in the same core cycle, so the latency is
-equal on all channels.
-
-A pointer synchronizer can resolve one core cycle later after one reset than after another. The start
-then comes one cycle later, every lane holds one more word, and the latency grows by one cycle on all
-channels. SYNC_TRIM (global register 0x008, signed, -2 to 1) moves the read address of all lanes
-together to correct it:
-
-1. At bring-up, with SYNC_TRIM at 0, reset the core, wait for SYNC_STATUS ``started`` and record each
-   lane's ``occ_min`` and ``occ_max`` (LANE_STATUS bits 12:8 and 20:16) with the latency that the
-   correlator sees.
-2. After each later core reset, read them again once started. If every lane reads one more than the
-   recorded values, write SYNC_TRIM one higher and reset the core again. If every lane reads one less,
-   write it one lower and do the same.
-
-SYNC_TRIM is applied at the start strobe and is kept through a core reset (an AXI reset clears it), so
-it can be written before the core reset that it is meant for. The testbench covers one step of trim
-against the latency (``lanes`` test).
-
 Scan
 ====
 
-Every register is a scan flop on one of 20 chains. Each chain runs from ``scan_in[i]`` to
-``scan_out[i]``.
+Every register is a scan flop on one of 20 chains, 13,561 flops in all. Each chain runs from
+``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +626,8 @@ Every register is a scan flop on one of 20 chains. Each chain runs from ``scan_i
      - the lane receiver's clock mux
      - 354
 
-Source: ``make check-scan-shift`` on the final netlists of r07 and r08: 13,561 flops, every chain
-shifted with 1010 and 0101 patterns. The longest chain takes 809 shift cycles, 32.4 us at 25 MHz.
+Source: ``make check-scan-shift`` on the final netlists, every chain shifted with 1010 and 0101
+patterns. The longest chain takes 809 shift cycles, 32.4 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -686,18 +654,36 @@ shifted with 1010 and 0101 patterns. The longest chain takes 809 shift cycles, 3
      - not used
 
 With ``scan_mode`` at 1, clock muxes replace axi_clk and every lclk by core_clk, and the resets are
-held inactive. ``scan_en`` is also the test enable of every clock gate. Shift is timed at 40 ns at
-the slow, typical and fast corners, with 10 ns budgets on the ports counted from the core_clk mean.
+held inactive. ``scan_en`` is also the test enable of every clock gate. Shift is timed at 40 ns at the
+slow, typical and fast corners, with budgets of 0 to 10 ns on the ports counted from the core_clk mean.
 ``scan_en`` is left free in that mode, so the shift and capture cycles and the enable's own tree are
 timed together.
 
-The partition meets setup and hold in shift mode at every corner (r07 sign-off, worst hold +0.038 ns
-fast), and its lane chain now shifts with the core_clk registers. The top does not yet. The AXI
-inputs miss hold into the AXI request registers by 0.965 ns slow, 0.596 ns typical and 0.389 ns fast,
-and the divider's clock pin is 1.82 ns ahead of the shift mean at the slow corner against 1.2 ns
-(r08 sign-off). The AXI registers shift on core_clk through the divider's bypass mux, whose core_clk
-input is led by the depth of the axi_clk tree as the r08 tree step read it, about 2 ns early. The
-scan shift simulation has no delays and does not show it.
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode
+     - setup slow (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - ``pfe_channel`` sign-off
+     - +22.664
+     - +0.302
+     - +27.183
+     - +0.036
+   * - ``achernar_pfe`` sign-off
+     - +15.756
+     - +0.079
+     - +23.953
+     - +0.083
+   * - flat, both levels
+     - +18.209
+     - +0.079
+     - +25.365
+     - +0.070
+
+Source: the sign-off runs of both levels, and ``make check-flat-timing``.
 
 Memories
 ========
@@ -726,7 +712,7 @@ The block holds twelve of the kit's memories, each behind one wrapper per type.
 
 The wrappers tie the same pins on every macro:
 
-- ``A_DLY`` and ``B_DLY`` to 1.
+- The delay inputs ``A_DLY`` and ``B_DLY`` to 1.
 - The bit masks ``A_BM`` and ``B_BM`` to all ones.
 - Every BIST input (``*_BIST_CLK``, ``*_BIST_EN``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``,
   ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``) to 0.
@@ -734,14 +720,15 @@ The wrappers tie the same pins on every macro:
   read port to 0. The write port's data output is left open.
 
 No memory is reachable from the block pins by BIST or by scan. Their contents can be tested through
-the registers (HIST_DATA, SNAP_DATA0 and SNAP_DATA1) and the correlator port. Every read data bus is
-registered next to the macro.
+the registers (HIST_DATA, SNAP_DATA0 and SNAP_DATA1) and the correlator port. The memory clock pins
+and the registers at their read data are described under Clocks.
 
 Pin order
 =========
 
 The south and north pin orders are issued in the document "Pin order of the south and north edges",
-generated from the top's placed database. The issue of the frozen outline is taken from r08.
+generated from the top's placed database. The block's LEF has all 152 south and north pins where that
+document puts them.
 
 .. list-table::
    :header-rows: 1
@@ -767,44 +754,9 @@ generated from the top's placed database. The issue of the frozen outline is tak
        ``axi_rst_n``, ``core_clk``, ``axi_clk_out``, then the AXI channels AW, W, B, AR, R, from
        y = 976.08 um to 1,109.64 um
 
-Source: ``flow/achernar_pfe/pins.tcl`` and the r08 database.
+Source: ``flow/achernar_pfe/pins.tcl`` and ``views/achernar_pfe.lef``.
 
 Lane N's first pin lies at 210.24 + N x 1,503.36 um. Every pin is a 0.2 x 1.0 um stub on the die edge
-(1.0 x 0.2 um on the west edge), with the north pins' centres at y = 1,201.18 um. The routed top of
-r08 has all 152 south and north pins exactly where the issued document puts them.
-
-The order of the pins on each edge has not changed since the first issue. Their positions have:
-
-- ``laneN_data``, ``lclkN`` and ``laneN_frm`` of lanes 1 to 3 moved east by 18.24 um per partition
-  (18.24, 36.48 and 54.72 um), with the wider partition pitch. Lane 0 stays where it was.
-- ``corrN_est`` of channels 1 to 3 moved east in the same way, and every north pin moved up with the
-  die edge, from 1,179 um to 1,201.68 um.
-- The west column now starts 8.2 um above the partitions' top edge (967.88 um) and uses a 0.84 um
-  pitch instead of 1.26 um from 950.88 um. The first global route of the frozen outline overflowed
-  where the west pins faced the first delay line. With the denser column and the delay lines 100.32 um
-  in from their partitions' west edge, the pins fan out beside the memory.
-
-The document lists these moves by pin group in its section on changes since the previous issue.
-
-Open items
-==========
-
-The block is not signed off. The r08 sign-off ends in SIGNOFF FAIL and the r07 partition in SIGNOFF
-OPEN. These misses touch the integration. Their figures are in the tables above, and every open item
-of the block is listed with its figure in ``signoff/pending``.
-
-- core_clk mean insertion 6.446 ns flat and 7.138 ns over the top's own registers against
-  5.1 +/- 0.25 ns, and flat skew 1.427 ns against 0.6 ns (r08). With it, the correlator port's setup
-  against a correlator balanced to 5.1 ns is down to 93 ps.
-- axi_clk port skew 0.580 ns against 0.5 ns at the slow corner, and 301 ps of clock slew at the
-  typical corner on 8 AXI register clock pins against 150 ps (r08).
-- Hold in func mode from the AXI registers into the rate counters, -0.130 ns slow, -0.135 ns typical
-  and -0.116 ns fast on 13 to 34 endpoints, and the output hold on ``s_axi_rresp[1]`` (r08).
-- Hold in shift mode on the AXI inputs, and the divider's clock pin ahead of the shift mean (r08).
-- Slew of 6.30 ns against 2.507 ns at the slow corner on ``scan_mode``, a 6 mm net held constant in
-  both modes, at the far partitions' diodes. The flow now places a repeater every 700 um on it, not
-  yet in a routed layout (r08).
-- Crossings in shift mode from the lane pins into the partitions' lclk pins, which the r08 sign-off
-  configuration did not list. It lists them now as a crossing of shift mode alone.
-- In the partition, the snapshot memory output ``A_DOUT[38]`` drives 72.1 fF against the macro pin's
-  64 fF (r07), which leaves the partition's run open and with it the top's check of its levels.
+(1.0 x 0.2 um on the west edge), with the north pins' centres at y = 1,201.18 um. The west column
+starts 8.2 um above the partitions' top edge (967.88 um), so the pins fan out beside the first delay
+line.

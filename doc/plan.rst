@@ -673,7 +673,7 @@ takes the middle of the late arrival at slow and the early one at fast.
 
 Source: ``check-clock-tree`` and ``check-integration-figures`` on the netlists and parasitics of the
 r13 sign-off runs, flat across both levels. The fast corner figures are in the Achernar-PFE
-integration notes, section Run r13.
+integration notes, section Clocks.
 
 Root stage. A ``sg13g2_buf_16`` next to the port drives the tree, with a ``sg13g2_buf_16`` repeater
 every 400 um of trunk to the tree builder's root (three in r13, up to x = 943 um). Between the port
