@@ -159,6 +159,8 @@ module achernar_pfe_tb;
   bit  lane_clk_on [4] = '{0, 0, 0, 0};
   bit  lane_frm_off [4] = '{0, 0, 0, 0};
   bit  lane_random = 0;
+  bit  lane_junk = 0;                            // data and FRM inverted outside the valid window
+  bit  lane_pattern = 0;                         // pulse pattern of the pile-up run instead of the case
   bit  frm_override = 0;                         // FRM words of the frm run instead of the case's
   int  lane_c0 = -1;                             // core cycle that captures word 0
   int  lane_extra_frm [4] = '{-1, -1, -1, -1};   // word with an FRM out of place
@@ -230,18 +232,35 @@ module achernar_pfe_tb;
 
   // LANES
   // Data and FRM change on the falling edge of lclk, so they are stable around the rising edge
-  // that captures them.
+  // that captures them. With lane_junk they hold the inverted word from 2.35 ns after the rising
+  // edge to 2.39 ns before the next, just outside the valid window of the interface.
   // Edges fall on whole picoseconds, so lclk keeps the core period exactly.
+  localparam real JUNK_FROM = 2.35;
+  localparam real JUNK_TO = 4.75;
+
   function automatic real lane_high(input int n);
     return $rtoi(lane_period[n] * lane_duty[n] * 1000.0 + 0.5) / 1000.0;
   endfunction
 
-  task automatic lane_launch(input int n);
+  // Pile-up pattern: a pedestal of 100 with a pulse of 4 to 11 on the older sample of every 16th
+  // word, and FRM every 256 words.
+  function automatic logic [20:0] pattern_word(input int w);
+    logic [9:0] older;
+    older = (w % 16 == 4) ? 10'(104 + (w / 16) % 8) : 10'd100;
+    return {w % 256 == 64, 10'd100, older};
+  endfunction
+
+  task automatic lane_launch(input int n, input real to_rise);
     int   w;
     int   c;
     real  t_rise;
-    t_rise = $realtime + lane_period[n] - lane_high(n);
+    t_rise = $realtime + to_rise;
     c = cycle_at(t_rise);
+    if (lane_pattern && lane_c0 >= 0) begin
+      w = c - lane_c0;
+      {lane_frm[n], lane_data[n]} = (w < 0) ? 21'd0 : pattern_word(w);
+      return;
+    end
     if (lane_random) begin
       lane_data[n] = 20'($urandom);
       lane_frm[n] = ($urandom % 8) == 0;
@@ -283,17 +302,27 @@ module achernar_pfe_tb;
               lclk[n] = 1;
               #(lane_period[n] / 4.0);
               lclk[n] = 0;
-              lane_launch(n);
+              lane_launch(n, lane_period[n] - lane_high(n));
               #(lane_period[n] / 4.0);
             end
           end else if (lane_gap[n] > 0) begin
             lane_gap[n]--;
             #(lane_period[n]);
+          end else if (lane_junk) begin
+            lclk[n] = 1;
+            #(JUNK_FROM);
+            lane_data[n] = ~lane_data[n];
+            lane_frm[n] = !lane_frm[n];
+            #(lane_high(n) - JUNK_FROM);
+            lclk[n] = 0;
+            #(JUNK_TO - lane_high(n));
+            lane_launch(n, lane_period[n] - JUNK_TO);
+            #(lane_period[n] - JUNK_TO);
           end else begin
             lclk[n] = 1;
             #(lane_high(n));
             lclk[n] = 0;
-            lane_launch(n);
+            lane_launch(n, lane_period[n] - lane_high(n));
             #(lane_period[n] - lane_high(n));
           end
         end
@@ -1520,6 +1549,8 @@ module achernar_pfe_tb;
     expect_rd(ch_addr(0, C_TMPL_SHADOW), 32'h3F, "TMPL_SHADOW_0 written with all ones");
 
     // autocorrelation of the test templates, four channels at a time
+    // RHO_SHADOW is compared only once tmpl_ready is set. The interface leaves its values during a
+    // computation open, so the order in which the lags are filled is not checked.
     for (int round = 0; round < 2; round++) begin
       for (int ch = 0; ch < 4; ch++) begin
         for (int j = 0; j < taps; j++)
@@ -1734,6 +1765,7 @@ module achernar_pfe_tb;
     load_case("lanes");
     check_chans = 4'h7;
     lane_frm_off[3] = 1;
+    lane_junk = 1;
     lanes_clocks_on();
     bring_up(0);
 
@@ -1791,6 +1823,38 @@ module achernar_pfe_tb;
       for (int ch = 0; ch < 4; ch++)
         if (rec[ch*MAX_CYCLES + c] != 0) fail($sformatf("channel %0d sent estimates with no start strobe", ch));
     check_chans = 4'hF;
+    lanes_scan_capture();
+  endtask
+
+  // SCAN CAPTURE
+  // With scan_mode set and scan_en low, every lane flop runs on core_clk through the lane clock mux
+  // and captures on its rising edge. lclk rises 0.5 ns after core_clk, so the junk outside the valid
+  // window covers the falling edge of core_clk, and only a capture on the rising edge gives the
+  // model's stream. axi_clk is core_clk in scan_mode, so no AXI transfer runs there and its checks
+  // pause. The mode changes between edges, with core_clk and every lclk low.
+  task automatic lanes_scan_capture();
+    int c_lo;
+    lane_frm_off[3] = 0;
+    lanes_setting(0.5, 0.5, 0.5, 0.5, 0.5);
+    lanes_idle();
+    full_reset(16, 8);
+    wait_cycles(4);
+    configure(0);
+    wr(A_LANE_MASK, 32'hF);
+    @(negedge core_clk);
+    #(1.0);
+    judging = 0;
+    scan_mode = 1;
+    c_lo = cyc;
+    lanes_start();
+    while (cyc < lane_c0 + frm_first + K_START + 300) wait_cycles(1);
+    check_stream(c_lo, cyc, "scan capture", meta_trim, 1);
+    lanes_idle();
+    @(negedge core_clk);
+    #(1.0);
+    scan_mode = 0;
+    full_reset(16, 8);
+    lane_junk = 0;
   endtask
 
   // FRM LOCK
@@ -1909,11 +1973,21 @@ module achernar_pfe_tb;
     lanes_start();
     while (cyc < lane_c0 + frm_first + K_START + 40) wait_cycles(1);
 
-    // AXI reset alone, minimum length, with data flowing
+    // AXI reset alone, minimum length, with data flowing and the global registers off their reset
+    // values; the delay change settles before the reset
+    wr(A_LANE_MASK, 32'h7);
+    wr(A_SYNC_TRIM, 32'h1);
+    wr(A_RATE_WINDOW, 32'd999);
+    set_delay(2, 5);
+    wait_cycles(12);
     axi_pulse(8);
     rel = cyc;
     expect_rd(ch_addr(1, C_PEAK_THR), 32'd300, "first read after a minimum AXI reset");
     note($sformatf("first read after the minimum AXI reset done %0d cycles after the release", cyc - rel));
+    expect_rd(A_LANE_MASK, 32'hF, "LANE_MASK after a minimum AXI reset");
+    expect_rd(A_SYNC_TRIM, 32'h0, "SYNC_TRIM after a minimum AXI reset");
+    expect_rd(A_RATE_WINDOW, 32'd140000, "RATE_WINDOW after a minimum AXI reset");
+    expect_rd(A_DELAY + 8, 32'h0, "DELAY2 after a minimum AXI reset");
     // from here the master holds BREADY and RREADY low for a while after each VALID
     b_delay = 3;
     wr(ch_addr(3, C_HIST_ADDR), 32'h3C);
@@ -2006,6 +2080,69 @@ module achernar_pfe_tb;
     lanes_start();
     while (cyc < lane_c0 + frm_first + K_START + 300) wait_cycles(1);
     check_stream(c_lo, cyc, "after the reset sweeps", meta_trim, 1);
+    core_reset_in_traffic();
+  endtask
+
+  // MINIMUM CORE RESET IN TRAFFIC
+  // The reset meets the stream, a snapshot capture, a histogram clear, an autocorrelation and a
+  // rate window at a random cycle. Whatever it leaves behind would show in the first access after
+  // it, in the channel registers, in the rate windows before the next stream or on the port.
+  // A valid or answer register whose input the reset itself clears (the channel register answer,
+  // the resolver's and the estimator's word valid, the first stage of the slip synchronizer) needs
+  // no reset of its own: the first core edge of any reset clears it, and every register that reads
+  // it is still held at that edge. The partition's reset is released from a register on core_clk,
+  // so it always spans an edge, and no sequence at the ports shows such a register unreset.
+  task automatic core_reset_in_traffic();
+    int          rel;
+    int          c_lo;
+    int          lat_before;
+    logic [31:0] data;
+    lat_before = max_latency();
+    wr(A_RATE_WINDOW, 32'd64);
+    wr(ch_addr(2, C_PEAK_THR), 32'h55);
+    wr(ch_addr(1, C_SNAP_CTRL), 32'h1);
+    wr(BROADCAST + C_HIST_CTRL, 32'h3);
+    wr(ch_addr(3, C_TMPL_SHADOW + 16'd4), 32'h9);
+    wait_cycles($urandom % 24);
+    core_pulse(16);
+    rel = cyc;
+    expect_rd(ch_addr(2, C_PEAK_THR), 32'd200, "first read after a minimum core reset in traffic");
+    note($sformatf("first read after the minimum core reset in traffic done %0d cycles after the release", cyc - rel));
+    lanes_idle();
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_rd(ch_addr(ch, C_SNAP_STATUS), 32'h0, "SNAP_STATUS after a reset during a capture");
+      expect_rd(ch_addr(ch, C_HIST_CTRL), 32'h0, "HIST_CTRL after a reset during a clear");
+      expect_rd(ch_addr(ch, C_HIST_STATUS), 32'h0, "HIST_STATUS after a reset during a clear");
+      expect_rd(ch_addr(ch, C_TMPL_STATUS), 32'h1, "TMPL_STATUS after a reset during an autocorrelation");
+      expect_rd(ch_addr(ch, C_LANE_STATUS), 32'h0, "LANE_STATUS after a core reset in traffic");
+    end
+    expect_rd(ch_addr(3, C_TMPL_SHADOW + 16'd4), 32'h0, "TMPL_SHADOW_1 after a reset during an autocorrelation");
+    for (int m = 1; m < taps; m++)
+      expect_rd(ch_addr(3, C_RHO_SHADOW + 16'(4 * m)), 32'h0, "RHO_SHADOW after a reset during an autocorrelation");
+    expect_rd(A_SYNC_STATUS, 32'h0, "SYNC_STATUS after a core reset in traffic");
+    expect_rd(A_RATE_WINDOW, 32'd64, "RATE_WINDOW through a core reset");
+
+    // every window since the release is empty, since the lanes stay idle
+    rd(A_RATE_SEQ, data);
+    if (data == 0 || int'(data) > (cyc - rel) / 64 + 1)
+      fail($sformatf("RATE_SEQ %0d, %0d cycles after a core reset with RATE_WINDOW 64", data, cyc - rel));
+    for (int ch = 0; ch < 4; ch++)
+      for (int e = 0; e < 3; e++)
+        expect_rd(A_RATE + 16'(16 * ch + 4 * e), 32'h0, "rate window after a core reset in traffic");
+
+    // the port stays 0 until the lanes start again, and the stream then matches the model
+    configure(0);
+    c_lo = cyc;
+    lanes_start();
+    while (cyc < lane_c0 + frm_first + K_START + 300) wait_cycles(1);
+    for (int c = rel; c < lane_c0 + frm_first + K_START + 8; c++)
+      for (int ch = 0; ch < 4; ch++)
+        if (rec[ch*MAX_CYCLES + c] != 0)
+          fail($sformatf("channel %0d port shows %h %0d cycles after a core reset in traffic", ch, rec[ch*MAX_CYCLES + c], c - rel));
+    check_stream(c_lo, cyc, "after a minimum core reset in traffic", meta_trim, 1);
+    if (max_latency() != lat_before && max_latency() != lat_before + 1)
+      fail($sformatf("latency %0d after a core reset in traffic, %0d before", max_latency(), lat_before));
+    check_lane_flags("after a minimum core reset in traffic", 4'hF);
   endtask
 
   // TEMPLATE COMMIT
@@ -2142,6 +2279,9 @@ module achernar_pfe_tb;
     note($sformatf("commit: the broadcast commit lands on stream word %0d on every channel", common_word));
   endtask
   // HISTOGRAM
+  // A bin read carries the bin's latest count, forwarded from the writes in flight or read from
+  // the memory. Writing that count back would store the value that the bin already holds, so no
+  // sequence shows whether a read also writes.
   logic [11:0] histw [4*MAX_EXPECT];
 
   // Offered peaks of a bin in stream words [0, t).
@@ -2467,6 +2607,49 @@ module achernar_pfe_tb;
     check_stream(release_cyc, cyc, "saturation", meta_trim, 1);
     check_hist_file("saturation", 0);
     check_rates(release_cyc, window, "saturation", 0);
+    pileup_rounding();
+  endtask
+
+  // PILE-UP ROUNDING
+  // The template 1, 0, -1, 0, 0, 30 has R[2] = -1 and R[0] = 902, so rho[2] = -1. Its tap of 1
+  // turns each pulse of the pattern into a first-iteration peak of amplitude 1 or 2, whose product
+  // with rho[2] lies one or two below a multiple of 1024. The rounded term of -1 then decides
+  // second-iteration peaks of amplitude 1, which gain 255 at s = 8 puts on the port, so an error in
+  // the low bits of any product shows. Every lane carries the same pattern, and identical channels
+  // must give identical words in every cycle.
+  task automatic pileup_rounding();
+    int          tmpl [6] = '{1, 0, -1, 0, 0, 30};
+    int          c_lo;
+    int          c_hi;
+    int          nonzero;
+    logic [31:0] data;
+    lanes_idle();
+    core_pulse(16);
+    wait_cycles(4);
+    wr(BROADCAST + C_PEAK_THR, 32'd0);
+    wr(BROADCAST + C_EST_CFG, 32'h0000_00FF);
+    for (int j = 0; j < taps; j++)
+      wr(BROADCAST + C_TMPL_SHADOW + 16'(4 * j), (j < taps - 6) ? 32'd0 : 32'(tmpl[j - taps + 6]) & 32'h3F);
+    for (int ch = 0; ch < 4; ch++) wait_ready(ch, 400);
+    rd(ch_addr(0, C_RHO_SHADOW + 16'd8), data);
+    if (data != 32'hFFF) fail($sformatf("pile-up: RHO_SHADOW_2 reads %h, expected fff (-1)", data));
+    wr(A_COMMIT, 32'h1);
+    lane_pattern = 1;
+    lanes_start();
+    c_lo = lane_c0 + 64;
+    c_hi = lane_c0 + 64 + K_START + 560;
+    while (cyc < c_hi) wait_cycles(1);
+    nonzero = 0;
+    for (int c = c_lo; c < c_hi; c++) begin
+      if (rec[c] != 0) nonzero++;
+      for (int ch = 1; ch < 4; ch++)
+        if (rec[ch*MAX_CYCLES + c] != rec[c])
+          fail($sformatf("pile-up: channel %0d shows %h in cycle %0d, channel 0 %h, from the same lane words",
+                         ch, rec[ch*MAX_CYCLES + c], c, rec[c]));
+    end
+    note($sformatf("pile-up: four channels agree on %0d cycles, %0d words with estimates", c_hi - c_lo, nonzero));
+    if (nonzero < 100) fail($sformatf("pile-up: only %0d estimate words, the pattern gives a few per pulse", nonzero));
+    lane_pattern = 0;
   endtask
 
   // One process per run, so that no generated function holds every test
