@@ -56,4 +56,4 @@ signoff: signoff-pfe_channel signoff-achernar_pfe
 # own extracted netlists and parasitics, with the bad-input tests of each check.
 .PHONY: checks checks-bad
 checks: check-layout check-sim check-timing
-checks-bad: check-layout-bad check-sim-bad check-timing-bad
+checks-bad: check-layout-bad check-sim-bad check-timing-bad check-views-bad

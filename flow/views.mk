@@ -91,3 +91,17 @@ check-views: $(BLOCK_VIEWS)/views.done
 .PHONY: layout-picture
 layout-picture: $(TOP_RESULTS)/6_final.gds
 	$(or $(PYTHON_EXE),python3) flow/scripts/gds_png.py $< achernar_pfe runs/achernar_pfe_gds.png 1600
+
+# The slow view with axi_clk_out's pin capacitance of run r13 put back (6.4 fF on its own
+# arc) must fail the read-back on that latency.
+.PHONY: check-views-bad
+check-views-bad: $(BLOCK_VIEWS)/views.done
+	mkdir -p $(BLOCK_VIEWS)/bad
+	perl -0pe 's/(pin\("axi_clk_out"\) \{\n\s*direction : inout;\n\s*capacitance : )0\.0000;/$${1}0.0064;/ or die "no capacitance line"' \
+	  $(BLOCK_VIEWS)/achernar_pfe_slow.lib > $(BLOCK_VIEWS)/bad/achernar_pfe_slow.lib
+	if VIEWS_LIB=$(BLOCK_VIEWS)/bad/achernar_pfe_slow.lib VIEWS_REFERENCE=$(BLOCK_VIEWS)/achernar_pfe_slow_axi.txt \
+	    VIEWS_CHECK_DIR=$(BLOCK_VIEWS)/bad $(OPENSTA_EXE) -no_splash -exit $(CURDIR)/flow/scripts/block_views_check.tcl \
+	    > $(BLOCK_VIEWS)/bad/check.log 2>&1; then \
+	  echo "check-views-bad: the check passed a view whose clock output loads its own arc"; exit 1; \
+	fi
+	grep "views check: latency axi_clk_out" $(BLOCK_VIEWS)/bad/check.log
