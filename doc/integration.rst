@@ -327,8 +327,9 @@ Source: ``make check-clock-tree``, flat.
 
 At the fast corner the leads range from 0.059 to 0.352 ns (``make check-integration-figures``). The
 delay line of channel 3 leads by only 0.247 ns, since no tree net within reach came nearer the target.
-Its read data path is the top's worst setup path at the slow corner, at +1.305 ns. The top's worst
-hold path runs into the delay line of channel 1 (address, +0.079 ns slow).
+Its read data path is the top's worst setup check at the slow corner, at +1.305 ns. The top's worst
+max-delay check is a recovery check, the core reset's release into the rate counters at +0.817 ns.
+The top's worst hold path runs into the delay line of channel 1 (address, +0.079 ns slow).
 
 Lane interface
 ==============

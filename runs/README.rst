@@ -197,7 +197,7 @@ synthesized cell area with the memories up to r03, the routed cell area with the
    * - r13
      - achernar_pfe
      - GDS and scripted ECO (four buffers, 7 diodes), full sign-off on the ECO, SIGNOFF PASS
-     - +1.305
+     - +0.817
      - 0.00
      - +0.079
      - 0

@@ -167,7 +167,7 @@ sign-off with ``--record`` on the ECO's layout::
      - typical setup / hold
      - fast setup / hold
    * - func
-     - +1.305 / +0.079
+     - +0.817 / +0.079
      - +1.873 / +0.092
      - +1.823 / +0.083
    * - shift
@@ -175,8 +175,10 @@ sign-off with ``--record`` on the ECO's layout::
      - +20.96 / +0.092
      - +23.95 / +0.083
 
-Worst setup at slow: a delay line memory's read data (``g_band[3]`` ``B_DOUT[5]``); worst hold at
-slow: ``g_band[1].u_delay_line/read_addr[1]`` into its memory. Clocks: port skew at slow 0.071 ns on
+The slow func figure is the worst max-delay check, as sign-off reports it: a recovery check, the
+core reset's release (``u_clock_reset/core_reset_q``) into ``u_rate_counters/rate_total[133]``. The
+first issue of this record gave +1.305 ns there, the worst setup check proper, a delay line memory's
+read data (``g_band[3]`` ``B_DOUT[5]``). Worst hold at slow: ``g_band[1].u_delay_line/read_addr[1]`` into its memory. Clocks: port skew at slow 0.071 ns on
 core_clk (mean 5.103 ns) and 0.416 ns on axi_clk (mean 5.157 ns), 0.701 ns in shift; worst clock
 slew 78.2 ps (typical). Electrical: the worst slew is a delay line memory's address at 0.499 ns
 against 0.595 ns. IR drop 0.098% (1.17 mV) at 192.5 mW; LVS 87,494 instances; levels pass on the
