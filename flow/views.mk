@@ -19,7 +19,7 @@ BLOCK_VIEW_FILES = achernar_pfe.lef achernar_pfe_slow.lib achernar_pfe_fast.lib
 PARTITION_VIEW_FILES = pfe_channel.lef pfe_channel_slow.lib pfe_channel_fast.lib
 HANDOFF_FILES = $(TOP_RESULTS_NAME)/6_final.gds $(TOP_RESULTS_NAME)/6_final.v $(TOP_RESULTS_NAME)/6_final.spef \
   $(CHANNEL_RESULTS_NAME)/6_final.gds $(CHANNEL_RESULTS_NAME)/6_final.v $(CHANNEL_RESULTS_NAME)/6_final.spef \
-  flow/achernar_pfe/func.sdc flow/achernar_pfe/shift.sdc \
+  flow/achernar_pfe/func.sdc flow/achernar_pfe/shift.sdc handoff/achernar_pfe_func.sdc handoff/achernar_pfe_shift.sdc \
   $(addprefix build/views/achernar_pfe/,$(BLOCK_VIEW_FILES)) \
   $(addprefix build/views/pfe_channel/,$(PARTITION_VIEW_FILES))
 
