@@ -55,7 +55,11 @@ set_output_delay 0 -clock axi_clk_out $axi_outputs
 # COMPARISON
 # The standalone timer can fail on a property read before its first timing update.
 find_timing_paths -unconstrained -to [get_ports axi_clk_out]
-# Every figure of the full design must come back from the views within 5 ps.
+# Every figure of the full design must come back from the views within 5 ps. The
+# views cannot carry the clock reconvergence pessimism that the full design removes
+# between axi_clk_out and the AXI4-Lite registers, whose clocks share the path from
+# core_clk through the divider: every setup figure of the views reads lower by that
+# credit (4.1 ps at slow and 2.1 ps at fast on the release layout), on the safe side.
 set tolerance 0.005
 set failed 0
 set worst 0.0
