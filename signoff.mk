@@ -47,7 +47,7 @@ signoff-pfe_channel: eco-pfe_channel $(PARTITION_COPY)/views.done
 signoff-achernar_pfe: eco-achernar_pfe views-eco-pfe_channel signoff-pfe_channel $(BLOCK_VIEWS)/views.done
 	signoff run signoff/achernar_pfe.toml
 
-SIGNOFF_CHECKS = checks check-views check-handoff-sdc check-integration-figures
+SIGNOFF_CHECKS = checks check-views check-handoff check-integration-figures
 signoff: signoff-pfe_channel signoff-achernar_pfe
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 

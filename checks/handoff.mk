@@ -55,6 +55,18 @@ check-handoff-sdc:
 	    || failed=1;) \
 	exit $$failed
 
+# The read-back compares the committed files with the constraints that the generator
+# takes as effective, so a clean build first runs the generator on its own layout,
+# with its copies under build/, and the committed files must equal them.
+.PHONY: check-handoff
+check-handoff:
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_OUTPUT_DIR=$(HANDOFF_BUILD)/generated
+	@for mode in $(HANDOFF_MODES); do \
+	  diff $(HANDOFF_BUILD)/generated/achernar_pfe_$$mode.sdc $(HANDOFF_OUTPUT_DIR)/achernar_pfe_$$mode.sdc || \
+	    { echo "check-handoff: handoff/achernar_pfe_$$mode.sdc differs from the layout's (make handoff-sdc)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory check-handoff-sdc
+
 # BAD INPUTS
 # One edited copy of the func file: name, perl edit, quoted pattern that the log must
 # hold, and what the check would have passed.
