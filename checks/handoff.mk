@@ -85,3 +85,15 @@ check-handoff-sdc-bad:
 	mkdir -p $(HANDOFF_BUILD)/bad
 	$(call handoff_bad,renamed,$$n += s/\blane0_frm\b/lane0_frame/ if !$$n; END { exit !$$n },"get_ports: no object 'lane0_frame'",a port that the block lacks)
 	$(call handoff_bad,variable,s/^set_load 0.010 /set_load \$$load / and $$n++; END { exit !$$n },'can.t read "load"',a Tcl variable)
+
+# A committed file with one load changed must fail the comparison with the layout's.
+.PHONY: check-handoff-bad
+check-handoff-bad:
+	mkdir -p $(HANDOFF_BUILD)/bad/committed
+	cp $(HANDOFF_OUTPUT_DIR)/achernar_pfe_*.sdc $(HANDOFF_BUILD)/bad/committed/
+	perl -pi -e '$$n += s/^set_load 0.010 /set_load 0.020 / if !$$n; END { exit !$$n }' $(HANDOFF_BUILD)/bad/committed/achernar_pfe_func.sdc
+	@if $(MAKE) --no-print-directory check-handoff HANDOFF_OUTPUT_DIR=$(HANDOFF_BUILD)/bad/committed \
+	    > $(HANDOFF_BUILD)/bad/committed.log 2>&1; then \
+	  echo "check-handoff-bad: the check passed a committed file that differs from the layout's"; exit 1; \
+	fi
+	grep "check-handoff: .*achernar_pfe_func.sdc differs" $(HANDOFF_BUILD)/bad/committed.log
