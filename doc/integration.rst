@@ -10,10 +10,10 @@ AXI4-Lite and scan enter on the west edge. These notes are for whoever places th
 and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
 Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Every figure in these notes comes from run r13 (RTL of commit 6be8b02, layouts built by the flow of
-commit 166580d for the partition and of commit 37a2759 for the top, each then mended by its scripted
-ECO). Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
-and at the top). Timing is taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns
+Every figure in these notes comes from the release run r14 of release 1.0: one clean ``make signoff``
+of commit 5f2d782 (RTL of commit 6be8b02), both levels built to GDS and each mended by its scripted
+ECO. Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
+and at the top, and again with ``--release``). Timing is taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns
 setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output,
 as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C). Figures called flat are taken by the project's own checks across both levels
@@ -86,23 +86,26 @@ Views
      - ``handoff/achernar_pfe_func.sdc``, ``handoff/achernar_pfe_shift.sdc``
      - the top's two modes, with every object and clock arrival resolved on the routed database
 
-``make views-achernar_pfe`` writes the LEF and Liberty views and a manifest of the GDS, netlists and
-SPEF with their sizes and SHA-256 sums. ``make handoff-sdc`` writes the constraints. The Liberty views
-carry no driving cell on their pins, since the chip drives them itself, so their clock arcs are shorter
-than the figures in these notes by the delay of the ``sg13g2_buf_4`` that the constraints put on each
-input.
+``make views-achernar_pfe`` writes the LEF and Liberty views and a manifest of the GDS, netlists,
+SPEF, SDCs and views with their sizes and SHA-256 sums. ``make handoff-sdc`` writes the constraints.
+The Liberty views carry no driving cell on their pins, since the chip drives them itself, so their
+clock arcs are shorter than the figures in these notes by the delay of the ``sg13g2_buf_4`` that the
+constraints put on each input.
 
-The slow Liberty view misses the target's own read-back check on one figure of 433: its latency from
-``core_clk`` to ``axi_clk_out`` is 7.6 ps over the layout's (4.9277 against 4.9201 ns), where the check
-allows 5 ps. The target then stops before writing its manifest. The fast view passes (largest
-difference 3.1 ps). The committed views are the ones the target wrote, and sign-off holds them to the
-build.
+``make check-views`` reads each Liberty view back in the standalone timer, with the block alone on
+ports of the same names, and compares 433 figures (the AXI4-Lite slacks with zero budgets and the
+latency of ``axi_clk_out``) with those of the full layout. Both pass: the largest difference is 4.1 ps
+at slow and 2.1 ps at fast, against 5 ps allowed. It is the same on every AXI4-Lite setup figure, and
+it is on the safe side: the full layout removes clock reconvergence pessimism between ``axi_clk_out``
+and the AXI4-Lite registers, which share the clock path from ``core_clk`` through the divider, and a
+view cannot carry that credit. ``axi_clk_out`` is written as an inout, so that the timer keeps the
+AXI4-Lite arcs related to it, with no pin capacitance of its own.
 
 Sign-off ran the kit's 590 DRC rules with no marker at either level, and LVS is clean at both. It did
 not run the kit's extra rules or check density. The kit's antenna rules pass at both levels, though
 at the top they cannot judge the nets into the partitions' inputs, since the partition's LEF gives no
-gate area. A stricter antenna deck of the project (ratio at most 200) flags one gate in the band at
-(1643.1, 1075.0) um, at a ratio of 210.5.
+gate area. A stricter antenna deck of the project (ratio at most 200, ``make check-antenna-strict``)
+passes on the top's GDS with no marker.
 
 Power
 =====
@@ -216,7 +219,7 @@ targets apply at the slow corner.
      - mean 5.1 +/- 0.25, skew at most 0.6
    * - core_clk, the top's 2,280 registers
      - 5.104 (4.870 to 5.283)
-     - 0.414
+     - 0.413
      - 2.246 (2.122 to 2.371)
      - 0.248
      - mean 5.1 +/- 0.25
@@ -677,7 +680,7 @@ timed together.
      - +15.756
      - +0.079
      - +23.953
-     - +0.083
+     - +0.078
    * - flat, both levels
      - +18.209
      - +0.079

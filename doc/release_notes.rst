@@ -4,11 +4,14 @@ Achernar-PFE release notes
 
 Release 1.0 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
-1,201.68 um, partition 1,483.20 x 942.68 um), built in run r13: the partition by the flow of commit
-166580d, the top by the flow of commit 37a2759, each then mended by its scripted ECO on the routed
-database (``flow/scripts/eco.tcl`` as of commit 1265a1b and its two follow-ups). Both levels print
-SIGNOFF PASS in a full ``signoff run`` on the ECO's layout. These notes say what the release is,
-which runs its figures come from, and what the project's own checks leave open.
+1,201.68 um, partition 1,483.20 x 942.68 um), at commit 8680a4f. It is the release run r14. A clean
+checkout of commit 5f2d782 ran ``make signoff``: every level from the committed files to GDS, each
+mended by its scripted ECO, sign-off at both levels, and the own checks, all of which passed but the
+hand-off SDC read-back, which a clean build could not run (its generator had not run). Commit 8680a4f
+runs the generator first; besides that it changes only a comment in the views' check script.
+``make signoff`` at that commit on the same build rebuilt no flow stage, wrote the block views again
+(their stage follows file dates) and passed end to end in 60 minutes (exit 0): SIGNOFF PASS at both levels and every own check. ``signoff run --release`` at both levels and ``make
+check-antenna-strict`` ran on that build. Every figure below is from run r14.
 
 Runs and verdicts
 =================
@@ -20,75 +23,138 @@ Runs and verdicts
      - run
      - verdict
    * - pfe_channel
-     - r13, full sign-off with ``--record``
-     - SIGNOFF PASS: 31 checks pass, frozen among them
+     - r14, ``make signoff``
+     - SIGNOFF PASS: 32 checks pass, frozen among them
    * - pfe_channel
-     - r13, ``signoff run --release``
-     - SIGNOFF PASS: 32 checks pass. Its notes say that the kit's extra DRC rules were not run
-       (a release of over 10,000 cells) and that density was not checked
+     - r14, ``signoff run --release``
+     - SIGNOFF PASS: 32 checks pass, record among them
    * - achernar_pfe
-     - r13, full sign-off with ``--record``
-     - SIGNOFF PASS: 32 checks pass, levels and frozen among them
+     - r14, ``make signoff``
+     - SIGNOFF PASS: 33 checks pass, levels and frozen among them
    * - achernar_pfe
-     - r13, ``signoff run --release``
-     - SIGNOFF PASS: 33 checks pass, record among them. Its notes say that the kit's extra DRC rules
-       were not run (a release of over 10,000 cells) and that density was not checked
+     - r14, ``signoff run --release``
+     - SIGNOFF PASS: 33 checks pass, record among them
 
-Figures
-=======
+Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, scan shift and
+four-state simulations, flat timing, clock tree, lane capture slack, the block views' read-back, the
+hand-off SDCs read back on the layout, and the integration figures. The strict antenna deck (``make
+check-antenna-strict``) on the top's GDS: no marker over 31 rules.
 
-Every figure of the README's targets table, with its run:
+Worst slack
+===========
+
+Worst slack of every mode and corner, as sign-off reports it (ns; the worst max-delay check, setup or
+recovery, and the worst min-delay check, hold or removal), with its path.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
-     - figure
-     - run
-   * - clock, 140 MHz
-     - setup +0.026 ns partition, +1.305 ns top, +0.026 ns flat (slow)
-     - r13
-   * - hold
-     - partition met in both modes at every corner (worst +0.036 ns); top met in both modes at
-       every corner (worst +0.079 ns); flat met in both modes (worst +0.070 ns, shift fast)
-     - r13
-   * - throughput, latency
-     - 8.0 samples per cycle, 32 cycles on every channel
-     - r13 (bench)
-   * - outline
-     - die 6,008.92 x 1,201.68 um (5.000:1), channels 20.16 um, partition utilization 51.9%
-     - r13 (``make check-layout``)
-   * - lclk insertion / skew
-     - 1.373 ns / 0.389 ns on every lane
-     - r13 (``make check-clock-tree``)
-   * - core_clk insertion / skew
-     - 5.167 ns flat mean and 5.103 ns over the top's own registers; 0.414 ns flat skew
-     - r13 (``make check-clock-tree``)
-   * - lane capture slack against the window
-     - setup at least 2.184 ns, hold at least 1.661 ns on every lane at slow and fast
-     - r13 (``make check-lane-slack``)
-   * - static IR drop
-     - partition 0.064%, top 0.098% (VDD) and 0.086% (VSS)
-     - r13
-   * - power
-     - partition 38.97 mW, top 192.5 mW at the workload
-     - r13
-   * - DRC, LVS
-     - no marker, clean at both levels
-     - r13
-   * - TopMetal2 spacing, scan, four-state
-     - no line over 5 um; 20 chains, 13,561 flops shifted; no unknown output after reset
-     - r13 (``make checks``)
+   * - level
+     - mode
+     - corner
+     - max-delay slack and path
+     - min-delay slack and path
+   * - pfe_channel
+     - func
+     - slow
+     - +0.026 setup, ``u_template/index[1]$_DFFE_PN0P_/Q`` to ``u_template/acc[12]$_SDFFE_PP0P_/D``
+     - +0.319 hold, ``reg_addr[0]`` to ``addr_q[0]$_DFF_PN0_/D``
+   * - pfe_channel
+     - func
+     - typ
+     - +1.525 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
+     - +0.164 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+   * - pfe_channel
+     - func
+     - fast
+     - +1.826 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
+     - +0.070 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+   * - pfe_channel
+     - shift
+     - slow
+     - +22.664 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.302 hold, ``reg_addr[0]`` to ``addr_q[0]$_DFF_PN0_/D``
+   * - pfe_channel
+     - shift
+     - typ
+     - +25.536 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.145 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+   * - pfe_channel
+     - shift
+     - fast
+     - +27.183 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.036 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+   * - achernar_pfe
+     - func
+     - slow
+     - +0.817 recovery, ``u_clock_reset/core_reset_q$_DFF_P_/Q`` to ``u_rate_counters/rate_total[133]$_DFF_PN0_/RESET_B``
+     - +0.079 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+   * - achernar_pfe
+     - func
+     - typ
+     - +1.873 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
+     - +0.092 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+   * - achernar_pfe
+     - func
+     - fast
+     - +1.823 setup, ``lane1_data[15]`` to ``u_channel1/lane_data[15]``
+     - +0.078 hold, ``g_band[1].u_delay_line/read_data[2]$_DFF_P_/Q`` to ``g_band[1].u_delay_line/read_data[3]$_DFF_P_/SCD``
+   * - achernar_pfe
+     - shift
+     - slow
+     - +15.756 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.079 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+   * - achernar_pfe
+     - shift
+     - typ
+     - +20.958 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.092 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+   * - achernar_pfe
+     - shift
+     - fast
+     - +23.953 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.078 hold, ``g_band[1].u_delay_line/read_data[2]$_DFF_P_/Q`` to ``g_band[1].u_delay_line/read_data[3]$_DFF_P_/SCD``
 
-Views
-=====
 
-The layouts of run r13 after their ECOs. The GDS, netlists and SPEF are built, not committed; the
-LEF and Liberty are in ``views/``. The block's fast Liberty view passed its own read-back check; the
-slow view failed it on one figure of 433 (``axi_clk_out``'s latency from core_clk, 7.6 ps over the
-layout's, against 5 ps), so ``make views-achernar_pfe`` wrote no manifest and the sums below were
-taken by hand with ``sha256sum``. That a rebuild repeats these sums at the pinned thread count was
-not tried.
+Figures
+=======
+
+Every figure of the README's targets table is from run r14; the table there names the check that
+gave each.
+
+Open items
+==========
+
+Neither level's sign-off has a pending row. One row stays in ``signoff/pending`` for the plan:
+``partition_cells``, 37,613 synthesized cells against the planned 18,000 (within the size check's
+54,000).
+
+Six mutant survivors of sign-off's draw have no test, with the argument beside the bench's tests:
+partition 28 (a histogram bin read writes back the count it holds), 95 (``RHO_SHADOW`` during a
+computation, which the interface leaves open), 106 and 107 and top 10 and 92 (a register whose input
+its own reset clears: the first core edge of any reset clears it while every reader is still held).
+Partition 15 and top 27 are caught by the lanes and saturation runs. Both mutant checks pass.
+
+The block views' setup figures read 4.1 ps (slow) and 2.1 ps (fast) below the layout's: the full
+design removes clock reconvergence pessimism between ``axi_clk_out`` and the AXI4-Lite registers,
+which a view cannot carry. The read-back allows 5 ps.
+
+Not run
+=======
+
+- One clean ``make signoff`` of one commit passing end to end: run r14 passed in the two steps above.
+- The top was placed and routed against the partition's views from before the partition's ECO;
+  sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
+  elsewhere). A top built against the later views was not run.
+- The release runs' notes say that the kit's extra DRC rules were not run (a release of over 10,000
+  cells) and that density was not checked.
+
+Views and manifest
+==================
+
+The manifest that ``make signoff`` wrote (``build/views/achernar_pfe/manifest.txt``). The LEF and
+Liberty views are committed in ``views/``, where they equal the rebuilt ones byte for byte. The GDS
+and SPEF files carry their write date, so their sums change from run to run; the netlists repeat.
 
 .. list-table::
    :header-rows: 1
@@ -96,60 +162,52 @@ not tried.
    * - file
      - bytes
      - SHA-256
-   * - ``achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
-     - 73146050
-     - ``d38b87c882df59f808848ab7d6a5e69c9936804935dc8b021b83fae5bed1c151``
-   * - ``achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
+   * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
+     - 73147918
+     - ``fd70402a5c48c776dc0b481e255106510acdf53a0c80e544cc907bdf220e4ada``
+   * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
      - 2716583
      - ``059ce65d7c034e37ab940bf1793df3252f1bfae402202799c8ad861bd89cc215``
-   * - ``achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
-     - 15774730
-     - ``9d6d2a57cb2c71ea70b69eb01beb1f7de07e6e1c1f9102d8a052f67760432f89``
-   * - ``pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
+   * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
+     - 15775486
+     - ``7eca10a3ca2d16d2f6b3b52669c4b2302a40fe371ef467ebeb85d8bed7860fa8``
+   * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
      - 47831516
-     - ``829f99a4b9438d98a184c39a211a4406afa72154369ca5aac2418593d52ea5e9``
-   * - ``pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
+     - ``f13429315ea6dabcd7f6a287f4d4ebfb999c6a1bf31cedfec64429441fb456a3``
+   * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
      - 6853730
      - ``aa6c0a4a57a985e1cdf9bc98288a154ade996a883dd02a2c1a7b4f3a45312bed``
-   * - ``pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
-     - 36841865
-     - ``bf92168adb39dd48e9b97e0118192ff804ce5549697ebd56e508a128ab5f59ce``
-   * - ``views/achernar_pfe.lef``
+   * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
+     - 36841867
+     - ``142efcda95776df01e8b7fe24d229519986bec1ffbb5d03a59a744fdc82f39b6``
+   * - ``flow/achernar_pfe/func.sdc``
+     - 5273
+     - ``d9947f826db6c86bb95ad115a456ad4097c8999038e42086da02000c85683237``
+   * - ``flow/achernar_pfe/shift.sdc``
+     - 2292
+     - ``cef098eb5c01531dcb651b6285ff829f0b1416978f4c22f9447bb2353ae7947a``
+   * - ``handoff/achernar_pfe_func.sdc``
+     - 20361
+     - ``828dce66723e9713d89c887d17b0742085663817ac4977305c40db72b5dc912e``
+   * - ``handoff/achernar_pfe_shift.sdc``
+     - 16657
+     - ``ce1d3f5a9ecbf2cb9463a59b38bf0504367657ef0b436197c4e4c397e5199c4b``
+   * - ``build/views/achernar_pfe/achernar_pfe.lef``
      - 52113
      - ``dd75b1189bbeaf89fc7415a4538ca51476d2b7f53e86a8509f749d5cd72c6051``
-   * - ``views/achernar_pfe_slow.lib``
+   * - ``build/views/achernar_pfe/achernar_pfe_slow.lib``
      - 233527
-     - ``534eb898e822362640fe8322ab02728e0eab281e2647c26e8d17d9d50ba7ea2e``
-   * - ``views/achernar_pfe_fast.lib``
+     - ``cc261db4ab559f41c8e02199ab8abc4688bec551861ee01e46881e44d2c93df1``
+   * - ``build/views/achernar_pfe/achernar_pfe_fast.lib``
      - 233526
-     - ``b442517f9b2b51a1114cda4d1b6f5d9ba674a143f4530432c75fe1651b56726a``
-   * - ``views/pfe_channel.lef``
+     - ``3faaaddf6ac43ebfafaa796990b56087b13fa9037560ef30ebb32ff11be7a6f3``
+   * - ``build/views/pfe_channel/pfe_channel.lef``
      - 25526
      - ``cb5b371335c7b300b6d5f6eeaaf2af6bc33ea6847dd32c0c1e6a504fd9af0583``
-   * - ``views/pfe_channel_slow.lib``
+   * - ``build/views/pfe_channel/pfe_channel_slow.lib``
      - 108365
      - ``1c75c5ee422bf50d7f2b357ce588e456f910cbf456c035c7bb0ba7e26bdebe44``
-   * - ``views/pfe_channel_fast.lib``
+   * - ``build/views/pfe_channel/pfe_channel_fast.lib``
      - 108364
      - ``4e2362fe9353b8f2f95622d0d42b01d1da3b3631ae8dd4debc4d8b10194894a8``
 
-Open items
-==========
-
-Neither level's sign-off has a pending row. These rows stay in ``signoff/pending`` for the project's
-own checks and the plan, with the reasons the rows give:
-
-- ``antenna_strict``: under the strict antenna deck one gate in the band exceeds 200, at 210.5 (203.9 up to Metal3); the kit's deck passes it.
-- ``views_check``: the slow block view's read-back check, above.
-- ``partition_cells``: 37,613 synthesized cells against the planned 18,000.
-
-The testbench keeps no pending row.
-
-Not run
-=======
-
-- A clean ``make signoff`` from an empty checkout, end to end. It would stop at the block views'
-  read-back check.
-- The top was placed and routed against the partition's views from before the partition's ECO;
-  sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
-  elsewhere). A top built against the later views was not run.

@@ -4,7 +4,8 @@ Runs
 
 One row per decisive run. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns
 setup uncertainty, read in the func mode; before the tree with ideal clocks and the fast corner for
-hold, from r04 on extracted by the sign-off run with the worst hold of all corners. Area is the
+hold, from r04 on extracted by the sign-off run (its worst max-delay check, setup or recovery) with
+the worst hold of all corners. Area is the
 synthesized cell area with the memories up to r03, the routed cell area with the memories from r04.
 
 .. list-table::
@@ -204,10 +205,30 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 304,357 (top cells)
+   * - r14
+     - pfe_channel
+     - release 1.0: clean ``make signoff`` (5f2d782, then 8680a4f on its build), SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.026
+     - 0.00
+     - +0.036
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 546,385 (cells)
+   * - r14
+     - achernar_pfe
+     - release 1.0: same run, ECO with the band diode, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.817
+     - 0.00
+     - +0.078
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 304,362 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
-``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``. Sign-off figures of
-the last full runs are in ``signoff.csv``.
+``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
+``r14_release.rst``. Sign-off figures of the last full runs are in ``signoff.csv``.

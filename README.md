@@ -7,68 +7,88 @@ two 8-bit photon estimates per channel per cycle to the correlator, through prog
 It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in two levels: the top
 `achernar_pfe` and the channel partition `pfe_channel`, hardened once and placed four times.
 
-![routed partition](runs/pfe_channel_final.png)
+![routed top, from its GDS](runs/achernar_pfe_gds.png)
 
-![routed top](runs/achernar_pfe_final.png)
+The routed top of release 1.0, rendered from its final GDS by `make layout-picture`: the four
+partitions (navy), the twelve memories (green outlines, covered by their gold Metal5 straps), the
+TopMetal1 (violet) and TopMetal2 (orange) supply straps, and the other upper-metal wiring in grey.
+
+## Release 1.0
+
+Release 1.0 is the release run r14. A clean checkout of commit 5f2d782, with an empty `build/` and the
+default thread counts (4 for synthesis and placement, 8 from the clock tree on, pinned) on 15 cores and
+47 GB, ran plain `make signoff` in 170 minutes: both levels built, mended by their ECOs and signed off
+(SIGNOFF PASS, partition 32 checks, top 33), and every own check passed but one. The hand-off SDC
+read-back could not run, since a clean build had not run the SDC generator whose effective
+constraints it compares with. Commit 8680a4f makes `make signoff` run the generator on its own layout
+first (`make check-handoff`). Between the two commits only that and a comment in the views' check
+script changed, and `make signoff` at 8680a4f, on the same build, rebuilt no flow stage (it wrote the
+block views again, whose stage follows file dates) and passed end to end in 60 minutes (exit 0): SIGNOFF PASS at both levels and every own check. `signoff run --release` passed at both levels
+on that build, and so did `make check-antenna-strict`. The record is `runs/r14_release.rst`, with
+the manifest of GDS, LEF, Liberty, netlists, SPEF and SDCs.
 
 ## Targets and results
 
-Both levels are built on the outline fixed at RTL freeze, routed to GDS, mended by a scripted ECO
-on the routed database (`make eco-pfe_channel`, `make eco-achernar_pfe`), and have had a full
-`signoff run` with `--record` on the ECO's layout, both in run r13 (partition flow of commit
-166580d, top of commit 37a2759, ECO script of commit 1265a1b and its two follow-ups). Both print
-SIGNOFF PASS (partition 31 checks, top 32 checks, `frozen` included, both modes, every corner).
-Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at
-the slow, typical and fast corners. Figures of the project's own checks come from `make checks` and
-`make check-integration-figures` on the r13 layouts and on the netlists and parasitics that
-sign-off wrote for them.
+Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at the
+slow, typical and fast corners. The worst max-delay check of the top is a recovery check (the core
+reset's release into the rate counters); its worst setup check proper is +1.305 ns.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition setup +0.026 ns (slow); top +1.305 ns (slow); flat across both levels +0.026 ns | r13 |
-| hold | no negative slack | partition met in both modes at every corner (worst +0.036 ns, shift fast); top met in both modes at every corner (worst +0.079 ns, slow); flat met in both modes (worst +0.070 ns, shift fast) | r13 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r13 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r13 (bench) |
-| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r13 (`make check-layout`) |
-| partition utilization | about 52% | 51.9% | r13 (`make check-layout`) |
-| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r13 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | setup at least 2.184 ns, hold at least 1.661 ns against the bare window, every lane at slow and fast | r13 (`make check-lane-slack`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.373 ns / 0.389 ns on every lane | r13 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.167 ns flat, 5.103 ns over the top's own registers; skew 0.414 ns flat | r13 (`make check-clock-tree`) |
-| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.416 ns (slow), worst clock slew 78.2 ps (typical) | r13 |
-| flat timing | no negative slack | setup met in both modes (func +0.026 ns slow, +1.784 ns fast; shift +18.21 ns slow, +25.37 ns fast); hold func +0.079 ns slow, +0.083 ns fast; shift +0.079 ns slow, +0.070 ns fast | r13 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | one gate over: 210.5 (203.9 up to Metal3) in the band; the kit's deck passes it (open; r12 had four, one at 254.6 inside the snapshot memory) | r13 (`make check-antenna-strict`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r13 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r13 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r13 (`make check-four-state`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.064% (0.77 mV) at 38.97 mW; top 0.098% (1.17 mV) at 192.5 mW | r13 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r13 |
-| mutants | 85% and 70% (control) | partition 93% and 85%; top 93% and 95% | r13 |
-| power | (figure) | partition 38.97 mW; top 192.5 mW with four partitions, each counted by its own run | r13 |
-| DRC, LVS | no marker | 0 and clean at both levels | r13 |
-| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 cells added, 84 nets rerouted; top: 4 cells added (and 7 diodes), 210 nets rerouted; `frozen` passes at both levels | r13 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (31 checks); top SIGNOFF PASS (32 checks, levels included) | r13 |
+| clock | 140 MHz (7.143 ns) | partition +0.026 ns (slow, setup into the template correlator's accumulator); top +0.817 ns (slow, recovery at the rate counters); flat across both levels +0.026 ns | r14 |
+| hold | no negative slack | partition worst +0.036 ns (shift fast, scan_in[0] into the baseline restorer); top worst +0.078 ns (fast, delay line 1's read data); flat worst +0.070 ns (shift fast) | r14 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r14 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r14 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r14 (`make check-layout`) |
+| partition utilization | about 52% | 51.9% | r14 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r14 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.184 ns, hold at least 1.661 ns against the bare window, every lane at slow and fast | r14 (`make check-lane-slack`) |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.373 ns / 0.389 ns on every lane | r14 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.167 ns flat, 5.103 ns over the top's own registers; skew 0.414 ns flat | r14 (`make check-clock-tree`) |
+| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.416 ns (slow), worst clock slew 78.2 ps (typical) | r14 |
+| flat timing | no negative slack | setup func +0.026 ns slow, +1.784 ns fast; shift +18.21 ns slow, +25.37 ns fast; hold func +0.079 ns slow, +0.078 ns fast; shift +0.079 ns slow, +0.070 ns fast | r14 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r13: one gate at 210.5, delay line 1's memory input `A_DIN[1]`, now with a diode beside it) | r14 (`make check-antenna-strict`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r14 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r14 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r14 (`make check-four-state`) |
+| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 4.1 ps slow, 2.1 ps fast (the clock reconvergence credit between `axi_clk_out` and the AXI4-Lite registers, which the views cannot carry; on the safe side) | r14 (`make check-views`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.064% (0.77 mV) at 38.97 mW; top 0.098% (1.17 mV) at 192.5 mW | r14 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r14 |
+| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r14 |
+| power | (figure) | partition 38.97 mW; top 192.5 mW with four partitions, each counted by its own run | r14 |
+| DRC, LVS | no marker | 0 and clean at both levels | r14 |
+| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 cells added; top: 4 buffers and a diode added (and the diodes of antenna repair); `frozen` passes at both levels | r14 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r14 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02. Both levels are signed off in run r13, each on its layout
-after a scripted ECO, and every target of the project's own checks is met but one: the strict
-antenna deck (below). Run r13 changed three things against r12. The partition's timing views are
-written without the SDC's driving cell, which had put 0.10 to 0.11 ns into every clock arc and into
-the insertion that the top's feeds aim by, and so hidden a fast hold miss from the top. The top's
-tree step trims each partition's feed once everything is placed and legalized, measured at the
-extracted wire values of the feed's non-default-rule Metal3, pads clock gates that no tree net
-brings to their target, and keeps far sinks at their leaf's depth: the partitions' pins now land
-within 0.09 ns of each other (0.33 ns in r12), and the flat core_clk skew is 0.414 ns (0.934 ns in
-r12). The partition's lane mux leads in shift mode, so that the lane pins' flat shift hold passes.
-The last misses of each level's first sign-off were mended by ECO on the routed database (`make
-eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`): two delay cells on shift-only
-hold paths in the partition, and in the top a buffer behind an overloaded register bus stage and a
-23-load buffer split in three; sign-off's `frozen` check holds each ECO to its start. The top is
-placed and routed against the partition's views from before its ECO; sign-off times it with the
-views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps elsewhere.
-Open: the strict antenna deck, the slow block view's read-back check, and the items in
-`signoff/pending`.
+The RTL is frozen at commit 6be8b02. Release 1.0 is signed off at both levels in run r14, each level
+on its layout after a scripted ECO on the routed database (`make
+eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in `flow/<level>/eco.mk`):
+two delay cells on shift-only hold paths in the partition; in the top a buffer behind an overloaded
+register bus stage, a 23-load buffer split in three, and a diode beside delay line 1's memory input
+`A_DIN[1]`, which the strict antenna deck read at 210.5 in run r13. Sign-off's `frozen` check holds each
+ECO to its start.
+
+Closed in this release, against run r13: `make signoff` builds from a clean checkout (the top's
+synthesis waits for the partition's views, the views' read-back is its own check, the hand-off SDCs
+are generated on the layout before their read-back, and make writes the manifest); the block views' read-back passes (the slow view's 7.6 ps on `axi_clk_out` was
+its own pin capacitance loading its arc); the strict antenna deck (0 markers); tests for the
+sign-off's mutant survivors where a port sequence can show them.
+
+Open:
+
+- One clean `make signoff` of one commit passing end to end was not run: r14 passed in two steps, the
+  clean run of 5f2d782 and `make signoff` at 8680a4f on its build (no flow stage rebuilt).
+- The block views' stage follows file dates, not content, unlike the flow's stages.
+- `partition_cells` in `signoff/pending`: 37,613 synthesized cells against the planned 18,000.
+- The top is placed and routed against the partition's views from before its ECO; sign-off times it
+  with the views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps
+  elsewhere. A top built against the later views was not run.
+- Six mutant survivors (partition 28, 95, 106, 107; top 10, 92) have no test: the bench holds the
+  argument beside its tests for each (a register whose input its own reset clears; a histogram
+  write-back of the value already held; RHO_SHADOW during a computation, which the interface leaves
+  open). Both mutant checks pass.
 
 ## Own checks
 
@@ -76,25 +96,25 @@ Open: the strict antenna deck, the slow block view's read-back check, and the it
 timing across the hierarchy (each partition copy with its own SDC's exceptions), clock insertion and
 skew over both levels (the flat population and the one the port budgets count from), lane capture
 slack, layout figures, the TopMetal2 spacing rule, the scan shift simulation and the four-state
-simulation, the hand-off SDCs read back on the block's netlist and parasitics, and the figures of
-the integration notes. Each has a bad-input test (`make checks-bad`). `make checks` runs them on the
-final layouts and on the netlists and parasitics of the last sign-off runs. The partitions' timing
-views are func-only, so the top's shift paths into the partitions' lane chains are judged by the
-flat timing check in shift mode. The strict antenna deck (`make check-antenna-strict`) reads the
-top's GDS with a copy of the kit's antenna deck that counts only diodes as protection, not drivers;
-it is not part of `make checks`, and its one open gate is listed in `signoff/pending`.
+simulation, the hand-off SDCs compared with the layout's and read back on the block's netlist and parasitics, and the figures of
+the integration notes. `make check-views` reads the block's Liberty views back in the standalone
+timer against the figures of the layout. Each has a bad-input test (`make checks-bad`, and
+`check-handoff-bad`, `check-handoff-sdc-bad`, `check-integration-figures-bad`). `make checks` runs the first group on the
+final layouts and on the netlists and parasitics of the last sign-off runs; `make signoff` runs all
+of them. The partitions' timing views are func-only, so the top's shift paths into the partitions'
+lane chains are judged by the flat timing check in shift mode. The strict antenna deck (`make
+check-antenna-strict`, about 30 minutes) reads the top's GDS with a copy of the kit's antenna deck
+that counts only diodes as protection, not drivers; it runs after `make signoff`.
 
 ## Hand-off
 
 `make views-achernar_pfe` writes the block's LEF and its Liberty at the slow and fast corners (one
 corner a session, with the AXI4-Lite arcs against `axi_clk_out` and `core_clk` to `axi_clk_out`),
-and a manifest of the GDS, netlists and SPEF with their sizes and SHA-256 sums. `make handoff-sdc`
+and a manifest of the GDS, netlists, SPEF, SDCs, LEF and Liberty with their sizes and SHA-256 sums
+(`build/views/achernar_pfe/manifest.txt`), and copies the views into `views/`. `make handoff-sdc`
 writes one resolved SDC per mode into `handoff/`. The integration notes are `doc/integration.rst`,
 the pin orders `doc/pin_order.rst`, and the release notes `doc/release_notes.rst`. The committed
-views in `views/` are held to rebuilt ones by sign-off's `rebuilt` check. On the r13 top the slow
-Liberty view fails the target's own read-back check on one figure of 433 (`axi_clk_out`'s latency,
-7.6 ps over the layout's against 5 ps; the fast view passes), so the target stops before its
-manifest and `make signoff` stops there too; it stands in `signoff/pending`.
+views in `views/` are held to rebuilt ones by sign-off's `rebuilt` check.
 
 ## Layout of the repository
 
@@ -116,7 +136,8 @@ manifest and `make signoff` stops there too; it stands in `signoff/pending`.
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and the IHP SG13G2
-kit in `$PDK_ROOT`, and KLayout's Python module (`$PYTHON_EXE`) for the TopMetal2 check. `.ci/run`
+kit in `$PDK_ROOT`, and KLayout (`klayout`, and its Python module in `$PYTHON_EXE`) for the strict
+antenna deck, the TopMetal2 check and the layout picture. `.ci/run`
 checks for them and installs the Debian packages it needs.
 
 ## Test command
@@ -130,10 +151,9 @@ unconnected supply), the floorplan and scan check, the bad-input tests of both c
 --early` on the placed partition and on the top's synthesized netlist. It takes about 22 minutes with
 the default 4 threads. `make place` places both levels, and `make bench` runs the bench alone.
 
-`make signoff` builds both levels from the committed files to GDS, runs each level's ECO, runs
-`signoff run` on the partition and then on the top, and the own checks. In run r13 the partition
-took about 40 minutes from the clock tree to GDS (its placement, about 25 minutes on 4 threads, was
-that of r07), 14 minutes of ECO and 13 minutes of sign-off; the top about 45 minutes from the
-floorplan to GDS, 18 minutes of ECO and about 25 minutes of sign-off, on 8 threads; `make checks`
-about 20 minutes, and the strict antenna deck 30 more. A clean `make signoff` was not run end to end;
-it is not part of the landing check.
+`make signoff` builds both levels from the committed files to GDS, runs each level's ECO, writes the
+partition's and the block's views and the manifest, runs `signoff run` on the partition and then on
+the top, and then every own check (`make -k`, so that one failing check does not hide another). From a
+clean checkout it took 170 minutes in the release run r14: the partition 77 minutes to its sign-off
+(51 to GDS, 12 of ECO), the top 70 (39 to GDS, 12 of ECO), the own checks 23. It is not part of the
+landing check.
