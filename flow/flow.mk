@@ -245,7 +245,11 @@ $(FLOW_BUILD)/achernar_pfe/final.done: $(FLOW_BUILD)/pfe_channel/eco.done
 FINAL_VIEWS = $(FLOW_BUILD)/pfe_channel/views_final
 .PHONY: views-final-pfe_channel
 views-final-pfe_channel: $(FINAL_VIEWS)/views.done
-$(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done flow/scripts/write_views.tcl
+# The views' stages follow their scripts by content, as the flow's stages do.
+VIEWS_SCRIPTS = flow/scripts/write_views.tcl flow/pfe_channel/func.sdc
+$(FLOW_BUILD)/pfe_channel/views_final.hash $(FLOW_BUILD)/pfe_channel/views_eco.hash: FORCE
+	@$(stamp) $@ $(VIEWS_SCRIPTS)
+$(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done $(FLOW_BUILD)/pfe_channel/views_final.hash
 	for corner in slow typ fast; do \
 	  $(call orfs,pfe_channel) CORNERS=$$corner VIEWS_DB=6_final.odb VIEWS_DIR=$(FINAL_VIEWS) \
 	    VIEWS_SPEF=$(call results,pfe_channel)/6_final.spef \
@@ -260,7 +264,7 @@ $(FINAL_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/final.done flow/scripts/wri
 ECO_VIEWS = $(FLOW_BUILD)/pfe_channel/views_eco
 .PHONY: views-eco-pfe_channel
 views-eco-pfe_channel: $(ECO_VIEWS)/views.done
-$(ECO_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/eco.done flow/scripts/write_views.tcl
+$(ECO_VIEWS)/views.done: $(FLOW_BUILD)/pfe_channel/eco.done $(FLOW_BUILD)/pfe_channel/views_eco.hash
 	for corner in slow typ fast; do \
 	  $(call orfs,pfe_channel) FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DB=6_final.odb VIEWS_DIR=$(ECO_VIEWS) \
 	    VIEWS_SPEF=$(call eco_results,pfe_channel)/6_final.spef \

@@ -26,7 +26,9 @@ HANDOFF_FILES = $(TOP_RESULTS_NAME)/6_final.gds $(TOP_RESULTS_NAME)/6_final.v $(
 # PARTITION
 # The routed partition's views after its ECO, as the top is signed off against them,
 # under the same kind of header.
-$(PARTITION_COPY)/views.done: $(ECO_VIEWS)/views.done flow/views.mk
+$(VIEWS_BUILD)/pfe_channel.hash: FORCE
+	@$(stamp) $@ flow/views.mk
+$(PARTITION_COPY)/views.done: $(ECO_VIEWS)/views.done $(VIEWS_BUILD)/pfe_channel.hash
 	rm -rf $(PARTITION_COPY)
 	mkdir -p $(PARTITION_COPY)
 	for file in $(PARTITION_VIEW_FILES); do \
@@ -45,9 +47,13 @@ views-achernar_pfe: $(BLOCK_VIEWS)/views.done
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds: $(FLOW_BUILD)/achernar_pfe/eco.done
 	test -s $@
 
+# The views' stages follow their scripts by content, as the flow's stages do.
+$(VIEWS_BUILD)/achernar_pfe.hash: FORCE
+	@$(stamp) $@ flow/views.mk flow/scripts/block_views.tcl flow/scripts/block_views_merge.tcl \
+	  flow/scripts/block_views.sdc flow/achernar_pfe/func.sdc flow/achernar_pfe/shift.sdc \
+	  handoff/achernar_pfe_func.sdc handoff/achernar_pfe_shift.sdc
 $(BLOCK_VIEWS)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PARTITION_COPY)/views.done \
-  flow/views.mk flow/scripts/block_views.tcl flow/scripts/block_views_merge.tcl \
-  flow/scripts/block_views_check.tcl flow/scripts/block_views.sdc flow/achernar_pfe/func.sdc
+  $(VIEWS_BUILD)/achernar_pfe.hash
 	rm -rf $(BLOCK_VIEWS)
 	mkdir -p $(BLOCK_VIEWS)
 
