@@ -20,11 +20,17 @@ set divider {}
 set latency {}
 set memory_latency {}
 set unclocked {}
+set spare_clocks 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set cell [get_property [$pin instance] ref_name]
   set arrivals [rising_arrivals $pin]
   if {![dict size $arrivals]} {
+    # Spare flops have their clock tied low, off the tree, by design.
+    if {[spare_clock_pin $pin]} {
+      incr spare_clocks
+      continue
+    }
     lappend unclocked $name
     continue
   }
@@ -40,6 +46,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 verdict [expr {![llength $unclocked]}] "[llength $unclocked] register clock pins reached by no rising clock edge"
+puts "spare flops, clock tied low off the tree: $spare_clocks"
 foreach name [lrange $unclocked 0 4] { puts "  unclocked: $name" }
 verdict [expr {[dict size $divider] == 1}] "axi_clk divider register found ([dict size $divider])"
 if {![dict exists $latency core_clk]} {

@@ -50,3 +50,19 @@ proc escaped_parasitics {spef copy} {
   exec perl -pe $rewrite $spef > $copy
   return $copy
 }
+
+# A spare flop's clock pin: a scan flop named spare_* whose clock a tie-low cell holds
+# (flow/scripts/spares_lib.tcl). Such a pin has no clock by design, until an ECO that
+# uses the flop joins it to the tree.
+proc spare_clock_pin {pin} {
+  set cell [$pin instance]
+  if {![string match sg13g2_sdf* [get_property $cell ref_name]]} { return 0 }
+  if {![regexp {(^|/)spare_[^/]*$} [get_full_name $cell]]} { return 0 }
+  if {[get_property $pin lib_pin_name] ne "CLK"} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_property [$driver instance] ref_name] eq "sg13g2_tielo"} { return 1 }
+  }
+  return 0
+}

@@ -12,8 +12,8 @@ layout_openroad = openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: check-layout check-layout-figures check-tm2-spacing check-layout-bad check-layout-figures-bad \
   check-tm2-spacing-bad
-check-layout: check-layout-figures check-tm2-spacing
-check-layout-bad: check-layout-figures-bad check-tm2-spacing-bad
+check-layout: check-layout-figures check-tm2-spacing check-spares
+check-layout-bad: check-layout-figures-bad check-tm2-spacing-bad check-spares-bad
 
 check-layout-figures:
 	mkdir -p $(LAYOUT_BUILD)
@@ -26,7 +26,42 @@ check-tm2-spacing:
 	$(LAYOUT_PYTHON) checks/tm2_spacing.py --gds $(LAYOUT_TOP_GDS) --top achernar_pfe --map $(LAYOUT_MAP) \
 	  > $(LAYOUT_BUILD)/tm2_spacing.log 2>&1; status=$$?; cat $(LAYOUT_BUILD)/tm2_spacing.log; exit $$status
 
+# SPARE CELLS
+# Each level's spares as created after global placement (the record), and on the
+# layout after its ECO: every group whole and in place, tied off, and every spare as
+# recorded (flow/scripts/spares_lib.tcl, checks/spares.tcl).
+SPARES_BUILD = $(CURDIR)/build/checks/spares
+spare_check = SPARE_LIB=flow/scripts/spares_lib.tcl SPARE_SPEC=flow/$(1)/place_spares.tcl SPARE_DB=$(2) \
+  $(layout_openroad) checks/spares.tcl
+.PHONY: check-spares check-spares-bad $(addprefix check-spares-,$(LEVELS))
+check-spares: $(addprefix check-spares-,$(LEVELS))
+define spare_rules
+check-spares-$(1):
+	mkdir -p $(SPARES_BUILD)
+	SPARE_RECORD_OUT=$(SPARES_BUILD)/$(1)_created.txt $(call spare_check,$(1),$(call results,$(1))/3_3_place_gp.odb) \
+	  > $(SPARES_BUILD)/$(1)_created.log 2>&1; status=$$$$?; tail -n 8 $(SPARES_BUILD)/$(1)_created.log; exit $$$$status
+	SPARE_RECORD_IN=$(SPARES_BUILD)/$(1)_created.txt $(call spare_check,$(1),$(call eco_results,$(1))/6_final.odb) \
+	  > $(SPARES_BUILD)/$(1)_final.log 2>&1; status=$$$$?; cat $(SPARES_BUILD)/$(1)_final.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+
 # BAD INPUTS
+# A copy of the partition's final layout with one group's multiplexer removed, another
+# group moved 300 um east and a third group's flop clocked by core_clk must fail on all
+# three.
+check-spares-bad: check-spares-pfe_channel
+	mkdir -p $(SPARES_BUILD)/bad
+	SPARE_SOURCE_DB=$(call eco_results,pfe_channel)/6_final.odb SPARE_BROKEN_DB=$(SPARES_BUILD)/bad/broken.odb \
+	  $(layout_openroad) checks/tests/break_spares.tcl
+	if SPARE_RECORD_IN=$(SPARES_BUILD)/pfe_channel_created.txt \
+	    $(call spare_check,pfe_channel,$(SPARES_BUILD)/bad/broken.odb) > $(SPARES_BUILD)/bad/check.log 2>&1; then \
+	  echo "check-spares-bad: the check passed broken spare groups"; exit 1; \
+	fi
+	grep "FAIL: group regs misses mux2" $(SPARES_BUILD)/bad/check.log
+	grep "FAIL: spare_regs_mux2 was removed since its placement" $(SPARES_BUILD)/bad/check.log
+	grep "FAIL: group grid_2_2 is .* um from its anchor" $(SPARES_BUILD)/bad/check.log
+	grep "FAIL: spare_template_tielo_a net .* holds" $(SPARES_BUILD)/bad/check.log
+
 # A copy of the top with its second partition moved 30 um east must fail on both
 # channels beside it.
 check-layout-figures-bad:

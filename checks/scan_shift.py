@@ -126,6 +126,22 @@ def registers(modules, name, prefix=""):
     return found
 
 
+def spare_flops(modules, levels, name, prefix=""):
+    """Spare flops: named spare_* and clocked by a tie-low cell of their own level. They
+    stay off the chains by design; any other flop off a chain is a fault."""
+    found = set()
+    level = levels[name]
+    for instance in modules[name].instances:
+        if instance.master in modules:
+            found |= spare_flops(modules, levels, instance.master, f"{prefix}{instance.name}.")
+        elif SCAN_FLOP.match(instance.master) and instance.name.startswith("spare_"):
+            clock = instance.pins.get("CLK", [])
+            driver = level.drivers.get(level.resolve(clock[0])) if len(clock) == 1 else None
+            if driver and driver[0].master == "sg13g2_tielo":
+                found.add(prefix + instance.name)
+    return found
+
+
 def port_bits(module, name):
     return len(module.bits(name)) if name in module.direction else 0
 
@@ -256,16 +272,23 @@ def main():
         chains.append({"port": port, "flops": list(reversed(flops)), "latches": latches,
                        "inverted": inverted})
 
-    scan_flops = [path for path, master in all_registers if SCAN_FLOP.match(master)]
+    spares = spare_flops(modules, levels, options.top)
+    scan_flops = [path for path, master in all_registers if SCAN_FLOP.match(master) and path not in spares]
     off_chain = [path for path in scan_flops if path not in owner]
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]}")
+    spares_on_chain = sorted(path for path in spares if path in owner)
+    if spares_on_chain:
+        problems.append(f"{len(spares_on_chain)} spare flops are on a chain, first {spares_on_chain[0]}")
 
     print(f"FIGURE scan_chains_{options.top} {len(chains)}")
     for chain in chains:
         print(f"FIGURE scan_chain_{options.top}_{chain['port']}_flops {len(chain['flops'])}")
     print(f"FIGURE scan_flops_{options.top} {len(scan_flops)}")
     print(f"FIGURE scan_flops_off_chain_{options.top} {len(off_chain)}")
+    # Spare flops count apart: their clock is tied low until an ECO uses one, so they
+    # are on no chain by design.
+    print(f"FIGURE scan_spare_flops_off_chain_{options.top} {len(spares)}")
     with open(os.path.join(options.build, "chains.txt"), "w") as handle:
         for chain in chains:
             handle.write(f"chain {chain['port']}: {len(chain['flops'])} flops, {chain['latches']} lockup latches, "

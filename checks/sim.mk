@@ -23,7 +23,8 @@ check-scan-shift-achernar_pfe:
 	$(SIM_PYTHON) checks/scan_shift.py --top achernar_pfe --netlist $(SIM_TOP_NETLIST) \
 	  --netlist $(SIM_CHANNEL_NETLIST) --build $(SIM_BUILD)/scan_achernar_pfe
 
-# A copy of the partition's netlist with two chains crossed and one scan enable tied low.
+# A copy of the partition's netlist with two chains crossed, one scan enable tied low and
+# one spare flop clocked by core_clk.
 SCAN_BAD = $(SIM_BUILD)/scan_bad
 check-scan-shift-bad:
 	mkdir -p $(SCAN_BAD)
@@ -36,6 +37,7 @@ check-scan-shift-bad:
 	grep "SCAN-SHIFT: chain 0 starts at scan_in\[1\]" $(SCAN_BAD)/check.log
 	grep "SCAN-SHIFT: chain 0 .* wrong bits" $(SCAN_BAD)/check.log
 	grep "SCAN-SHIFT: chain 2 .* wrong bits" $(SCAN_BAD)/check.log
+	grep "SCAN-SHIFT: 1 scan flops are on no chain, first spare_template_flop" $(SCAN_BAD)/check.log
 	grep "SCAN-SHIFT FAIL pfe_channel" $(SCAN_BAD)/check.log
 
 # FOUR-STATE AFTER RESET

@@ -879,3 +879,175 @@ its 247 rows. A rail meets a strap of its net every 37.8 um, so its worst point 
 and with 0.307 ohm per um (0.135 ohm per square on 0.44 um) the drop there is i r L^2 / 8, about 5 uV.
 Each TopMetal1 strap carries about 0.83 mA, and each TopMetal2 via about 33 uA. The worst points that
 sign-off found are clock buffers at both levels, where the current is densest.
+
+Spare cells
+===========
+
+From release 1.1 both levels carry spare cells, so that a functional fix found after tape-out can be
+made in the metal and via masks alone. The RTL is unchanged: the flow adds the spares after global
+placement (``flow/scripts/spares.tcl``, with the mix, ties and anchors in
+``flow/scripts/spares_lib.tcl`` and each level's groups in ``flow/<level>/place_spares.tcl``).
+
+Mix
+---
+
+A group holds 14 cells, drawn from what the design's own logic uses most. The counts are from the
+synthesized netlists of release 1.0 (37,615 cells in the partition, 8,834 in the top, before scan
+replacement, which turns every ``sg13g2_dfrbpq_1`` into ``sg13g2_sdfrbpq_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - partition / top netlist
+     - why
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 10,437 / 1,659 (``_1`` and ``_2``)
+     - the most used gate at both levels (28% and 19% of the cells); with an inverter it is an AND,
+       and two of them with an inverter make most small fixes
+   * - ``sg13g2_inv_1``
+     - 2
+     - 4,323 / 984
+     - the second most used cell in the partition; a polarity change is the commonest late fix
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 3,369 / 900
+     - the OR side of a fix (9% of the cells in the partition, 10% in the top)
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 2,527 / 331 (``sg13g2_xor2_1``: 561 / 63)
+     - the exclusive-OR that counters, comparators and Gray codes use; synthesis chose XNOR 4.5 times
+       as often as XOR, and an inverter turns one into the other
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2,271 / 293
+     - the most used complex gate (``sg13g2_o21ai_1``: 1,707 / 372): a term added to an enable or a
+       clear
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 41 / 26
+     - rare in the netlist, since synthesis maps selections into NAND and AND-OR-invert gates, but the
+       usual way to choose between a register's old and corrected value, or to give it an enable
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_2``
+     - 1 each
+     - 843 / 152 and 723 / 68
+     - to drive a net that a fix lengthens, or to delay a path that a fix shortens; the small drives
+       that repair uses most
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 2,781 / 2,443 after scan replacement
+     - the one register of the design: scan flop with asynchronous reset, so that an added register
+       resets and is tested like the others
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 2
+     - 11 / 15 and 0 / 6
+     - hold the group's 23 inputs; the kit's fanout limit of 8 gives each tie cell at most 8
+       inputs, so three are needed
+
+A group is 176.0 um2 of cells on two adjacent rows:
+the flop between a tie-low and the tie-high cell on the lower row (20.64 um), the gates and the second
+tie-low on the upper row (25.92 um), so a group takes 25.92 x 7.56 um.
+
+Ties
+----
+
+Every input is held by a tie cell of its own group and every output is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tie cell
+     - inputs it holds
+   * - ``tiehi``
+     - flop RESET_B (reset inactive), both inputs of each NAND2, ``inv_a``, ``buf_a``, the A21OI's B1
+   * - ``tielo_a``
+     - flop D, SCD, SCE and CLK, both NOR2 inputs, ``inv_b``, ``buf_b``
+   * - ``tielo_b``
+     - both XNOR2 inputs, the MUX2's A0, A1 and S, the A21OI's A1 and A2
+
+The gates and tie cells carry ``dont_touch``, and so do the tie nets, so that no repair resizes,
+buffers or removes them. The flop is left free: a ``dont_touch`` flop stops the tree builder. It is
+held by its tie net instead, and it has no clock, so the tree builder, the hold repair and the chains
+never see it.
+
+Every spare is placed legally and set FIRM when it is made, so that no later placement (repair, tree,
+antenna diodes, ECO) moves it; the FIRM status also refuses a change of origin from a script.
+
+Count and spread
+----------------
+
+About 1% of each level's placed cells. The figures of release 1.0 (run r14, fill and memories out)
+give the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells in 1.0
+     - 1%
+     - groups
+     - spare cells
+   * - ``pfe_channel``
+     - 42,330
+     - 423
+     - 33 (9 by units, 24 spread)
+     - 462 (1.09%)
+   * - ``achernar_pfe``
+     - 15,431
+     - 154
+     - 14
+     - 196 (1.27%)
+
+In the partition one group stands at the centre of each unit's cells after global placement: lane
+receiver, baseline restorer, template unit, matched filter, pile-up resolver, photon estimator, snapshot,
+histogram and the register block. A further 24 stand at the centres of a 6 x 4 division of the core
+(cells of 245.6 x 233.4 um). A point in such a cell is at most half its diagonal, 169.3 um, from its
+centre, so every register lies within 200 um of a spare flop: the 30 um above that cover the groups
+that a memory's keep-out moves off their anchor (up to 34.5 um at the histogram memory's west end).
+
+At the top one group stands at the centre of the AXI slave, of the rate counters, of each register
+bus stage and of each delay line's band logic, and four more stand in the band rows east of each
+channel's correlator pins, 1,080 um east of the partition's west edge (midway to the next delay line).
+The band is 6 mm long and 230 um tall. Its largest gap between neighbouring groups is about 800 um
+(between the third band group and the fourth delay line's group), so a register midway is about 400 um
+from both; the top states a reach of 450 um, the 50 um above that for the band's height.
+
+No group enters a channel (no rows there), the top's south strip (the lane input buffers), the band
+rows under each channel's correlator pins (580 to 680 um east of the partition's west edge), or the
+partition's lane receiver capture flops at its lane pins (x = 160 to 300 um, y below 80 um). A group
+goes to the free place on two rows nearest its anchor, clear of these keep-outs, of placement
+blockages and of the other groups (2 um apart), and may lie at most 60 um from its anchor.
+
+Names and use in an ECO
+-----------------------
+
+Every spare is named ``spare_<group>_<cell>``: ``spare_histogram_mux2``, ``spare_grid_3_1_flop``,
+``spare_bus2_nand2_a``. Its tie nets are ``spare_<group>_tiehi``, ``spare_<group>_tielo_a`` and
+``spare_<group>_tielo_b``. An ECO finds the spares of a kind with ``get_cells spare_*_mux2`` (or
+``[ord::get_db_block] findInst spare_<group>_<cell>``) and takes the nearest one whose output is still
+open. It then clears ``dont_touch`` on the cell and its tie net, moves the used inputs from the tie net
+to the new nets, and routes the changed nets incrementally (the ECO stage's sequence). The cell stays
+where it is.
+
+A spare flop reaches the tree by its clock pin: the ECO moves CLK from ``tielo_a`` to the nearest
+leaf net of the tree whose driver has a load to spare under the fanout limit of 8, and RESET_B from
+``tiehi`` to the domain's reset net. The spare cells check states, on the final layout, how far the
+farthest spare flop is from such a leaf. The new register's hold and setup are then checked as any
+ECO's; with the clock taken from a leaf its insertion delay is that of its neighbours.
+
+Checks
+------
+
+- The floorplan check (``make check-floorplan``, partition at placement) counts the spares per group
+  and fails on a missing group, a missing or changed cell, a tie-off out of place, a group more than
+  60 um from its anchor or inside a keep-out, and a register farther than the reach from a spare flop
+  (``checks/spares.tcl``). Its bad-input test removes a multiplexer from one group and moves another
+  group 300 um.
+- ``make check-spares`` (in ``make check-layout``) records every spare's master, place and orientation
+  as created, and fails if the final layout of either level, after its ECO, differs from the record.
+- Spare flops are on no chain. The floorplan check and the scan shift check count them apart, and a
+  flop counts as spare only if it is named so and a tie-low cell holds its clock: any other flop off a
+  chain still fails (the bad-input tests clock one spare flop by core_clk). The placement gate and the
+  clock tree check list spare flops' unclocked pins apart on the same rule.

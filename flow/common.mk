@@ -52,7 +52,10 @@ export FLOW_SCAN_EN_FREE = 1
 # at placement, because the resolver's wide fan-outs no longer stretch single wires.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# Spare cells follow the chains, in the same hook (flow/scripts/post_global_place.tcl);
+# each level lists its groups in place_spares.tcl.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SPARE_SPEC = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)/place_spares.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.

@@ -16,7 +16,8 @@ stamp = flow/scripts/stamp.sh
 
 FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
   flow/scripts/cut_rows.tcl flow/scripts/post_floorplan.tcl
-PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+  flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/spares_lib.tcl
 
 .PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
   $(addprefix place-,$(LEVELS)) $(addprefix gate-,$(LEVELS)) FORCE
@@ -102,8 +103,14 @@ CHECK_RESULTS = $(call results,pfe_channel)
 check-floorplan: $(FLOW_BUILD)/pfe_channel/place.done
 	$(call orfs,pfe_channel) CHECK_DB=$(CHECK_RESULTS)/3_6_place_repaired.odb RUN_LOG_NAME_STEM=check_floorplan \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_BUILD)/pfe_channel/spares
+	SPARE_RECORD_OUT=$(FLOW_BUILD)/pfe_channel/spares/created.txt \
+	  $(call spare_check,pfe_channel,$(CHECK_RESULTS)/3_3_place_gp.odb) > $(FLOW_BUILD)/pfe_channel/spares/created.log 2>&1 || \
+	  { cat $(FLOW_BUILD)/pfe_channel/spares/created.log; exit 1; }
+	SPARE_RECORD_IN=$(FLOW_BUILD)/pfe_channel/spares/created.txt \
+	  $(call spare_check,pfe_channel,$(CHECK_RESULTS)/3_6_place_repaired.odb)
 
-check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done
+check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done check-floorplan
 	mkdir -p $(FLOW_BUILD)/pfe_channel/bad
 	$(call orfs,pfe_channel) CHECK_SOURCE_DB=$(CHECK_RESULTS)/3_6_place_repaired.odb \
 	  CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/rotated.odb RUN_LOG_NAME_STEM=rotate_snapshot \
@@ -114,6 +121,20 @@ check-floorplan-bad: $(FLOW_BUILD)/pfe_channel/place.done
 	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
 	fi
 	grep "CHECK-FAIL: .* is R90" $(FLOW_BUILD)/pfe_channel/bad/check.log
+	SPARE_SOURCE_DB=$(CHECK_RESULTS)/3_6_place_repaired.odb SPARE_BROKEN_DB=$(FLOW_BUILD)/pfe_channel/bad/spares.odb \
+	  openroad -no_init -no_splash -threads 2 -exit checks/tests/break_spares.tcl
+	if SPARE_RECORD_IN=$(FLOW_BUILD)/pfe_channel/spares/created.txt \
+	    $(call spare_check,pfe_channel,$(FLOW_BUILD)/pfe_channel/bad/spares.odb) > $(FLOW_BUILD)/pfe_channel/bad/spares.log 2>&1; then \
+	  echo "check-floorplan-bad: the spare check passed broken groups"; exit 1; \
+	fi
+	grep "FAIL: group regs misses mux2" $(FLOW_BUILD)/pfe_channel/bad/spares.log
+	grep "FAIL: group grid_2_2 is .* um from its anchor" $(FLOW_BUILD)/pfe_channel/bad/spares.log
+	if $(call orfs,pfe_channel) CHECK_DB=$(FLOW_BUILD)/pfe_channel/bad/spares.odb \
+	    RUN_LOG_NAME_STEM=check_floorplan_spares run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/pfe_channel/bad/check_spares.log 2>&1; then \
+	  echo "check-floorplan-bad: the scan check passed a clocked flop off the chains"; exit 1; \
+	fi
+	grep "CHECK-FAIL: .* of .* scan flops are on a chain" $(FLOW_BUILD)/pfe_channel/bad/check_spares.log
 
 # PLACEMENT GATE CHECK
 # The gate must fail on a constraint that matches nothing and on a rotated memory.

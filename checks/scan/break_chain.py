@@ -68,10 +68,13 @@ def main():
     text = set_pin(text, second, "SCD", first_net)
     disabled = chains[2][len(chains[2]) // 2]
     text = set_pin(text, disabled, "SCE", "1'b0")
+    # A spare flop clocked by core_clk is a functional flop off the chains.
+    text = set_pin(text, "spare_template_flop", "CLK", "core_clk")
 
     with open(options.output, "w") as handle:
         handle.write(text)
-    print(f"break_chain: swapped SCD of {first} and {second}, tied SCE of {disabled} low")
+    print(f"break_chain: swapped SCD of {first} and {second}, tied SCE of {disabled} low, "
+          "clocked spare_template_flop by core_clk")
 
 
 if __name__ == "__main__":

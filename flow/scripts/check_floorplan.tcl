@@ -160,14 +160,26 @@ foreach net {VDD VSS} {
 
 # SCAN
 # Every flop is a scan flop, and each chain runs from its scan_in to its scan_out.
+# Spare flops stay off the chains: they count apart, and only a flop named as a spare
+# whose clock is held by a tie-low cell counts as one. Any other flop off a chain fails.
 set flops 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      incr spare_flops
+      continue
+    }
+  }
   if {[string match sg13g2_sdf* $master]} { incr flops }
   if {[regexp {^sg13g2_df} $master]} { incr plain }
 }
 puts "scan flops: $flops, flops without scan: $plain"
+puts "spare flops, off the chains by design (clock tied low until an ECO uses one): $spare_flops"
 if {$flops == 0} { miss "no scan flops" }
 if {$plain > 0} { miss "$plain flops are not scan flops" }
 

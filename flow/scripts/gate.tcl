@@ -33,6 +33,24 @@ foreach clock [all_clocks] {
     if {[get_full_name $source] in $ports} { lappend forwarded [get_full_name $source] }
   }
 }
+# Spare flops have no clock by design and their pins are held by tie cells
+# (flow/scripts/spares_lib.tcl): items on them are listed apart. A flop counts as a
+# spare only if it is named so and a tie-low cell holds its clock.
+proc spare_flop_item {item} {
+  set pin [get_pins -quiet $item]
+  if {$pin eq ""} { return 0 }
+  set cell [$pin instance]
+  if {![string match sg13g2_sdf* [get_property $cell ref_name]] || ![string match spare_* [get_full_name $cell]]} {
+    return 0
+  }
+  set clock [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/CLK]]
+  if {$clock eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $clock -filter "direction == output"] {
+    if {[get_property [$driver instance] ref_name] eq "sg13g2_tielo"} { return 1 }
+  }
+  return 0
+}
+set spare_items 0
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
@@ -44,9 +62,14 @@ foreach line [split [string trim $setup_log] "\n"] {
     continue
   }
   if {[string trim $line] in $forwarded} continue
+  if {[spare_flop_item [string trim $line]]} {
+    incr spare_items
+    continue
+  }
   puts "GATE: check_setup: $heading [string trim $line]"
   incr faults
 }
+puts "GATE: check_setup items on spare flops, apart (no clock by design): $spare_items"
 
 # PLACEMENT
 if {[catch { check_placement -verbose } message]} {
