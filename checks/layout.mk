@@ -31,6 +31,13 @@ check-tm2-spacing:
 # layout after its ECO: every group whole and in place, tied off, and every spare as
 # recorded (flow/scripts/spares_lib.tcl, checks/spares.tcl).
 SPARES_BUILD = $(CURDIR)/build/checks/spares
+SPARE_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# Leakage at the typical corner: the level's cells and memories (the top's figure leaves
+# the partitions out).
+SPARE_LIBERTY_pfe_channel = $(SPARE_TYP) $(SPARE_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SPARE_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+SPARE_LIBERTY_achernar_pfe = $(SPARE_TYP) $(SPARE_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 spare_check = SPARE_LIB=flow/scripts/spares_lib.tcl SPARE_SPEC=flow/$(1)/place_spares.tcl SPARE_DB=$(2) \
   $(layout_openroad) checks/spares.tcl
 .PHONY: check-spares check-spares-bad $(addprefix check-spares-,$(LEVELS))
@@ -40,7 +47,8 @@ check-spares-$(1):
 	mkdir -p $(SPARES_BUILD)
 	SPARE_RECORD_OUT=$(SPARES_BUILD)/$(1)_created.txt $(call spare_check,$(1),$(call results,$(1))/3_3_place_gp.odb) \
 	  > $(SPARES_BUILD)/$(1)_created.log 2>&1; status=$$$$?; tail -n 8 $(SPARES_BUILD)/$(1)_created.log; exit $$$$status
-	SPARE_RECORD_IN=$(SPARES_BUILD)/$(1)_created.txt $(call spare_check,$(1),$(call eco_results,$(1))/6_final.odb) \
+	SPARE_RECORD_IN=$(SPARES_BUILD)/$(1)_created.txt SPARE_LIBERTY="$(SPARE_LIBERTY_$(1))" \
+	  $(call spare_check,$(1),$(call eco_results,$(1))/6_final.odb) \
 	  > $(SPARES_BUILD)/$(1)_final.log 2>&1; status=$$$$?; cat $(SPARES_BUILD)/$(1)_final.log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))

@@ -9,11 +9,17 @@
 # (removed, resized, moved or turned since). Each miss prints FAIL, and any miss fails.
 # Environment: SPARE_DB, SPARE_SPEC, SPARE_LIB (spares_lib.tcl); SPARE_RECORD_OUT or
 # SPARE_RECORD_IN optional.
+# With SPARE_LIBERTY (a list of Liberty files, one corner), the spares' leakage is a
+# figure too, in the states that their ties hold, against the whole level's.
+if {[info exists ::env(SPARE_LIBERTY)]} {
+  foreach library $::env(SPARE_LIBERTY) { read_liberty $library }
+}
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 set ::spare_block $block
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source $::env(SPARE_LIB)
+source [file join [file dirname $::env(SPARE_LIB)] spares_eco.tcl]
 source $::env(SPARE_SPEC)
 set level [$block getName]
 set misses 0
@@ -115,6 +121,27 @@ foreach anchor $anchors {
   }
 }
 
+# The ECO query (spare_find) must give each group's own cell of each kind at the
+# group's centre.
+set queried 0
+foreach anchor $anchors {
+  set group [lindex $anchor 0]
+  set flop [$block findInst [spare_name $group flop]]
+  if {$flop eq "NULL"} continue
+  set b [$flop getBBox]
+  foreach suffix [dict keys $::spare_outputs] {
+    set own [$block findInst [spare_name $group $suffix]]
+    if {$own eq "NULL"} continue
+    set ob [$own getBBox]
+    set found [spare_find $block $suffix [expr {([$ob xMin] + [$ob xMax]) / 2}] [expr {([$ob yMin] + [$ob yMax]) / 2}]]
+    if {$found ne $own} {
+      miss "the ECO query for a $suffix at [spare_name $group $suffix] gives [expr {$found eq "NULL" ? "none" : [$found getName]}]"
+    }
+    incr queried
+  }
+}
+puts "ECO query: $queried spares found by kind and place"
+
 # No other cell may carry a spare's name.
 dict for {name inst} $spares {
   if {![dict exists $expected $name]} { miss "$name is named as a spare but is in no group" }
@@ -178,6 +205,29 @@ if {[llength $leaves] > 0} {
     [llength $leaves] $leaf_worst]
 } else {
   puts "clock: no tree nets yet (before the tree is built)"
+}
+
+# Leakage of the spares and of the level, from the Liberty tables in the tied states.
+if {[info exists ::env(SPARE_LIBERTY)] && [dict size $spares] > 0} {
+  proc leakage_of {cells} {
+    set total 0.0
+    # The report goes to a global: with_output_to_variable does not set a procedure's own.
+    set ::leakage_cells $cells
+    sta::with_output_to_variable ::leakage_text { report_power -instances $::leakage_cells -digits 6 }
+    foreach line [split $::leakage_text "\n"] {
+      if {[regexp {^\s*[-0-9.e+]+\s+[-0-9.e+]+\s+([-0-9.e+]+)\s+[-0-9.e+]+\s+\S+$} $line -> leak]} {
+        set total [expr {$total + $leak}]
+      }
+    }
+    return $total
+  }
+  set spare_leakage [leakage_of [get_cells spare_*]]
+  set level_leakage [leakage_of [get_cells *]]
+  if {$spare_leakage <= 0.0 || $level_leakage <= 0.0} { miss "leakage could not be read from report_power" }
+  puts [format "leakage: spares %.3f nW of %.3f uW in the level (%.3f%%)" [expr {$spare_leakage * 1e9}] \
+    [expr {$level_leakage * 1e6}] [expr {100.0 * $spare_leakage / max($level_leakage, 1e-30)}]]
+  puts [format "FIGURE spare_leakage_nw_%s %.3f" $level [expr {$spare_leakage * 1e9}]]
+  puts [format "FIGURE level_leakage_uw_%s %.3f" $level [expr {$level_leakage * 1e6}]]
 }
 
 # Record: each spare's master, place and orientation, written or compared.

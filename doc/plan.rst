@@ -1027,7 +1027,8 @@ Every spare is named ``spare_<group>_<cell>``: ``spare_histogram_mux2``, ``spare
 ``spare_bus2_nand2_a``. Its tie nets are ``spare_<group>_tiehi``, ``spare_<group>_tielo_a`` and
 ``spare_<group>_tielo_b``. An ECO finds the spares of a kind with ``get_cells spare_*_mux2`` (or
 ``[ord::get_db_block] findInst spare_<group>_<cell>``) and takes the nearest one whose output is still
-open. It then clears ``dont_touch`` on the cell and its tie net, moves the used inputs from the tie net
+open: ``spare_find`` (``flow/scripts/spares_eco.tcl``) does so, and the spare cells check runs it at
+every spare of every group, where it must give that spare. It then clears ``dont_touch`` on the cell and its tie net, moves the used inputs from the tie net
 to the new nets, and routes the changed nets incrementally (the ECO stage's sequence). The cell stays
 where it is.
 
