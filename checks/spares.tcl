@@ -147,27 +147,31 @@ dict for {name inst} $spares {
   if {![dict exists $expected $name]} { miss "$name is named as a spare but is in no group" }
 }
 
+# Centre of an instance, and the distance from a point to the nearest of a list of points.
+proc centre {inst} {
+  set b [$inst getBBox]
+  return [list [expr {([$b xMin] + [$b xMax]) / 2.0}] [expr {([$b yMin] + [$b yMax]) / 2.0}]]
+}
+proc nearest {point points} {
+  lassign $point x y
+  set best inf
+  foreach other $points {
+    set best [expr {min($best, hypot($x - [lindex $other 0], $y - [lindex $other 1]))}]
+  }
+  return $best
+}
+
 # Reach: every register's nearest spare flop.
 set worst 0.0
 set worst_register ""
 set registers 0
 if {[llength $flops] > 0} {
-  set centres [lmap flop $flops {
-    set b [$flop getBBox]
-    list [expr {([$b xMin] + [$b xMax]) / 2.0}] [expr {([$b yMin] + [$b yMax]) / 2.0}]
-  }]
+  set centres [lmap flop $flops { centre $flop }]
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
     incr registers
-    set b [$inst getBBox]
-    set x [expr {([$b xMin] + [$b xMax]) / 2.0}]
-    set y [expr {([$b yMin] + [$b yMax]) / 2.0}]
-    set nearest inf
-    foreach centre $centres {
-      set d [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-      if {$d < $nearest} { set nearest $d }
-    }
-    if {$nearest > $worst} { set worst $nearest; set worst_register [$inst getName] }
+    set distance [nearest [centre $inst] $centres]
+    if {$distance > $worst} { set worst $distance; set worst_register [$inst getName] }
   }
   set worst [expr {$worst / $dbu}]
   puts [format "reach: %d registers, the farthest from a spare flop %.1f um (%s)" $registers $worst $worst_register]
@@ -185,21 +189,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= 8} continue
-  set b [[$driver getInst] getBBox]
-  lappend leaves [list [expr {([$b xMin] + [$b xMax]) / 2.0}] [expr {([$b yMin] + [$b yMax]) / 2.0}] [$net getName]]
+  lappend leaves [centre [$driver getInst]]
 }
 set leaf_worst 0.0
 if {[llength $leaves] > 0} {
   foreach flop $flops {
-    set b [$flop getBBox]
-    set x [expr {([$b xMin] + [$b xMax]) / 2.0}]
-    set y [expr {([$b yMin] + [$b yMax]) / 2.0}]
-    set nearest inf
-    foreach leaf $leaves {
-      set d [expr {hypot($x - [lindex $leaf 0], $y - [lindex $leaf 1])}]
-      if {$d < $nearest} { set nearest $d; set nearest_net [lindex $leaf 2] }
-    }
-    set leaf_worst [expr {max($leaf_worst, $nearest / $dbu)}]
+    set leaf_worst [expr {max($leaf_worst, [nearest [centre $flop] $leaves] / $dbu)}]
   }
   puts [format "clock: %d tree nets with a free load; the farthest from a spare flop %.1f um" \
     [llength $leaves] $leaf_worst]
