@@ -142,9 +142,11 @@ foreach anchor $anchors {
 }
 puts "ECO query: $queried spares found by kind and place"
 
-# No other cell may carry a spare's name.
+# No other cell may carry a spare's name, and no net a spare's (the netlist would
+# declare the name twice).
 dict for {name inst} $spares {
   if {![dict exists $expected $name]} { miss "$name is named as a spare but is in no group" }
+  if {[$block findNet $name] ne "NULL"} { miss "net $name has the name of a spare cell" }
 }
 
 # Centre of an instance, and the distance from a point to the nearest of a list of points.

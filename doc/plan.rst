@@ -1024,8 +1024,8 @@ Names and use in an ECO
 -----------------------
 
 Every spare is named ``spare_<group>_<cell>``: ``spare_histogram_mux2``, ``spare_grid_3_1_flop``,
-``spare_bus2_nand2_a``. Its tie nets are ``spare_<group>_tiehi``, ``spare_<group>_tielo_a`` and
-``spare_<group>_tielo_b``. An ECO finds the spares of a kind with ``get_cells spare_*_mux2`` (or
+``spare_bus2_nand2_a``. Its tie nets are ``spare_<group>_hi``, ``spare_<group>_lo_a`` and ``spare_<group>_lo_b`` (a net
+may not take its tie cell's name, which the netlist would then declare twice). An ECO finds the spares of a kind with ``get_cells spare_*_mux2`` (or
 ``[ord::get_db_block] findInst spare_<group>_<cell>``) and takes the nearest one whose output is still
 open: ``spare_find`` (``flow/scripts/spares_eco.tcl``) does so, and the spare cells check runs it at
 every spare of every group, where it must give that spare. It then clears ``dont_touch`` on the cell and its tie net, moves the used inputs from the tie net

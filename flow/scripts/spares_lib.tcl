@@ -35,7 +35,9 @@ set ::spare_tie_pins {tiehi L_HI tielo_a L_LO tielo_b L_LO}
 set ::spare_outputs {nand2_a Y nand2_b Y inv_a Y buf_a X a21oi Y xnor2 Y mux2 X nor2 Y inv_b Y buf_b X flop Q}
 
 proc spare_name {group suffix} { return "spare_${group}_$suffix" }
-proc spare_net {group tie} { return "spare_${group}_$tie" }
+# A tie net is named after its level (hi, lo_a, lo_b): a net may not share its tie
+# cell's name, which the netlist would declare twice.
+proc spare_net {group tie} { return "spare_${group}_[string map {tiehi hi tielo lo} $tie]" }
 
 # The centre of a unit's cells (their instance names start with its prefix and a
 # slash); spares and fill are left out.
