@@ -10,9 +10,9 @@ AXI4-Lite and scan enter on the west edge. These notes are for whoever places th
 and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
 Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Every figure in these notes comes from the release run r14 of release 1.0: one clean ``make signoff``
-of commit 5f2d782 (RTL of commit 6be8b02), both levels built to GDS and each mended by its scripted
-ECO. Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
+Every figure in these notes comes from the release run r15 of release 1.0: one clean ``make signoff``
+of commit 05939fd (RTL of commit 6be8b02), both levels built to GDS and each mended by its scripted
+ECO, which passed end to end. Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
 and at the top, and again with ``--release``). Timing is taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns
 setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output,
 as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)

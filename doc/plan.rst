@@ -978,7 +978,7 @@ antenna diodes, ECO) moves it; the FIRM status also refuses a change of origin f
 Count and spread
 ----------------
 
-About 1% of each level's placed cells. The figures of release 1.0 (run r14, fill and memories out)
+About 1% of each level's placed cells. The figures of release 1.0 (run r15, fill and memories out)
 give the count:
 
 .. list-table::

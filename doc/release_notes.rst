@@ -4,14 +4,12 @@ Achernar-PFE release notes
 
 Release 1.0 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
-1,201.68 um, partition 1,483.20 x 942.68 um), at commit 8680a4f. It is the release run r14. A clean
-checkout of commit 5f2d782 ran ``make signoff``: every level from the committed files to GDS, each
-mended by its scripted ECO, sign-off at both levels, and the own checks, all of which passed but the
-hand-off SDC read-back, which a clean build could not run (its generator had not run). Commit 8680a4f
-runs the generator first; besides that it changes only a comment in the views' check script.
-``make signoff`` at that commit on the same build rebuilt no flow stage, wrote the block views again
-(their stage follows file dates) and passed end to end in 60 minutes (exit 0): SIGNOFF PASS at both levels and every own check. ``signoff run --release`` at both levels and ``make
-check-antenna-strict`` ran on that build. Every figure below is from run r14.
+1,201.68 um, partition 1,483.20 x 942.68 um), at commit 05939fd. It is the release run r15: a clean
+checkout of that commit ran ``make signoff``, every level from the committed files to GDS, each
+mended by its scripted ECO, sign-off at both levels and every own check, end to end with exit 0 in
+174 minutes. ``signoff run --release`` at both levels and ``make check-antenna-strict`` ran on that
+build. Every figure below is from run r15; they equal run r14's, which reached the same layout in two
+steps (commits 5f2d782 and 8680a4f).
 
 Runs and verdicts
 =================
@@ -23,16 +21,16 @@ Runs and verdicts
      - run
      - verdict
    * - pfe_channel
-     - r14, ``make signoff``
+     - r15, ``make signoff``
      - SIGNOFF PASS: 32 checks pass, frozen among them
    * - pfe_channel
-     - r14, ``signoff run --release``
+     - r15, ``signoff run --release``
      - SIGNOFF PASS: 32 checks pass, record among them
    * - achernar_pfe
-     - r14, ``make signoff``
+     - r15, ``make signoff``
      - SIGNOFF PASS: 33 checks pass, levels and frozen among them
    * - achernar_pfe
-     - r14, ``signoff run --release``
+     - r15, ``signoff run --release``
      - SIGNOFF PASS: 33 checks pass, record among them
 
 Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, scan shift and
@@ -119,7 +117,7 @@ recovery, and the worst min-delay check, hold or removal), with its path.
 Figures
 =======
 
-Every figure of the README's targets table is from run r14; the table there names the check that
+Every figure of the README's targets table is from run r15; the table there names the check that
 gave each.
 
 Open items
@@ -142,7 +140,6 @@ which a view cannot carry. The read-back allows 5 ps.
 Not run
 =======
 
-- One clean ``make signoff`` of one commit passing end to end: run r14 passed in the two steps above.
 - The top was placed and routed against the partition's views from before the partition's ECO;
   sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
   elsewhere). A top built against the later views was not run.
@@ -164,22 +161,22 @@ and SPEF files carry their write date, so their sums change from run to run; the
      - SHA-256
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
      - 73147918
-     - ``fd70402a5c48c776dc0b481e255106510acdf53a0c80e544cc907bdf220e4ada``
+     - ``361c2cfbb1d6814a0444f51e093520e3b2a8b35155ccfab7cc64bccfdb874788``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
      - 2716583
      - ``059ce65d7c034e37ab940bf1793df3252f1bfae402202799c8ad861bd89cc215``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
      - 15775486
-     - ``7eca10a3ca2d16d2f6b3b52669c4b2302a40fe371ef467ebeb85d8bed7860fa8``
+     - ``9d419f3205d2c936bdb796019827b3c40b9f44f511e0d0a854bf2ea0ca562abc``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
      - 47831516
-     - ``f13429315ea6dabcd7f6a287f4d4ebfb999c6a1bf31cedfec64429441fb456a3``
+     - ``e4b2dde8d188abf0de32018d3f52af43a24bfb08e547d9eada3b53eaab6015e6``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
      - 6853730
      - ``aa6c0a4a57a985e1cdf9bc98288a154ade996a883dd02a2c1a7b4f3a45312bed``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
      - 36841867
-     - ``142efcda95776df01e8b7fe24d229519986bec1ffbb5d03a59a744fdc82f39b6``
+     - ``794ccc09816436933007d75e3dbc256177b13f0bf9ed5c8cc7d18136e7bf6b1e``
    * - ``flow/achernar_pfe/func.sdc``
      - 5273
      - ``d9947f826db6c86bb95ad115a456ad4097c8999038e42086da02000c85683237``
@@ -210,4 +207,3 @@ and SPEF files carry their write date, so their sums change from run to run; the
    * - ``build/views/pfe_channel/pfe_channel_fast.lib``
      - 108364
      - ``4e2362fe9353b8f2f95622d0d42b01d1da3b3631ae8dd4debc4d8b10194894a8``
-

@@ -225,10 +225,30 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 304,362 (top cells)
+   * - r15
+     - pfe_channel
+     - release 1.0: one clean ``make signoff`` of 05939fd, exit 0 in 174 min, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.026
+     - 0.00
+     - +0.036
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 546,385 (cells)
+   * - r15
+     - achernar_pfe
+     - release 1.0: same run, SIGNOFF PASS; release run SIGNOFF PASS; strict antenna 0 markers
+     - +0.817
+     - 0.00
+     - +0.078
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 304,362 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
 ``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
-``r14_release.rst``. Sign-off figures of the last full runs are in ``signoff.csv``.
+``r14_release.rst``, ``r15_release.rst``. Sign-off figures of the last full runs are in ``signoff.csv``.

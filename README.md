@@ -15,17 +15,14 @@ TopMetal1 (violet) and TopMetal2 (orange) supply straps, and the other upper-met
 
 ## Release 1.0
 
-Release 1.0 is the release run r14. A clean checkout of commit 5f2d782, with an empty `build/` and the
+Release 1.0 is the release run r15. A clean checkout of commit 05939fd, with an empty `build/` and the
 default thread counts (4 for synthesis and placement, 8 from the clock tree on, pinned) on 15 cores and
-47 GB, ran plain `make signoff` in 170 minutes: both levels built, mended by their ECOs and signed off
-(SIGNOFF PASS, partition 32 checks, top 33), and every own check passed but one. The hand-off SDC
-read-back could not run, since a clean build had not run the SDC generator whose effective
-constraints it compares with. Commit 8680a4f makes `make signoff` run the generator on its own layout
-first (`make check-handoff`). Between the two commits only that and a comment in the views' check
-script changed, and `make signoff` at 8680a4f, on the same build, rebuilt no flow stage (it wrote the
-block views again, whose stage follows file dates) and passed end to end in 60 minutes (exit 0): SIGNOFF PASS at both levels and every own check. `signoff run --release` passed at both levels
-on that build, and so did `make check-antenna-strict`. The record is `runs/r14_release.rst`, with
-the manifest of GDS, LEF, Liberty, netlists, SPEF and SDCs.
+47 GB, ran plain `make signoff` end to end in 174 minutes, exit 0: both levels built from the committed
+files, each mended by its scripted ECO, SIGNOFF PASS at both levels (partition 32 checks, top 33), and
+every own check passed. `signoff run --release` passed at both levels on that build, and so did `make
+check-antenna-strict` (0 markers). Every figure equals that of run r14, which reached the same layout in
+two steps. The record is `runs/r15_release.rst`, with the manifest of GDS, LEF, Liberty, netlists,
+SPEF and SDCs. Release 1.0 rebuilds from commit 05939fd.
 
 ## Targets and results
 
@@ -35,34 +32,34 @@ reset's release into the rate counters); its worst setup check proper is +1.305 
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition +0.026 ns (slow, setup into the template correlator's accumulator); top +0.817 ns (slow, recovery at the rate counters); flat across both levels +0.026 ns | r14 |
-| hold | no negative slack | partition worst +0.036 ns (shift fast, scan_in[0] into the baseline restorer); top worst +0.078 ns (fast, delay line 1's read data); flat worst +0.070 ns (shift fast) | r14 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r14 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r14 (bench) |
-| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r14 (`make check-layout`) |
-| partition utilization | about 52% | 51.9% | r14 (`make check-layout`) |
-| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r14 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | setup at least 2.184 ns, hold at least 1.661 ns against the bare window, every lane at slow and fast | r14 (`make check-lane-slack`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.373 ns / 0.389 ns on every lane | r14 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.167 ns flat, 5.103 ns over the top's own registers; skew 0.414 ns flat | r14 (`make check-clock-tree`) |
-| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.416 ns (slow), worst clock slew 78.2 ps (typical) | r14 |
-| flat timing | no negative slack | setup func +0.026 ns slow, +1.784 ns fast; shift +18.21 ns slow, +25.37 ns fast; hold func +0.079 ns slow, +0.078 ns fast; shift +0.079 ns slow, +0.070 ns fast | r14 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r13: one gate at 210.5, delay line 1's memory input `A_DIN[1]`, now with a diode beside it) | r14 (`make check-antenna-strict`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r14 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r14 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r14 (`make check-four-state`) |
-| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 4.1 ps slow, 2.1 ps fast (the clock reconvergence credit between `axi_clk_out` and the AXI4-Lite registers, which the views cannot carry; on the safe side) | r14 (`make check-views`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.064% (0.77 mV) at 38.97 mW; top 0.098% (1.17 mV) at 192.5 mW | r14 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r14 |
-| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r14 |
-| power | (figure) | partition 38.97 mW; top 192.5 mW with four partitions, each counted by its own run | r14 |
-| DRC, LVS | no marker | 0 and clean at both levels | r14 |
-| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 cells added; top: 4 buffers and a diode added (and the diodes of antenna repair); `frozen` passes at both levels | r14 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r14 |
+| clock | 140 MHz (7.143 ns) | partition +0.026 ns (slow, setup into the template correlator's accumulator); top +0.817 ns (slow, recovery at the rate counters); flat across both levels +0.026 ns | r15 |
+| hold | no negative slack | partition worst +0.036 ns (shift fast, scan_in[0] into the baseline restorer); top worst +0.078 ns (fast, delay line 1's read data); flat worst +0.070 ns (shift fast) | r15 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r15 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r15 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r15 (`make check-layout`) |
+| partition utilization | about 52% | 51.9% | r15 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r15 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.184 ns, hold at least 1.661 ns against the bare window, every lane at slow and fast | r15 (`make check-lane-slack`) |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.373 ns / 0.389 ns on every lane | r15 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.167 ns flat, 5.103 ns over the top's own registers; skew 0.414 ns flat | r15 (`make check-clock-tree`) |
+| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.416 ns (slow), worst clock slew 78.2 ps (typical) | r15 |
+| flat timing | no negative slack | setup func +0.026 ns slow, +1.784 ns fast; shift +18.21 ns slow, +25.37 ns fast; hold func +0.079 ns slow, +0.078 ns fast; shift +0.079 ns slow, +0.070 ns fast | r15 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r13: one gate at 210.5, delay line 1's memory input `A_DIN[1]`, now with a diode beside it) | r15 (`make check-antenna-strict`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r15 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists | r15 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r15 (`make check-four-state`) |
+| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 4.1 ps slow, 2.1 ps fast (the clock reconvergence credit between `axi_clk_out` and the AXI4-Lite registers, which the views cannot carry; on the safe side) | r15 (`make check-views`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.064% (0.77 mV) at 38.97 mW; top 0.098% (1.17 mV) at 192.5 mW | r15 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r15 |
+| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r15 |
+| power | (figure) | partition 38.97 mW; top 192.5 mW with four partitions, each counted by its own run | r15 |
+| DRC, LVS | no marker | 0 and clean at both levels | r15 |
+| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 cells added; top: 4 buffers and a diode added (and the diodes of antenna repair); `frozen` passes at both levels | r15 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r15 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02. Release 1.0 is signed off at both levels in run r14, each level
+The RTL is frozen at commit 6be8b02. Release 1.0 is signed off at both levels in run r15, each level
 on its layout after a scripted ECO on the routed database (`make
 eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in `flow/<level>/eco.mk`):
 two delay cells on shift-only hold paths in the partition; in the top a buffer behind an overloaded
@@ -70,17 +67,16 @@ register bus stage, a 23-load buffer split in three, and a diode beside delay li
 `A_DIN[1]`, which the strict antenna deck read at 210.5 in run r13. Sign-off's `frozen` check holds each
 ECO to its start.
 
-Closed in this release, against run r13: `make signoff` builds from a clean checkout (the top's
-synthesis waits for the partition's views, the views' read-back is its own check, the hand-off SDCs
-are generated on the layout before their read-back, and make writes the manifest); the block views' read-back passes (the slow view's 7.6 ps on `axi_clk_out` was
-its own pin capacitance loading its arc); the strict antenna deck (0 markers); tests for the
-sign-off's mutant survivors where a port sequence can show them.
+Closed in release 1.0, against run r13: `make signoff` builds from a clean checkout and passes end to
+end at one commit (the top's synthesis waits for the partition's views, the views' read-back is its
+own check, the hand-off SDCs are generated on the layout before their read-back, make writes the
+manifest, and every views stage follows its scripts by content); the block views' read-back passes
+(the slow view's 7.6 ps on `axi_clk_out` was its own pin capacitance loading its arc); the strict
+antenna deck (0 markers); tests for the sign-off's mutant survivors where a port sequence can show
+them.
 
 Open:
 
-- One clean `make signoff` of one commit passing end to end was not run: r14 passed in two steps, the
-  clean run of 5f2d782 and `make signoff` at 8680a4f on its build (no flow stage rebuilt).
-- The block views' stage follows file dates, not content, unlike the flow's stages.
 - `partition_cells` in `signoff/pending`: 37,613 synthesized cells against the planned 18,000.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
   with the views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps
@@ -154,6 +150,6 @@ the default 4 threads. `make place` places both levels, and `make bench` runs th
 `make signoff` builds both levels from the committed files to GDS, runs each level's ECO, writes the
 partition's and the block's views and the manifest, runs `signoff run` on the partition and then on
 the top, and then every own check (`make -k`, so that one failing check does not hide another). From a
-clean checkout it took 170 minutes in the release run r14: the partition 77 minutes to its sign-off
-(51 to GDS, 12 of ECO), the top 70 (39 to GDS, 12 of ECO), the own checks 23. It is not part of the
+clean checkout it took 174 minutes in the release run r15: the partition 79 minutes to its sign-off
+(51 to GDS, 15 of ECO), the top 68 after it (36 to GDS, 10 of ECO), the own checks 27. It is not part of the
 landing check.
