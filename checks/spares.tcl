@@ -37,6 +37,32 @@ foreach inst [$block getInsts] {
 
 set keepouts [spare_keepout_boxes $block]
 set anchors [spare_anchors $block]
+
+# With a record, the anchors are those recorded at creation: repair and the tree add
+# buffers to a unit later, which moves the centre of its cells but not its spares.
+set reference {}
+set recorded_anchors {}
+if {[info exists ::env(SPARE_RECORD_IN)]} {
+  set handle [open $::env(SPARE_RECORD_IN)]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[lindex $line 0] eq "anchor"} {
+      dict set recorded_anchors [lindex $line 1] [lrange $line 1 3]
+    } else {
+      dict set reference [lindex $line 0] $line
+    }
+  }
+  close $handle
+  set anchors [lmap anchor $anchors {
+    set group [lindex $anchor 0]
+    if {![dict exists $recorded_anchors $group]} {
+      miss "group $group has no anchor in the record"
+      set anchor
+    } else {
+      dict get $recorded_anchors $group
+    }
+  }]
+}
 set expected {}
 set area 0.0
 set flops {}
@@ -235,18 +261,13 @@ set record [lmap name [lsort [dict keys $spares]] {
 }]
 if {[info exists ::env(SPARE_RECORD_OUT)]} {
   set handle [open $::env(SPARE_RECORD_OUT) w]
-  puts $handle "# Spare cells of $level: name, master, x and y (database units), orientation."
+  puts $handle "# Spare cells of $level: name, master, x and y (database units), orientation;"
+  puts $handle "# and each group's anchor (database units) at creation."
   foreach entry $record { puts $handle $entry }
+  foreach anchor $anchors { puts $handle [concat anchor $anchor] }
   close $handle
 }
 if {[info exists ::env(SPARE_RECORD_IN)]} {
-  set handle [open $::env(SPARE_RECORD_IN)]
-  set reference {}
-  foreach line [split [read $handle] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    dict set reference [lindex $line 0] $line
-  }
-  close $handle
   set now [dict create {*}[concat {*}[lmap entry $record { list [lindex $entry 0] $entry }]]]
   if {[dict size $reference] == 0} { miss "record $::env(SPARE_RECORD_IN) lists no spare" }
   dict for {name entry} $reference {
