@@ -58,20 +58,44 @@ set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay 0 -clock axi_clk_out $axi_inputs
 set_output_delay 0 -clock axi_clk_out $axi_outputs
+# A view cannot carry the clock reconvergence pessimism that the full design removes
+# between axi_clk_out and the AXI4-Lite registers (their clocks share the path from
+# core_clk through the divider) on the setup checks at those registers, so the
+# inputs' setup figures are taken with that removal off, and the credit it gave is
+# printed: the views are pessimistic by it. The others keep it: the views' hold arcs
+# and clock-to-output arcs from axi_clk_out come back equal to the full design's with
+# it (release 1.1's layout: within the check's tolerance with it, 5.3 ps off without it).
+proc axi_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    set end [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set path [find_timing_paths -${edge}_$end $port -path_delay $side]
+        if {[llength $path]} { dict set slacks "$side $edge $name" [get_property $path slack] }
+      }
+    }
+  }
+  return $slacks
+}
+set with_credit [axi_slacks [concat $axi_inputs $axi_outputs]]
+sta::set_crpr_enabled 0
+set without_credit [axi_slacks [concat $axi_inputs $axi_outputs]]
+sta::set_crpr_enabled 1
+set credit 0.0
 set reference [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_${corner}_axi.txt w]
 puts $reference "period core_clk [get_property [get_clocks core_clk] period]"
 puts $reference "latency axi_clk_out $axi_latency"
-foreach port [concat $axi_inputs $axi_outputs] {
-  set name [get_full_name $port]
-  set end [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
-  foreach side {max min} {
-    foreach edge {rise fall} {
-      set path [find_timing_paths -${edge}_$end $port -path_delay $side]
-      if {[llength $path]} { puts $reference "$side $edge $name [get_property $path slack]" }
-    }
+dict for {key slack} $with_credit {
+  if {[lindex $key 0] eq "max" && [get_property [get_ports [lindex $key 2]] direction] eq "input"} {
+    set credit [expr {max($credit, $slack - [dict get $without_credit $key])}]
+    set slack [dict get $without_credit $key]
   }
+  puts $reference "$key $slack"
 }
 close $reference
+puts "views: clock reconvergence credit on the AXI4-Lite inputs' setup figures, at most [format %.4f $credit] ns"
 
 # ARC FROM CORE_CLK
 # write_timing_model gives axi_clk_out only arcs from itself, so its arc from

@@ -56,10 +56,11 @@ set_output_delay 0 -clock axi_clk_out $axi_outputs
 # The standalone timer can fail on a property read before its first timing update.
 find_timing_paths -unconstrained -to [get_ports axi_clk_out]
 # Every figure of the full design must come back from the views within 5 ps. The
-# views cannot carry the clock reconvergence pessimism that the full design removes
-# between axi_clk_out and the AXI4-Lite registers, whose clocks share the path from
-# core_clk through the divider: every setup figure of the views reads lower by that
-# credit (4.1 ps at slow and 2.1 ps at fast on the release layout), on the safe side.
+# inputs' setup reference figures are taken without the clock reconvergence credit
+# that the full design gives between axi_clk_out and the AXI4-Lite registers, since a
+# view cannot carry it on a setup check (flow/scripts/block_views.tcl prints it:
+# 4.1 ps at slow on release 1.0's layout, which this check then read as its largest
+# difference, and 5.3 ps on 1.1's). The 5 ps are left for the tables' interpolation.
 set tolerance 0.005
 set failed 0
 set worst 0.0

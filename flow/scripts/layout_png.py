@@ -74,6 +74,19 @@ for name, box in macros:
             base = image[height - 1 - y][x]
             image[height - 1 - y][x] = (0, 0, 0) if edge else tuple((c + 2 * b) // 3 for c, b in zip(colour, base))
 
+# SPARE CELLS
+# Each spare cell (named spare_*) as a green square of 5 x 5 pixels, so that its group shows.
+for inst in block.getInsts():
+    if not inst.getName().startswith("spare_"):
+        continue
+    box = inst.getBBox()
+    x = min(width - 1, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale))
+    y = min(height - 1, int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale))
+    for dy in range(-2, 3):
+        for dx in range(-2, 3):
+            if 0 <= x + dx < width and 0 <= y + dy < height:
+                image[height - 1 - (y + dy)][x + dx] = (0, 190, 60)
+
 # PINS
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
