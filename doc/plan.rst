@@ -1020,6 +1020,42 @@ partition's lane receiver capture flops at its lane pins (x = 160 to 300 um, y b
 goes to the free place on two rows nearest its anchor, clear of these keep-outs, of placement
 blockages and of the other groups (2 um apart), and may lie at most 60 um from its anchor.
 
+As built
+--------
+
+Run r16 (release 1.1, ``make check-spares`` on the final layouts after their ECOs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pfe_channel``
+     - ``achernar_pfe``
+   * - groups, each whole (14 cells)
+     - 33
+     - 14
+   * - spare cells / placed cells
+     - 462 / 42,794 (1.08%)
+     - 196 / 15,383 (1.27%)
+   * - spare area
+     - 5,807.9 um2 (utilization 51.9% in 1.0, 52.3% in 1.1)
+     - 2,464.0 um2
+   * - leakage at the typical corner, in the tied states
+     - 73.1 nW of the level's 7.842 uW (0.93%)
+     - 31.0 nW of the top's own 4.873 uW (0.64%; partitions apart)
+   * - farthest register from a spare flop
+     - 178.1 um (limit 200 um)
+     - 398.3 um (limit 450 um)
+   * - farthest spare flop from a clock leaf with a free load
+     - 194.8 um
+     - 508.8 um
+   * - largest offset of a group from its anchor
+     - 34.5 um (limit 60 um)
+     - 12.3 um
+
+Every spare is where it was made: the check compares each one's master, place and orientation on the
+final layout with the record written when it was created, at both levels.
+
 Names and use in an ECO
 -----------------------
 

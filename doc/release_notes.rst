@@ -11,8 +11,39 @@ mended by its scripted ECO, sign-off at both levels and every own check, end to 
 build. Every figure below is from run r15; they equal run r14's, which reached the same layout in two
 steps (commits 5f2d782 and 8680a4f).
 
-Runs and verdicts
-=================
+Release 1.1, in progress: spare cells
+=====================================
+
+Release 1.1 is release 1.0 with spare cells designed into both levels, so that a functional fix found
+after tape-out can be made in the metal and via masks alone. Release 1.0 stays at commit 05939fd, from
+which it rebuilds. Against it, 1.1 changes:
+
+- **Spare cells** (specification, section Spare cells): 33 groups of 14 cells in the partition (one
+  at each unit, 24 in a 6 x 4 spread) and 14 at the top (AXI slave, rate counters, register bus
+  stages, delay lines, band), about 1% of each level's placed cells, created after global placement,
+  legally placed and FIRM, gates and tie nets ``dont_touch``, flops free with their clocks tied low.
+  The RTL is unchanged.
+- **Checks**: ``make check-spares`` (each group whole, tied, in place, and unchanged from its creation
+  to the final layout, with the spares' leakage and reach), the floorplan check's spare section and
+  its bad inputs; the scan shift check, the floorplan check, the placement gate and the clock tree
+  check count spare flops apart, and still fail on any functional flop off a chain or unclocked.
+- **Top ECO**: the channel_ack repeater that the ECO splits is ``wire6995`` (48 loads) in this
+  layout.
+- **Hand-off**: the partition's and the block's Liberty views change (their timing); their LEFs, the
+  hand-off SDCs and the pin orders do not (``doc/pin_order.rst``: no pin moved).
+
+The layouts of 1.1 are built (run r16, on the build of 1.0 in the working checkout): SIGNOFF PASS at
+the partition (32 checks) and at the top (33 checks), every own check and every spare check passing. Worst slack
+against 1.0, from run r16: partition func slow setup +0.074 ns (1.0: +0.026), hold +0.074 ns (1.0:
++0.036); top func slow +1.324 ns setup (1.0: +0.817 recovery), fast hold +0.018 ns on the output hold
+of ``corr3_est[15]`` (1.0: +0.078). The full table is in ``runs/r16_spares.rst``.
+
+Not yet run for 1.1: the clean ``make signoff`` of one commit, ``signoff run --release`` at both
+levels and ``make check-antenna-strict`` on its GDS. Until then the README's table, these notes'
+sections below and the integration notes are those of release 1.0 (run r15).
+
+Release 1.0: runs and verdicts
+==============================
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +180,11 @@ Not run
 Views and manifest
 ==================
 
-The manifest that ``make signoff`` wrote (``build/views/achernar_pfe/manifest.txt``). The LEF and
-Liberty views are committed in ``views/``, where they equal the rebuilt ones byte for byte. The GDS
-and SPEF files carry their write date, so their sums change from run to run; the netlists repeat.
+The manifest of release 1.0 that ``make signoff`` wrote in run r15
+(``build/views/achernar_pfe/manifest.txt``). Release 1.0's LEF and Liberty views are those committed
+in ``views/`` at commit 05939fd, where they equal the rebuilt ones byte for byte; ``views/`` now holds
+release 1.1's (run r16), whose LEFs are the same. The GDS and SPEF files carry their write date, so
+their sums change from run to run; the netlists repeat.
 
 .. list-table::
    :header-rows: 1

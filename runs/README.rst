@@ -245,10 +245,32 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 304,362 (top cells)
+   * - r16
+     - pfe_channel
+     - release 1.1 build with spare cells (462), on 1.0's build; SIGNOFF PASS
+     - +0.074
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 551,817 (cells)
+   * - r16
+     - achernar_pfe
+     - same run, spare cells (196), ECO edits for this layout; SIGNOFF PASS
+     - +1.324
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 302,990 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
 ``r07_partition_closure.rst``, ``r08_top_frozen_outline.rst``,
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
 ``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
-``r14_release.rst``, ``r15_release.rst``. Sign-off figures of the last full runs are in ``signoff.csv``.
+``r14_release.rst``, ``r15_release.rst``,
+``r16_spares.rst``. Sign-off figures of the last full runs (r16) are in ``signoff.csv``; release
+1.0's (r15) are in it at commit 05939fd.

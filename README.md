@@ -24,6 +24,18 @@ check-antenna-strict` (0 markers). Every figure equals that of run r14, which re
 two steps. The record is `runs/r15_release.rst`, with the manifest of GDS, LEF, Liberty, netlists,
 SPEF and SDCs. Release 1.0 rebuilds from commit 05939fd.
 
+## Release 1.1, in progress
+
+Release 1.1 is release 1.0 with spare cells in both levels (the specification's section Spare cells):
+33 groups of 14 cells in the partition and 14 at the top, about 1% of each level's placed cells, so
+that a late fix can be made in metal only. The flow adds them after global placement; the RTL is
+unchanged. Run r16 built both levels with them on release 1.0's build: SIGNOFF PASS at both levels
+(partition 32 checks, top 33), every own check and every spare check passing. Partition setup +0.074
+ns and hold +0.074 ns (1.0: +0.026 and +0.036); top +1.324 ns setup (1.0: +0.817 ns recovery) and
++0.018 ns hold (1.0: +0.078). The record is `runs/r16_spares.rst`. The clean `make signoff` of one
+commit, the release runs and the strict antenna deck for 1.1 are not yet run, so the table below is
+release 1.0's.
+
 ## Targets and results
 
 Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at the
@@ -77,6 +89,10 @@ them.
 
 Open:
 
+- Release 1.1 (spare cells): the clean `make signoff` of one commit, `signoff run --release` at both
+  levels and the strict antenna deck on its GDS are not yet run; the integration notes and the table
+  above are release 1.0's until then. `views/`, `handoff/` and `doc/pin_order.rst` are those of run
+  r16.
 - `partition_cells` in `signoff/pending`: 37,613 synthesized cells against the planned 18,000.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
   with the views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps
@@ -92,8 +108,9 @@ Open:
 timing across the hierarchy (each partition copy with its own SDC's exceptions), clock insertion and
 skew over both levels (the flat population and the one the port budgets count from), lane capture
 slack, layout figures, the TopMetal2 spacing rule, the scan shift simulation and the four-state
-simulation, the hand-off SDCs compared with the layout's and read back on the block's netlist and parasitics, and the figures of
-the integration notes. `make check-views` reads the block's Liberty views back in the standalone
+simulation, the hand-off SDCs compared with the layout's and read back on the block's netlist and parasitics, the figures of
+the integration notes, and the spare cells (`make check-spares`: every group whole, tied off, in
+place and unchanged from its creation to the final layout). `make check-views` reads the block's Liberty views back in the standalone
 timer against the figures of the layout. Each has a bad-input test (`make checks-bad`, and
 `check-handoff-bad`, `check-handoff-sdc-bad`, `check-integration-figures-bad`). `make checks` runs the first group on the
 final layouts and on the netlists and parasitics of the last sign-off runs; `make signoff` runs all
