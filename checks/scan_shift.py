@@ -288,6 +288,8 @@ def main():
     print(f"FIGURE scan_flops_off_chain_{options.top} {len(off_chain)}")
     # Spare flops count apart: their clock is tied low until an ECO uses one, so they
     # are on no chain by design.
+    print(f"SCAN-SHIFT note: {len(spares)} spare flops are on no chain by design: their clock is tied low until an "
+          "ECO uses one, and they hold no function")
     print(f"FIGURE scan_spare_flops_off_chain_{options.top} {len(spares)}")
     with open(os.path.join(options.build, "chains.txt"), "w") as handle:
         for chain in chains:
