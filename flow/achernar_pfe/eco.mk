@@ -12,7 +12,10 @@
 # - Under the strict antenna deck on r13's GDS, delay line 1's memory input A_DIN[1]
 #   read a cumulative ratio of 210.5 (203.9 up to Metal3, 177.6 of it on Metal3): its net
 #   runs 346 um from a placement buffer, and the kit's deck passes it, so
-#   repair_antennas places nothing there. It gets a diode beside the pin.
+#   repair_antennas places nothing there. It gets a diode beside the pin. On the
+#   release 1.1 GDS (run r17) delay line 3's memory input A_DIN[7] read 215.0 (189.6 of
+#   it on Metal3) the same way, and gets one too.
 ECO_EDITS_achernar_pfe = driver g_bus?2?.u_reg_pipe/down_req*/Q sg13g2_buf_8 \
   split wire6995/X 8 sg13g2_buf_8 \
-  diode g_band?1?.u_delay_line/u_memory/u_macro/A_DIN?1?
+  diode g_band?1?.u_delay_line/u_memory/u_macro/A_DIN?1? \
+  diode g_band?3?.u_delay_line/u_memory/u_macro/A_DIN?7?
