@@ -10,15 +10,24 @@ AXI4-Lite and scan enter on the west edge. These notes are for whoever places th
 and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
 Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Every figure in these notes comes from the release run r15 of release 1.0: one clean ``make signoff``
-of commit 05939fd (RTL of commit 6be8b02), both levels built to GDS and each mended by its scripted
-ECO, which passed end to end. Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
-and at the top, and again with ``--release``). Timing is taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns
-setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output,
-as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C). Figures called flat are taken by the project's own checks across both levels
-at once, on the netlists and parasitics that sign-off wrote, each partition copy with its own
-parasitics.
+Every figure in these notes comes from run r18 of release 1.1 (commit 536870f, RTL of commit
+6be8b02): run r17's clean build of commit 5a6b2b3, with each level's ECO and all after it run again
+for the two antenna diodes of commit 60e6667. Both levels pass sign-off on those layouts (``signoff
+run`` prints SIGNOFF PASS at the partition and at the top, and again with ``--release``). Timing is
+taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns setup and 0.05 ns hold
+uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output, as the hand-off
+constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). Figures called flat are taken by the project's own checks across both levels at once, on the
+netlists and parasitics that sign-off wrote, each partition copy with its own parasitics.
+
+Release 1.1 is release 1.0 with spare cells for a later metal-only fix, added by the flow after global
+placement: 33 groups of 14 cells in the partition (462 cells in each copy) and 14 groups in the top's
+band (196 cells). Every spare input is tied and every output is open, so no spare is on a port, and
+the spare flops' clocks are tied low, off every clock tree. The RTL, the pins, the LEF views (outline,
+pin order and obstructions) and the budgets of the hand-off constraints are those of release 1.0, though
+the generated constraint files name other representative register pins. The layouts were built again,
+so the Liberty views' timing and the figures below changed. The spares' names and their use in an ECO
+are in the Achernar-PFE specification, section Spare cells.
 
 Block
 =====
@@ -43,9 +52,9 @@ Block
    * - delay lines
      - in the band, each 100.32 um east of its partition's west edge
    * - placed cells
-     - 15,430 in the top and 42,330 in each partition
+     - 15,384 in the top and 42,796 in each partition, spare cells included
    * - partition utilization (cells and macros over the core)
-     - 51.9%
+     - 52.3%
    * - signal routing
      - Metal2 to Metal5 in the partitions, up to TopMetal1 in the top
 
@@ -94,18 +103,21 @@ constraints put on each input.
 
 ``make check-views`` reads each Liberty view back in the standalone timer, with the block alone on
 ports of the same names, and compares 433 figures (the AXI4-Lite slacks with zero budgets and the
-latency of ``axi_clk_out``) with those of the full layout. Both pass: the largest difference is 4.1 ps
-at slow and 2.1 ps at fast, against 5 ps allowed. It is the same on every AXI4-Lite setup figure, and
-it is on the safe side: the full layout removes clock reconvergence pessimism between ``axi_clk_out``
-and the AXI4-Lite registers, which share the clock path from ``core_clk`` through the divider, and a
-view cannot carry that credit. ``axi_clk_out`` is written as an inout, so that the timer keeps the
+latency of ``axi_clk_out``) with those of the full layout. Both pass: the largest difference is 2.1 ps
+at slow and 0.9 ps at fast, against 5 ps allowed. The full layout removes clock reconvergence
+pessimism between ``axi_clk_out`` and the AXI4-Lite registers, which share the clock path from
+``core_clk`` through the divider, and a view cannot carry that credit. The inputs' setup reference
+figures are therefore taken without it, and the views are pessimistic there by up to 5.3 ps at slow
+and 2.5 ps at fast. ``axi_clk_out`` is written as an inout, so that the timer keeps the
 AXI4-Lite arcs related to it, with no pin capacitance of its own.
 
 Sign-off ran the kit's 590 DRC rules with no marker at either level, and LVS is clean at both. It did
 not run the kit's extra rules or check density. The kit's antenna rules pass at both levels, though
 at the top they cannot judge the nets into the partitions' inputs, since the partition's LEF gives no
 gate area. A stricter antenna deck of the project (ratio at most 200, ``make check-antenna-strict``)
-passes on the top's GDS with no marker.
+passes on the top's GDS with no marker. On run r17's layouts it found two gates over the limit, delay
+line 3's memory input ``A_DIN[7]`` (215.0) and the partition's scan_en fanout net ``net13166``
+(200.01); each now has a diode beside it, placed by the ECO.
 
 Power
 =====
@@ -161,19 +173,19 @@ testbench's sustained workload. The drop in the chip's own grid comes on top.
      - power at the workload
    * - ``pfe_channel``
      - 2.0%
-     - 0.0585% (0.702 mV)
-     - 0.0643% (0.772 mV)
-     - 38.97 mW
+     - 0.0501% (0.601 mV)
+     - 0.0587% (0.704 mV)
+     - 38.83 mW
    * - ``achernar_pfe``
      - 1.0%
-     - 0.0976% (1.17 mV)
-     - 0.0862% (1.03 mV)
-     - 192.5 mW, of which 166.2 mW in the macros (each partition counted with its own 38.97 mW)
+     - 0.0913% (1.10 mV)
+     - 0.0883% (1.06 mV)
+     - 191.9 mW, of which 165.7 mW in the macros (each partition counted with its own 38.83 mW)
 
 Source: the sign-off runs of both levels.
 
-The top's worst drops lie in the band at core_clk buffers, at (1168.08, 975.75) um on VDD and
-(2904.72, 1024.77) um on VSS. The activity comes from a simulation without cell delays, so glitch power
+The top's worst drops lie in the band at core_clk buffers, at (1300.08, 1194.99) um on VDD and
+(2902.32, 1002.09) um on VSS. The activity comes from a simulation without cell delays, so glitch power
 is left out.
 
 Clocks
@@ -212,43 +224,44 @@ targets apply at the slow corner.
      - skew fast (ns)
      - target
    * - core_clk, all 11,988 registers (flat)
-     - 5.167 (4.870 to 5.284)
-     - 0.414
-     - 2.216 (2.082 to 2.371)
-     - 0.288
+     - 5.333 (4.977 to 5.471)
+     - 0.493
+     - 2.288 (2.150 to 2.443)
+     - 0.293
      - mean 5.1 +/- 0.25, skew at most 0.6
    * - core_clk, the top's 2,280 registers
-     - 5.104 (4.870 to 5.283)
-     - 0.413
-     - 2.246 (2.122 to 2.371)
-     - 0.248
+     - 5.279 (4.977 to 5.471)
+     - 0.493
+     - 2.317 (2.169 to 2.443)
+     - 0.274
      - mean 5.1 +/- 0.25
    * - core_clk, the partitions' 9,708 registers
-     - 5.182 (4.982 to 5.284)
-     - 0.302
-     - 2.209 (2.082 to 2.258)
-     - 0.176
+     - 5.346 (5.104 to 5.424)
+     - 0.320
+     - 2.281 (2.150 to 2.319)
+     - 0.169
      -
    * - axi_clk, 156 registers
-     - 5.157 (4.933 to 5.573)
-     - 0.640
-     - 2.110 (2.008 to 2.287)
-     - 0.279
+     - 5.482 (5.279 to 5.861)
+     - 0.581
+     - 2.241 (2.145 to 2.411)
+     - 0.266
      - at the core_clk mean
    * - lclkN, 354 registers of each lane
-     - 1.198 (0.984 to 1.373)
-     - 0.389
-     - 0.492 (0.397 to 0.567)
-     - 0.170
+     - 1.158 (0.943 to 1.336)
+     - 0.394
+     - 0.481 (0.386 to 0.558)
+     - 0.172
      - latest at most 2.7, skew at most 0.5
 
-Source: ``make check-integration-figures``, flat. The four lanes give the same figures to the ps.
+Source: ``make check-integration-figures``, flat. The four lanes agree within 1 ps, and the table gives
+lane 0.
 
 The correlator's tree is balanced to 5.1 ns at the slow corner, and our core_clk mean meets it within
-the 0.25 ns tolerance, flat and over the top's own registers. Sign-off's port skew at the slow corner is
-0.071 ns on core_clk (70 port registers) and 0.416 ns on axi_clk (91 port registers), against 0.5 ns,
-and 0.701 ns on core_clk in shift mode, against 1.2 ns. The worst clock slew is 78.2 ps at the typical
-corner, against 150 ps.
+the 0.25 ns tolerance, flat and over the top's own registers. The flat mean is 17 ps inside that band.
+Sign-off's port skew at the slow corner is 0.205 ns on core_clk (70 port registers) and 0.379 ns on
+axi_clk (91 port registers), against 0.5 ns, and 0.499 ns on core_clk in shift mode, against 1.2 ns.
+The worst clock slew is 93.0 ps at the typical corner, against 150 ps.
 
 Single clock pins inside the block arrive at:
 
@@ -259,35 +272,36 @@ Single clock pins inside the block arrive at:
      - arrival slow (ns)
      - arrival fast (ns)
    * - ``u_channel0/core_clk``
-     - 3.534
-     - 1.466
+     - 3.632
+     - 1.511
    * - ``u_channel1/core_clk``
-     - 3.494
-     - 1.442
+     - 3.677
+     - 1.517
    * - ``u_channel2/core_clk``
-     - 3.505
-     - 1.443
+     - 3.717
+     - 1.532
    * - ``u_channel3/core_clk``
-     - 3.585
-     - 1.471
+     - 3.728
+     - 1.528
    * - axi_clk divider register, clock pin
-     - 3.441
-     - 1.433
+     - 3.731
+     - 1.553
    * - ``axi_clk_out`` port
-     - 5.136
-     - 2.099
+     - 5.478
+     - 2.237
 
 Source: ``make check-integration-figures``, flat.
 
 Each partition's core_clk pin is fed ahead of the band's registers by the partition's own internal
 insertion, through a repeater chain of its own from the port with delay cells at the pin. The four pins
-lie within 0.091 ns of each other at the slow corner.
+lie within 0.095 ns of each other at the slow corner.
 
 ``axi_clk`` is a generated clock on the divider's bypass mux, and ``axi_clk_out`` a generated clock on
-the output pin. The divider register is fed from the port ahead of the core_clk leaves (1.727 ns ahead
+the output pin. The divider register is fed from the port ahead of the core_clk leaves (1.602 ns ahead
 of the flat mean at the slow corner), by the depth of the axi_clk tree behind it, so that axi_clk
-reaches its registers at the core_clk mean. ``axi_clk_out`` leaves the pin 0.032 ns after the top's
-core_clk mean at the slow corner and 0.147 ns before it at the fast corner. The processor must clock
+reaches its registers at the core_clk mean. At the slow corner it reaches them 0.149 ns after the flat
+mean and 0.203 ns after the top's. ``axi_clk_out`` leaves the pin 0.199 ns after the top's core_clk
+mean at the slow corner and 0.080 ns before it at the fast corner. The processor must clock
 its AXI master from ``axi_clk_out`` itself, since the AXI4-Lite budgets count from that pin.
 
 Memory clock pins
@@ -311,28 +325,30 @@ Lead of each memory clock pin on the flat core_clk mean, slow corner (ns):
      - channel 2
      - channel 3
    * - delay line, ``A_CLK`` / ``B_CLK``
-     - 0.520 / 0.520
-     - 0.633 / 0.613
+     - 0.656 / 0.656
+     - 0.684 / 0.701
      - 0.636 / 0.636
-     - 0.247 / 0.248
+     - 0.245 / 0.254
    * - histogram, ``A_CLK`` / ``B_CLK``
-     - 0.664 / 0.664
-     - 0.705 / 0.705
-     - 0.693 / 0.693
-     - 0.612 / 0.612
+     - 0.734 / 0.735
+     - 0.688 / 0.689
+     - 0.650 / 0.650
+     - 0.640 / 0.640
    * - snapshot, ``A_CLK``
-     - 0.657
-     - 0.698
-     - 0.686
-     - 0.605
+     - 0.723
+     - 0.677
+     - 0.639
+     - 0.628
 
 Source: ``make check-clock-tree``, flat.
 
-At the fast corner the leads range from 0.059 to 0.352 ns (``make check-integration-figures``). The
-delay line of channel 3 leads by only 0.247 ns, since no tree net within reach came nearer the target.
-Its read data path is the top's worst setup check at the slow corner, at +1.305 ns. The top's worst
-max-delay check is a recovery check, the core reset's release into the rate counters at +0.817 ns.
-The top's worst hold path runs into the delay line of channel 1 (address, +0.079 ns slow).
+At the fast corner the leads range from 0.060 to 0.355 ns (``make check-integration-figures``). The
+delay line of channel 3 leads by only 0.245 ns, since no tree net within reach came nearer the target.
+Its read data path is the top's worst setup check at the slow corner, at +1.324 ns, and also the top's
+worst max-delay check. The worst recovery check, the core reset's release into the rate counters,
+has +1.353 ns. At the slow corner the top's worst hold path lies in the AXI4-Lite slave
+(``u_axi_regs/s_axi_rdata[10]``, +0.260 ns), and the worst into a memory is the write address of the
+delay line of channel 1 (+0.288 ns).
 
 Lane interface
 ==============
@@ -355,33 +371,33 @@ constraints, which already hold the margin, the same paths show 0.4 ns less.
      - setup fast (ns)
      - hold fast (ns)
    * - 0
-     - 2.256
-     - 1.661
-     - 2.184
-     - 2.006
+     - 2.279
+     - 1.714
+     - 2.192
+     - 2.027
    * - 1
-     - 2.256
-     - 1.663
-     - 2.184
-     - 2.007
+     - 2.277
+     - 1.715
+     - 2.191
+     - 2.027
    * - 2
-     - 2.256
-     - 1.661
-     - 2.184
-     - 2.006
+     - 2.279
+     - 1.715
+     - 2.192
+     - 2.027
    * - 3
-     - 2.256
-     - 1.661
-     - 2.184
-     - 2.006
+     - 2.279
+     - 1.716
+     - 2.191
+     - 2.027
    * - required
      - 0.4
      - 0.4
      - 0.4
      - 0.4
 
-Source: ``make check-lane-slack``, flat. The worst bits are ``laneN_data[15]`` for setup and
-``laneN_data[2]`` for hold on every lane.
+Source: ``make check-lane-slack``, flat. The worst bits are ``laneN_data[13]`` for setup and
+``laneN_data[1]`` for hold on every lane, at both corners.
 
 The lane receiver is hardened once, so the four lanes differ only by a few ps of wire from the pins.
 The lclk insertion and skew of every lane are in the clock table above.
@@ -434,34 +450,34 @@ The outputs change within this window after the rising edge of ``core_clk`` at t
      - earliest fast (ns)
      - latest fast (ns)
    * - ``corr0_est``
-     - 6.298
-     - 7.096
-     - 2.745
-     - 3.079
+     - 6.446
+     - 7.266
+     - 2.806
+     - 3.138
    * - ``corr1_est``
-     - 5.872
-     - 6.813
-     - 2.585
-     - 2.952
+     - 6.098
+     - 7.135
+     - 2.680
+     - 3.092
    * - ``corr2_est``
-     - 5.952
-     - 7.227
-     - 2.574
-     - 3.126
+     - 5.982
+     - 7.214
+     - 2.600
+     - 3.111
    * - ``corr3_est``
-     - 5.881
-     - 6.621
-     - 2.581
-     - 2.888
+     - 5.778
+     - 6.780
+     - 2.519
+     - 2.963
 
 Source: ``make check-integration-figures``, flat.
 
 The window is counted from the edge that launched the data. At the slow corner the latest change on
-``corr2_est`` comes just after the next core_clk edge has reached the pin.
+``corr0_est`` and ``corr2_est`` comes just after the next core_clk edge has reached the pin.
 
 The correlator needs its data 2.5 ns before the capturing edge at its flops. With its flops at a
 reference insertion T, the slack is T + 7.143 - 0.21 - 2.5 - latest for setup and earliest - T - 0.05
-for hold. The table takes T at the top's own core_clk mean (5.104 ns slow, 2.246 ns fast), from which
+for hold. The table takes T at the top's own core_clk mean (5.279 ns slow, 2.317 ns fast), from which
 sign-off counts the port budget, and at the slow corner also at 5.1 ns, where the correlator's tree is
 balanced.
 
@@ -476,40 +492,44 @@ balanced.
      - setup, T = 5.1 ns, slow
      - hold, T = 5.1 ns, slow
    * - ``corr0_est``
-     - 2.440
-     - 1.145
-     - 3.600
-     - 0.449
-     - 2.437
-     - 1.148
+     - 2.446
+     - 1.117
+     - 3.612
+     - 0.439
+     - 2.267
+     - 1.296
    * - ``corr1_est``
-     - 2.723
-     - 0.718
-     - 3.727
-     - 0.289
-     - 2.720
-     - 0.722
+     - 2.577
+     - 0.769
+     - 3.657
+     - 0.314
+     - 2.398
+     - 0.948
    * - ``corr2_est``
-     - 2.310
-     - 0.799
-     - 3.553
-     - 0.279
-     - 2.306
-     - 0.802
+     - 2.497
+     - 0.653
+     - 3.639
+     - 0.233
+     - 2.319
+     - 0.832
    * - ``corr3_est``
-     - 2.916
-     - 0.728
-     - 3.791
-     - 0.285
-     - 2.912
-     - 0.731
+     - 2.932
+     - 0.450
+     - 3.786
+     - 0.152
+     - 2.753
+     - 0.628
 
 Source: ``make check-integration-figures``, flat, in ns.
 
 Our constraints widen the budget by the 0.25 ns insertion tolerance on each side (-max 2.75 ns,
--min -0.25 ns), which these figures leave out. Every slack in the table is above 0.25 ns, so the port
-meets the widened budget too. Sign-off, which times it from a register at the top's mean, passes it at
-every corner (worst output hold +0.141 ns at the fast corner, on ``corr2_est[7]``).
+-min -0.25 ns), which these figures leave out. Every slack in the table is above 0.25 ns except the
+hold of ``corr2_est`` (0.233 ns) and ``corr3_est`` (0.152 ns) at the fast corner. Counted from the
+top's fast mean, these two ports miss the widened hold budget by 0.017 and 0.098 ns, so the
+correlator's flops must not clock more than 0.152 ns after that mean at the fast corner. Sign-off,
+which times the port from a register at the top's mean, passes it at every corner (worst output hold
++0.018 ns at the fast corner, on ``corr3_est[15]``). It counts from that register's early arrival with
+the 5% derate, 2.200 ns at the fast corner, where the table counts from the mean of 2.317 ns.
 
 AXI4-Lite
 =========
@@ -534,18 +554,17 @@ that pin:
      - hold fast (ns)
      - worst register
    * - inputs
-     - 2.263
-     - 1.131
-     - 4.695
-     - 0.424
-     - ``u_axi_regs/request_addr[8]`` (setup), ``u_axi_regs/request_strobe_ok`` (hold)
+     - 1.443
+     - 1.168
+     - 4.379
+     - 0.429
+     - ``u_axi_regs/request_addr[15]`` (setup), ``u_axi_regs/request_wdata[30]`` (hold)
    * - outputs
-     - 4.805
-     - 0.485
-     - 5.761
-     - 0.153
-     - ``u_axi_regs/s_axi_rdata[3]`` (setup slow), ``u_axi_regs/s_axi_bvalid`` (setup fast),
-       ``u_axi_regs/s_axi_wready`` (hold)
+     - 4.742
+     - 0.438
+     - 5.742
+     - 0.127
+     - ``u_axi_regs/s_axi_rdata[18]`` (setup), ``u_axi_regs/s_axi_bresp[1]`` (hold)
 
 Source: ``make check-integration-figures``, flat.
 
@@ -603,8 +622,9 @@ last register on its path, so the reset pins do nothing in test.
 Scan
 ====
 
-Every register is a scan flop on one of 20 chains, 13,561 flops in all. Each chain runs from
-``scan_in[i]`` to ``scan_out[i]``.
+Every functional register is a scan flop on one of 20 chains, 13,561 flops in all. Each chain runs from
+``scan_in[i]`` to ``scan_out[i]``. The 146 spare flops (33 in each partition and 14 in the top) are on
+no chain, since they hold no function and their clocks are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -672,20 +692,20 @@ timed together.
      - setup fast (ns)
      - hold fast (ns)
    * - ``pfe_channel`` sign-off
-     - +22.664
-     - +0.302
-     - +27.183
-     - +0.036
+     - +22.594
+     - +0.260
+     - +27.172
+     - +0.074
    * - ``achernar_pfe`` sign-off
-     - +15.756
-     - +0.079
-     - +23.953
-     - +0.078
+     - +15.865
+     - +0.288
+     - +23.958
+     - +0.093
    * - flat, both levels
-     - +18.209
-     - +0.079
-     - +25.365
-     - +0.070
+     - +18.663
+     - +0.258
+     - +25.532
+     - +0.074
 
 Source: the sign-off runs of both levels, and ``make check-flat-timing``.
 

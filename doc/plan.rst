@@ -1023,7 +1023,9 @@ blockages and of the other groups (2 um apart), and may lie at most 60 um from i
 As built
 --------
 
-Run r16 (release 1.1, ``make check-spares`` on the final layouts after their ECOs):
+Run r18 (release 1.1, ``make check-spares`` on the final layouts after their ECOs). Runs r16 and r17
+gave the same figures, with 2 (partition) and 1 (top) placed cells fewer, the antenna diodes of r18's
+ECOs:
 
 .. list-table::
    :header-rows: 1
@@ -1035,8 +1037,8 @@ Run r16 (release 1.1, ``make check-spares`` on the final layouts after their ECO
      - 33
      - 14
    * - spare cells / placed cells
-     - 462 / 42,794 (1.08%)
-     - 196 / 15,383 (1.27%)
+     - 462 / 42,796 (1.08%)
+     - 196 / 15,384 (1.27%)
    * - spare area
      - 5,807.9 um2 (utilization 51.9% in 1.0, 52.3% in 1.1)
      - 2,464.0 um2

@@ -2,48 +2,75 @@
 Achernar-PFE release notes
 ===========================
 
-Release 1.0 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
+Release 1.1 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
-1,201.68 um, partition 1,483.20 x 942.68 um), at commit 05939fd. It is the release run r15: a clean
-checkout of that commit ran ``make signoff``, every level from the committed files to GDS, each
-mended by its scripted ECO, sign-off at both levels and every own check, end to end with exit 0 in
-174 minutes. ``signoff run --release`` at both levels and ``make check-antenna-strict`` ran on that
-build. Every figure below is from run r15; they equal run r14's, which reached the same layout in two
-steps (commits 5f2d782 and 8680a4f).
+1,201.68 um, partition 1,483.20 x 942.68 um), with spare cells in both levels, at commit 536870f.
 
-Release 1.1, in progress: spare cells
-=====================================
+Two runs make it. Run r17: a clean checkout of commit 5a6b2b3 ran ``make signoff``, every level from
+the committed files to GDS, each mended by its scripted ECO, sign-off at both levels and every own
+check, end to end with exit 0 in 163 minutes; ``signoff run --release`` passed at both levels; the
+strict antenna deck (``make check-antenna-strict``) flagged two gates. Commit 60e6667 puts a diode
+at each in the ECO stages, and commit 536870f holds the views that follow. Run r18: ``make signoff``
+at 536870f on run r17's build. The stages before each level's ECO follow their inputs by content and
+did not run again (the top is placed and routed against the partition's views from before its ECO);
+each ECO and all after it ran: exit 0 in 68 minutes, then ``signoff run --release`` at both levels
+and the strict antenna deck. Every figure below is from run r18 unless it names another. One clean
+``make signoff`` of commit 536870f from an empty ``build/`` is not part of this release record.
 
-Release 1.1 is release 1.0 with spare cells designed into both levels, so that a functional fix found
-after tape-out can be made in the metal and via masks alone. Release 1.0 stays at commit 05939fd, from
-which it rebuilds. Against it, 1.1 changes:
+Release 1.0 stays at commit 05939fd, from which it rebuilds (run r15, ``runs/r15_release.rst``).
+
+Release 1.1 against release 1.0
+===============================
 
 - **Spare cells** (specification, section Spare cells): 33 groups of 14 cells in the partition (one
   at each unit, 24 in a 6 x 4 spread) and 14 at the top (AXI slave, rate counters, register bus
   stages, delay lines, band), about 1% of each level's placed cells, created after global placement,
   legally placed and FIRM, gates and tie nets ``dont_touch``, flops free with their clocks tied low.
-  The RTL is unchanged.
+  Each group: two NAND2, two inverters, NOR2, XNOR2, A21OI, MUX2, BUF_1, BUF_2, the scan flop with
+  reset, a tie-high and two tie-low cells. The RTL is unchanged.
 - **Checks**: ``make check-spares`` (each group whole, tied, in place, and unchanged from its creation
   to the final layout, with the spares' leakage and reach), the floorplan check's spare section and
   its bad inputs; the scan shift check, the floorplan check, the placement gate and the clock tree
   check count spare flops apart, and still fail on any functional flop off a chain or unclocked.
-- **Top ECO**: the channel_ack repeater that the ECO splits is ``wire6995`` (48 loads) in this
-  layout.
+- **ECO edits**: the channel_ack repeater that the top's ECO splits is ``wire6995`` (48 loads) in this
+  layout. Two diodes more, for the two gates that the strict antenna deck flagged in run r17 (the
+  first clean run of 1.1, commit 5a6b2b3): delay line 3's memory input ``A_DIN[7]`` at the top
+  (215.0) and the partition's scan_en fanout net ``net13166`` (200.01); the kit's deck passes both.
+- **Views check**: the inputs' setup reference figures are taken without the clock reconvergence
+  credit that a view cannot carry (5.3 ps at slow on this layout, over the 5 ps that the read-back
+  allows).
 - **Hand-off**: the partition's and the block's Liberty views change (their timing); their LEFs, the
-  hand-off SDCs and the pin orders do not (``doc/pin_order.rst``: no pin moved).
+  hand-off SDCs' constraints and the pin orders do not (``doc/pin_order.rst``: no pin moved). The
+  hand-off SDCs name other representative register pins.
 
-The layouts of 1.1 are built (run r16, on the build of 1.0 in the working checkout): SIGNOFF PASS at
-the partition (32 checks) and at the top (33 checks), every own check and every spare check passing. Worst slack
-against 1.0, from run r16: partition func slow setup +0.074 ns (1.0: +0.026), hold +0.074 ns (1.0:
-+0.036); top func slow +1.324 ns setup (1.0: +0.817 recovery), fast hold +0.018 ns on the output hold
-of ``corr3_est[15]`` (1.0: +0.078). The full table is in ``runs/r16_spares.rst``.
+Spare cells, as built
+---------------------
 
-Not yet run for 1.1: the clean ``make signoff`` of one commit, ``signoff run --release`` at both
-levels and ``make check-antenna-strict`` on its GDS. Until then the README's table, these notes'
-sections below and the integration notes are those of release 1.0 (run r15).
+.. list-table::
+   :header-rows: 1
 
-Release 1.0: runs and verdicts
-==============================
+   * - item
+     - pfe_channel
+     - achernar_pfe
+   * - groups (14 cells each, every group whole)
+     - 33: lane_rx, baseline, template, filter, resolver, photon, snapshot, histogram, regs, and
+       grid_0_0 to grid_5_3
+     - 14: axi, rate, bus0 to bus3, line0 to line3, band0 to band3
+   * - spare cells / placed cells
+     - 462 / 42,796 (1.08%)
+     - 196 / 15,384 (1.27%)
+   * - area
+     - 5,807.9 um2
+     - 2,464.0 um2
+   * - leakage, typical corner, tied states
+     - 73.1 nW of 7.842 uW (0.932%)
+     - 31.0 nW of the top's own 4.873 uW (0.636%)
+   * - farthest register from a spare flop
+     - 178.1 um (limit 200)
+     - 398.3 um (limit 450)
+
+Runs and verdicts
+=================
 
 .. list-table::
    :header-rows: 1
@@ -52,28 +79,29 @@ Release 1.0: runs and verdicts
      - run
      - verdict
    * - pfe_channel
-     - r15, ``make signoff``
+     - r18, ``make signoff``
      - SIGNOFF PASS: 32 checks pass, frozen among them
    * - pfe_channel
-     - r15, ``signoff run --release``
+     - r18, ``signoff run --release``
      - SIGNOFF PASS: 32 checks pass, record among them
    * - achernar_pfe
-     - r15, ``make signoff``
+     - r18, ``make signoff``
      - SIGNOFF PASS: 33 checks pass, levels and frozen among them
    * - achernar_pfe
-     - r15, ``signoff run --release``
+     - r18, ``signoff run --release``
      - SIGNOFF PASS: 33 checks pass, record among them
 
-Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, scan shift and
-four-state simulations, flat timing, clock tree, lane capture slack, the block views' read-back, the
-hand-off SDCs read back on the layout, and the integration figures. The strict antenna deck (``make
-check-antenna-strict``) on the top's GDS: no marker over 31 rules.
+Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, spare cells,
+scan shift and four-state simulations, flat timing, clock tree, lane capture slack, the block views'
+read-back, the hand-off SDCs read back on the layout, and the integration figures. The strict antenna
+deck (``make check-antenna-strict``) on the top's GDS: ANTENNA-STRICT PASS, 0 markers over 31 rules.
 
 Worst slack
 ===========
 
 Worst slack of every mode and corner, as sign-off reports it (ns; the worst max-delay check, setup or
-recovery, and the worst min-delay check, hold or removal), with its path.
+recovery, and the worst min-delay check, hold or removal), release 1.0 (run r15) beside release 1.1
+(run r18), with the 1.1 path.
 
 .. list-table::
    :header-rows: 1
@@ -81,74 +109,99 @@ recovery, and the worst min-delay check, hold or removal), with its path.
    * - level
      - mode
      - corner
-     - max-delay slack and path
-     - min-delay slack and path
+     - max-delay 1.0 (r15)
+     - max-delay 1.1, path
+     - min-delay 1.0 (r15)
+     - min-delay 1.1, path
    * - pfe_channel
      - func
      - slow
-     - +0.026 setup, ``u_template/index[1]$_DFFE_PN0P_/Q`` to ``u_template/acc[12]$_SDFFE_PP0P_/D``
-     - +0.319 hold, ``reg_addr[0]`` to ``addr_q[0]$_DFF_PN0_/D``
+     - +0.026
+     - +0.074 setup, ``u_template/index[1]$_DFFE_PN0P_/Q`` to ``u_template/acc[12]$_SDFFE_PP0P_/D``
+     - +0.319
+     - +0.260 hold, ``u_histogram/op_rdata[30]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[30]``
    * - pfe_channel
      - func
      - typ
-     - +1.525 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
-     - +0.164 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+     - +1.525
+     - +1.520 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
+     - +0.164
+     - +0.157 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
    * - pfe_channel
      - func
      - fast
-     - +1.826 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
-     - +0.070 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+     - +1.826
+     - +1.823 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
+     - +0.070
+     - +0.074 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
    * - pfe_channel
      - shift
      - slow
-     - +22.664 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.302 hold, ``reg_addr[0]`` to ``addr_q[0]$_DFF_PN0_/D``
+     - +22.664
+     - +22.594 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.302
+     - +0.260 hold, ``u_histogram/op_rdata[30]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[30]``
    * - pfe_channel
      - shift
      - typ
-     - +25.536 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.145 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+     - +25.536
+     - +25.519 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.145
+     - +0.157 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
    * - pfe_channel
      - shift
      - fast
-     - +27.183 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.036 hold, ``scan_in[0]`` to ``u_baseline/baseline[1]$_SDFFE_PP0P_/SCD``
+     - +27.183
+     - +27.172 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
+     - +0.036
+     - +0.074 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
    * - achernar_pfe
      - func
      - slow
-     - +0.817 recovery, ``u_clock_reset/core_reset_q$_DFF_P_/Q`` to ``u_rate_counters/rate_total[133]$_DFF_PN0_/RESET_B``
-     - +0.079 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+     - +0.817
+     - +1.324 setup, ``g_band[3].u_delay_line/u_memory/u_macro/B_DOUT[7]`` to ``g_band[3].u_delay_line/read_data[7]$_DFF_P_/D``
+     - +0.079
+     - +0.260 hold, ``u_axi_regs/core_answer_rdata[10]$_DFF_P_/Q`` to ``u_axi_regs/s_axi_rdata[10]$_DFFE_PN0P_/D``
    * - achernar_pfe
      - func
      - typ
-     - +1.873 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
-     - +0.092 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+     - +1.873
+     - +1.865 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
+     - +0.092
+     - +0.175 output hold, ``g_band[3].u_delay_line/out_data[15]$_DFF_PN0_/Q`` to ``corr3_est[15]``
    * - achernar_pfe
      - func
      - fast
-     - +1.823 setup, ``lane1_data[15]`` to ``u_channel1/lane_data[15]``
-     - +0.078 hold, ``g_band[1].u_delay_line/read_data[2]$_DFF_P_/Q`` to ``g_band[1].u_delay_line/read_data[3]$_DFF_P_/SCD``
+     - +1.823
+     - +1.817 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
+     - +0.078
+     - +0.018 output hold, ``g_band[3].u_delay_line/out_data[15]$_DFF_PN0_/Q`` to ``corr3_est[15]``
    * - achernar_pfe
      - shift
      - slow
-     - +15.756 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.079 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+     - +15.756
+     - +15.865 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.079
+     - +0.288 hold, ``g_band[1].u_delay_line/write_addr[3]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/A_ADDR[3]``
    * - achernar_pfe
      - shift
      - typ
-     - +20.958 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.092 hold, ``g_band[1].u_delay_line/read_addr[1]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/B_ADDR[1]``
+     - +20.958
+     - +21.004 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.092
+     - +0.179 hold, ``g_band[1].est_stage[28]$_DFF_P_/Q`` to ``g_band[1].est_stage[15]$_DFF_P_/SCD``
    * - achernar_pfe
      - shift
      - fast
-     - +23.953 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.078 hold, ``g_band[1].u_delay_line/read_data[2]$_DFF_P_/Q`` to ``g_band[1].u_delay_line/read_data[3]$_DFF_P_/SCD``
-
+     - +23.953
+     - +23.958 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.078
+     - +0.093 hold, ``g_band[1].u_delay_line/out_data[13]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/out_data[15]$_DFF_PN0_/SCD``
 
 Figures
 =======
 
-Every figure of the README's targets table is from run r15; the table there names the check that
+Every figure of the README's targets table is from run r18; the table there names the check that
 gave each.
 
 Open items
@@ -162,15 +215,21 @@ Six mutant survivors of sign-off's draw have no test, with the argument beside t
 partition 28 (a histogram bin read writes back the count it holds), 95 (``RHO_SHADOW`` during a
 computation, which the interface leaves open), 106 and 107 and top 10 and 92 (a register whose input
 its own reset clears: the first core edge of any reset clears it while every reader is still held).
-Partition 15 and top 27 are caught by the lanes and saturation runs. Both mutant checks pass.
+Both mutant checks pass.
 
-The block views' setup figures read 4.1 ps (slow) and 2.1 ps (fast) below the layout's: the full
-design removes clock reconvergence pessimism between ``axi_clk_out`` and the AXI4-Lite registers,
-which a view cannot carry. The read-back allows 5 ps.
+The top's fast hold margin is +0.018 ns, on the output hold of ``corr3_est[15]`` against the hand-off
+SDC's output delay (1.0: +0.078 ns elsewhere), and the core_clk mean, 5.333 ns, sits 17 ps inside its
+band of 5.1 +/- 0.25 ns. The spares are on neither path; the rebuilt top's tree and repair landed
+there. Counted from the top's fast core_clk mean rather than from sign-off's reference register, the
+correlator port's hold slack is 0.233 ns on ``corr2_est`` and 0.152 ns on ``corr3_est``, under the
+0.25 ns insertion tolerance that the constraints allow (integration notes, section Correlator port).
 
 Not run
 =======
 
+- One clean ``make signoff`` of commit 536870f from an empty ``build/``: run r18 built on run r17's
+  clean build of 5a6b2b3 and ran each ECO and all after it. The stages before the ECOs follow their
+  inputs by content, and none of their inputs changed between the two commits.
 - The top was placed and routed against the partition's views from before the partition's ECO;
   sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
   elsewhere). A top built against the later views was not run.
@@ -180,11 +239,10 @@ Not run
 Views and manifest
 ==================
 
-The manifest of release 1.0 that ``make signoff`` wrote in run r15
-(``build/views/achernar_pfe/manifest.txt``). Release 1.0's LEF and Liberty views are those committed
-in ``views/`` at commit 05939fd, where they equal the rebuilt ones byte for byte; ``views/`` now holds
-release 1.1's (run r16), whose LEFs are the same. The GDS and SPEF files carry their write date, so
-their sums change from run to run; the netlists repeat.
+The manifest of release 1.1 that ``make signoff`` wrote in run r18
+(``build/views/achernar_pfe/manifest.txt``). The LEF and Liberty views committed in ``views/`` are
+release 1.1's; sign-off's ``rebuilt`` check holds them to those rebuilt. The GDS and SPEF files carry
+their write date, so their sums change from run to run; the netlists repeat.
 
 .. list-table::
    :header-rows: 1
@@ -193,23 +251,23 @@ their sums change from run to run; the netlists repeat.
      - bytes
      - SHA-256
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
-     - 73147918
-     - ``361c2cfbb1d6814a0444f51e093520e3b2a8b35155ccfab7cc64bccfdb874788``
+     - 73356182
+     - ``9b85f203d21b258935bc05208c74fced52a540fd4377038fc48717b591c80630``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
-     - 2716583
-     - ``059ce65d7c034e37ab940bf1793df3252f1bfae402202799c8ad861bd89cc215``
+     - 2696879
+     - ``598f1fbf6aa8a7eaa477befd2537b181edc31e7d39ae8af40401096f9d51fabc``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
-     - 15775486
-     - ``9d419f3205d2c936bdb796019827b3c40b9f44f511e0d0a854bf2ea0ca562abc``
+     - 15756477
+     - ``6e05770f9008972b173fe4e65f5f80b61f26948f6442f1d78c7addb9edff68ca``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
-     - 47831516
-     - ``e4b2dde8d188abf0de32018d3f52af43a24bfb08e547d9eada3b53eaab6015e6``
+     - 48078676
+     - ``4877e35cb83b6fa1f0969af4cf4f85bff32a3e428f9fb5e246bb66a31c529fa4``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
-     - 6853730
-     - ``aa6c0a4a57a985e1cdf9bc98288a154ade996a883dd02a2c1a7b4f3a45312bed``
+     - 6896293
+     - ``75b6829312c851f86faee209a2374d65dbdeac94300ad37a8d46a926967e0fa8``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
-     - 36841867
-     - ``794ccc09816436933007d75e3dbc256177b13f0bf9ed5c8cc7d18136e7bf6b1e``
+     - 37085143
+     - ``f88f3357adc49ea14f05dd7bc6e7ef384b99ebd22594912c94ec55f188ed61c0``
    * - ``flow/achernar_pfe/func.sdc``
      - 5273
      - ``d9947f826db6c86bb95ad115a456ad4097c8999038e42086da02000c85683237``
@@ -217,26 +275,26 @@ their sums change from run to run; the netlists repeat.
      - 2292
      - ``cef098eb5c01531dcb651b6285ff829f0b1416978f4c22f9447bb2353ae7947a``
    * - ``handoff/achernar_pfe_func.sdc``
-     - 20361
-     - ``828dce66723e9713d89c887d17b0742085663817ac4977305c40db72b5dc912e``
+     - 20367
+     - ``39c0f01d2a3b35faede74f81e9442c985df4a8c4c3d89c09623bc0cdac5cbad0``
    * - ``handoff/achernar_pfe_shift.sdc``
-     - 16657
-     - ``ce1d3f5a9ecbf2cb9463a59b38bf0504367657ef0b436197c4e4c397e5199c4b``
+     - 16619
+     - ``897a35d5716c874b0e516966724637f906c688ba0f4c0bac738fa3fbd575350d``
    * - ``build/views/achernar_pfe/achernar_pfe.lef``
      - 52113
      - ``dd75b1189bbeaf89fc7415a4538ca51476d2b7f53e86a8509f749d5cd72c6051``
    * - ``build/views/achernar_pfe/achernar_pfe_slow.lib``
-     - 233527
-     - ``cc261db4ab559f41c8e02199ab8abc4688bec551861ee01e46881e44d2c93df1``
+     - 233528
+     - ``e9f0fd947c2a7aa37cf4a39d43d47c357818efb7ea3a2a676079c5bbb5c90116``
    * - ``build/views/achernar_pfe/achernar_pfe_fast.lib``
      - 233526
-     - ``3faaaddf6ac43ebfafaa796990b56087b13fa9037560ef30ebb32ff11be7a6f3``
+     - ``fcc517ab6e369c3c6c2612661577b64e1f4ab4cd4220e1272c173abe658d8091``
    * - ``build/views/pfe_channel/pfe_channel.lef``
      - 25526
      - ``cb5b371335c7b300b6d5f6eeaaf2af6bc33ea6847dd32c0c1e6a504fd9af0583``
    * - ``build/views/pfe_channel/pfe_channel_slow.lib``
      - 108365
-     - ``1c75c5ee422bf50d7f2b357ce588e456f910cbf456c035c7bb0ba7e26bdebe44``
+     - ``41537dce6832f3fe0ef2790bf60c926f51f004ecea0e8b7c323949177839b4f0``
    * - ``build/views/pfe_channel/pfe_channel_fast.lib``
      - 108364
-     - ``4e2362fe9353b8f2f95622d0d42b01d1da3b3631ae8dd4debc4d8b10194894a8``
+     - ``6f8f8f07ab80dc8098fdd9e471681f2b1e889b75df9f1a7e02387d1ceb1285fa``

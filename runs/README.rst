@@ -265,6 +265,46 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 302,990 (top cells)
+   * - r17
+     - pfe_channel
+     - release 1.1: one clean ``make signoff`` of 5a6b2b3, exit 0 in 163 min, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.074
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 551,817 (cells)
+   * - r17
+     - achernar_pfe
+     - same run, SIGNOFF PASS; release run SIGNOFF PASS; strict antenna deck FAIL, 2 gates (215.0, 200.01)
+     - +1.324
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 302,990 (top cells)
+   * - r18
+     - pfe_channel
+     - release 1.1: r17's build at 536870f (ECO diodes at both gates), each ECO and all after it again, ``make signoff`` exit 0, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.074
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 551,828 (cells)
+   * - r18
+     - achernar_pfe
+     - same run, SIGNOFF PASS; release run SIGNOFF PASS; strict antenna deck PASS, 0 markers
+     - +1.324
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 302,996 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
@@ -272,5 +312,5 @@ Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst`
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
 ``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
 ``r14_release.rst``, ``r15_release.rst``,
-``r16_spares.rst``. Sign-off figures of the last full runs (r16) are in ``signoff.csv``; release
-1.0's (r15) are in it at commit 05939fd.
+``r16_spares.rst``, ``r17_release.rst``, ``r18_release.rst``. Sign-off figures of the last full runs
+(r18, release 1.1) are in ``signoff.csv``; release 1.0's (r15) are in it at commit 05939fd.
