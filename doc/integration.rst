@@ -10,13 +10,12 @@ AXI4-Lite and scan enter on the west edge. These notes are for whoever places th
 and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
 Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Every figure in these notes comes from run r18 of release 1.1 (commit 536870f, RTL of commit
-6be8b02): run r17's clean build of commit 5a6b2b3, with each level's ECO and all after it run again
-for the two antenna diodes of commit 60e6667. Both levels pass sign-off on those layouts (``signoff
-run`` prints SIGNOFF PASS at the partition and at the top, and again with ``--release``). Timing is
-taken on extracted parasitics with 5% derates on cells and nets, 0.21 ns setup and 0.05 ns hold
-uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on every output, as the hand-off
-constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+Every figure in these notes comes from run r19, the release run of release 1.1 (a clean build of
+commit c16a05e, whose flow is commit 536870f's; RTL of commit 6be8b02). Both levels pass sign-off
+on those layouts (``signoff run`` prints SIGNOFF PASS at the partition and at the top, and again
+with ``--release``). Timing is taken on extracted parasitics with 5% derates on cells and nets,
+0.21 ns setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on
+every output, as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). Figures called flat are taken by the project's own checks across both levels at once, on the
 netlists and parasitics that sign-off wrote, each partition copy with its own parasitics.
 

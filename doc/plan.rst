@@ -1023,9 +1023,9 @@ blockages and of the other groups (2 um apart), and may lie at most 60 um from i
 As built
 --------
 
-Run r18 (release 1.1, ``make check-spares`` on the final layouts after their ECOs). Runs r16 and r17
-gave the same figures, with 2 (partition) and 1 (top) placed cells fewer, the antenna diodes of r18's
-ECOs:
+Run r19 (the release run of 1.1, ``make check-spares`` on the final layouts after their ECOs); run
+r18 gave the same figures. Runs r16 and r17 gave them too, with 2 (partition) and 1 (top) placed
+cells fewer, the antenna diodes of the later ECOs:
 
 .. list-table::
    :header-rows: 1

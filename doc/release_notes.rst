@@ -6,7 +6,14 @@ Release 1.1 is the hard block ``achernar_pfe`` with its channel partition ``pfe_
 times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
 1,201.68 um, partition 1,483.20 x 942.68 um), with spare cells in both levels, at commit 536870f.
 
-Two runs make it. Run r17: a clean checkout of commit 5a6b2b3 ran ``make signoff``, every level from
+Its release run is run r19 (``runs/r19_release.rst``): a clean checkout of commit c16a05e, which
+holds 536870f's flow, ECO edits and views with records and documents, ran ``make signoff`` from an
+empty ``build/``, every level from the committed files to GDS, each mended by its scripted ECO,
+sign-off at both levels and every own check, end to end with exit 0 in 165 minutes (16:42 to
+19:28); then ``signoff run --release`` passed at both levels and the strict antenna deck found no
+marker. Its layouts equal run r18's. Every figure below is from run r19 unless it names another.
+
+Two runs led to it. Run r17: a clean checkout of commit 5a6b2b3 ran ``make signoff``, every level from
 the committed files to GDS, each mended by its scripted ECO, sign-off at both levels and every own
 check, end to end with exit 0 in 163 minutes; ``signoff run --release`` passed at both levels; the
 strict antenna deck (``make check-antenna-strict``) flagged two gates. Commit 60e6667 puts a diode
@@ -14,8 +21,7 @@ at each in the ECO stages, and commit 536870f holds the views that follow. Run r
 at 536870f on run r17's build. The stages before each level's ECO follow their inputs by content and
 did not run again (the top is placed and routed against the partition's views from before its ECO);
 each ECO and all after it ran: exit 0 in 68 minutes, then ``signoff run --release`` at both levels
-and the strict antenna deck. Every figure below is from run r18 unless it names another. One clean
-``make signoff`` of commit 536870f from an empty ``build/`` is not part of this release record.
+and the strict antenna deck.
 
 Release 1.0 stays at commit 05939fd, from which it rebuilds (run r15, ``runs/r15_release.rst``).
 
@@ -79,16 +85,16 @@ Runs and verdicts
      - run
      - verdict
    * - pfe_channel
-     - r18, ``make signoff``
+     - r19, ``make signoff``
      - SIGNOFF PASS: 32 checks pass, frozen among them
    * - pfe_channel
-     - r18, ``signoff run --release``
+     - r19, ``signoff run --release``
      - SIGNOFF PASS: 32 checks pass, record among them
    * - achernar_pfe
-     - r18, ``make signoff``
+     - r19, ``make signoff``
      - SIGNOFF PASS: 33 checks pass, levels and frozen among them
    * - achernar_pfe
-     - r18, ``signoff run --release``
+     - r19, ``signoff run --release``
      - SIGNOFF PASS: 33 checks pass, record among them
 
 Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, spare cells,
@@ -101,7 +107,7 @@ Worst slack
 
 Worst slack of every mode and corner, as sign-off reports it (ns; the worst max-delay check, setup or
 recovery, and the worst min-delay check, hold or removal), release 1.0 (run r15) beside release 1.1
-(run r18), with the 1.1 path.
+(run r19), with the 1.1 path.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +207,7 @@ recovery, and the worst min-delay check, hold or removal), release 1.0 (run r15)
 Figures
 =======
 
-Every figure of the README's targets table is from run r18; the table there names the check that
+Every figure of the README's targets table is from run r19; the table there names the check that
 gave each.
 
 Open items
@@ -227,9 +233,6 @@ correlator port's hold slack is 0.233 ns on ``corr2_est`` and 0.152 ns on ``corr
 Not run
 =======
 
-- One clean ``make signoff`` of commit 536870f from an empty ``build/``: run r18 built on run r17's
-  clean build of 5a6b2b3 and ran each ECO and all after it. The stages before the ECOs follow their
-  inputs by content, and none of their inputs changed between the two commits.
 - The top was placed and routed against the partition's views from before the partition's ECO;
   sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
   elsewhere). A top built against the later views was not run.
@@ -239,7 +242,7 @@ Not run
 Views and manifest
 ==================
 
-The manifest of release 1.1 that ``make signoff`` wrote in run r18
+The manifest of release 1.1 that ``make signoff`` wrote in run r19
 (``build/views/achernar_pfe/manifest.txt``). The LEF and Liberty views committed in ``views/`` are
 release 1.1's; sign-off's ``rebuilt`` check holds them to those rebuilt. The GDS and SPEF files carry
 their write date, so their sums change from run to run; the netlists repeat.
@@ -252,22 +255,22 @@ their write date, so their sums change from run to run; the netlists repeat.
      - SHA-256
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
      - 73356182
-     - ``9b85f203d21b258935bc05208c74fced52a540fd4377038fc48717b591c80630``
+     - ``0a3b1bcd0531d78d8cc5cbefbc21cf581f28235435cd9c346dc71e968d6a03c6``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
      - 2696879
      - ``598f1fbf6aa8a7eaa477befd2537b181edc31e7d39ae8af40401096f9d51fabc``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
      - 15756477
-     - ``6e05770f9008972b173fe4e65f5f80b61f26948f6442f1d78c7addb9edff68ca``
+     - ``696b524be1f94d781b3ba7a2efa912a057e0667643018f44f0ba3bbdaed6f603``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
      - 48078676
-     - ``4877e35cb83b6fa1f0969af4cf4f85bff32a3e428f9fb5e246bb66a31c529fa4``
+     - ``5a5cc7e15d2c5cf3451460cc8ed37cf1c08a05be5f204a78b4b992cc810e76a8``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
      - 6896293
      - ``75b6829312c851f86faee209a2374d65dbdeac94300ad37a8d46a926967e0fa8``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
      - 37085143
-     - ``f88f3357adc49ea14f05dd7bc6e7ef384b99ebd22594912c94ec55f188ed61c0``
+     - ``d225fd98243ad064dd544f1bd5af46e857f1126f1966f026238f931c02be4bf4``
    * - ``flow/achernar_pfe/func.sdc``
      - 5273
      - ``d9947f826db6c86bb95ad115a456ad4097c8999038e42086da02000c85683237``

@@ -305,6 +305,26 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 302,996 (top cells)
+   * - r19
+     - pfe_channel
+     - release run of 1.1: one clean ``make signoff`` of c16a05e (flow of 536870f), exit 0 in 165 min, SIGNOFF PASS; release run SIGNOFF PASS; layouts equal to r18's
+     - +0.074
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 37,613 synthesized
+     - 551,828 (cells)
+   * - r19
+     - achernar_pfe
+     - same run, SIGNOFF PASS; release run SIGNOFF PASS; strict antenna deck PASS, 0 markers
+     - +1.324
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - 8,826 synthesized
+     - 302,996 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
@@ -312,5 +332,5 @@ Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst`
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
 ``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
 ``r14_release.rst``, ``r15_release.rst``,
-``r16_spares.rst``, ``r17_release.rst``, ``r18_release.rst``. Sign-off figures of the last full runs
-(r18, release 1.1) are in ``signoff.csv``; release 1.0's (r15) are in it at commit 05939fd.
+``r16_spares.rst``, ``r17_release.rst``, ``r18_release.rst``, ``r19_release.rst``. Sign-off figures
+of the last full runs (r19, the release run of 1.1; equal to r18's) are in ``signoff.csv``; release 1.0's (r15) are in it at commit 05939fd.

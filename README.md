@@ -18,7 +18,15 @@ TopMetal1 (violet) and TopMetal2 (orange) supply straps, and the other upper-met
 Release 1.1 is release 1.0 with spare cells in both levels (the specification's section Spare cells):
 33 groups of 14 cells in the partition and 14 at the top, about 1% of each level's placed cells, so
 that a late fix can be made in metal only. The flow adds them after global placement; the RTL is
-unchanged. It stands at commit 536870f and rests on two runs:
+unchanged. Its flow, ECO edits and views stand at commit 536870f. Its release run is run r19: a
+clean checkout of commit c16a05e (536870f's flow, with records and documents), with an empty
+`build/` and the default thread counts (4 for synthesis and placement, 8 from the clock tree on,
+pinned) on 15 cores and 47 GB, ran plain `make signoff` end to end in 165 minutes, exit 0: both
+levels built from the committed files, each mended by its scripted ECO, SIGNOFF PASS at both levels
+(partition 32 checks, top 33), every own check passed; `signoff run --release` passed at both levels
+and `make check-antenna-strict` found no marker. The record is `runs/r19_release.rst`, with the
+manifest of GDS, LEF, Liberty, netlists, SPEF and SDCs. Its layouts equal run r18's. Two runs led to
+it:
 
 - Run r17: a clean checkout of commit 5a6b2b3, with an empty `build/` and the default thread counts
   (4 for synthesis and placement, 8 from the clock tree on, pinned) on 15 cores and 47 GB, ran plain
@@ -30,10 +38,7 @@ unchanged. It stands at commit 536870f and rests on two runs:
   the views that follow; `make signoff` at 536870f on r17's build ran each ECO and all after it
   again (the earlier stages follow their inputs by content and were r17's): SIGNOFF PASS at both
   levels, every own check passed, `signoff run --release` passed at both levels and `make
-  check-antenna-strict` found no marker. The record is `runs/r18_release.rst`, with the manifest of
-  GDS, LEF, Liberty, netlists, SPEF and SDCs.
-
-A clean `make signoff` of commit 536870f from an empty `build/` has not been run to its end.
+  check-antenna-strict` found no marker (`runs/r18_release.rst`).
 
 ## Release 1.0
 
@@ -49,35 +54,35 @@ recovery at the rate counters, release 1.0's worst (+0.817 ns), reads +1.353 ns.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition +0.074 ns (slow, setup into the template correlator's accumulator); top +1.324 ns (slow, setup from delay line 3's memory into its read data); flat across both levels +0.074 ns | r18 |
-| hold | no negative slack | partition worst +0.074 ns (fast, the lane receiver's capture register into its entry); top worst +0.018 ns (fast, output hold of `corr3_est[15]`); flat worst +0.046 ns (func fast, the same output) | r18 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r18 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r18 (bench) |
-| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r18 (`make check-layout`) |
-| partition utilization | about 52% | 52.3% (51.9% in release 1.0; the spare cells add 5,808 um2) | r18 (`make check-layout`) |
-| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r18 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | setup at least 2.191 ns, hold at least 1.714 ns against the bare window, every lane at slow and fast | r18 (`make check-lane-slack`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.336 ns / 0.394 ns on every lane | r18 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.333 ns flat, 5.278 ns over the top's own registers; skew 0.493 ns flat | r18 (`make check-clock-tree`) |
-| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.379 ns (slow), worst clock slew 93.0 ps (typical) | r18 |
-| flat timing | no negative slack | setup func +0.074 ns slow, +1.791 ns fast; shift +18.66 ns slow, +25.53 ns fast; hold func +0.260 ns slow, +0.046 ns fast; shift +0.258 ns slow, +0.074 ns fast | r18 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r17: delay line 3's memory input `A_DIN[7]` at 215.0 and the partition's scan_en fanout net `net13166` at 200.01, each now with a diode beside it) | r18 (`make check-antenna-strict`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r18 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists; the 146 spare flops (33 a partition, 14 at the top) on no chain, counted apart | r18 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r18 (`make check-four-state`) |
-| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 2.1 ps slow, 0.9 ps fast (the inputs' setup reference taken without the clock reconvergence credit that a view cannot carry) | r18 (`make check-views`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.059% (0.70 mV) at 38.83 mW; top 0.091% (1.10 mV) at 191.9 mW | r18 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r18 |
-| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r18 |
-| power | (figure) | partition 38.83 mW; top 191.9 mW with four partitions, each counted by its own run | r18 |
-| DRC, LVS | no marker | 0 and clean at both levels | r18 |
-| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 delay cells and a diode added; top: 4 buffers and 2 diodes added (and the diodes of antenna repair); `frozen` passes at both levels | r18 |
-| spare cells | about 1% of each level's placed cells; a spare flop within 200 um (partition) and 450 um (top) of every register (specification, section Spare cells) | partition 462 in 33 groups (1.08%), farthest register 178.1 um; top 196 in 14 groups (1.27%), 398.3 um; every group whole, tied and where it was made | r18 (`make check-spares`) |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r18 |
+| clock | 140 MHz (7.143 ns) | partition +0.074 ns (slow, setup into the template correlator's accumulator); top +1.324 ns (slow, setup from delay line 3's memory into its read data); flat across both levels +0.074 ns | r19 |
+| hold | no negative slack | partition worst +0.074 ns (fast, the lane receiver's capture register into its entry); top worst +0.018 ns (fast, output hold of `corr3_est[15]`); flat worst +0.046 ns (func fast, the same output) | r19 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r19 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r19 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r19 (`make check-layout`) |
+| partition utilization | about 52% | 52.3% (51.9% in release 1.0; the spare cells add 5,808 um2) | r19 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r19 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.191 ns, hold at least 1.714 ns against the bare window, every lane at slow and fast | r19 (`make check-lane-slack`) |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.336 ns / 0.394 ns on every lane | r19 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.333 ns flat, 5.278 ns over the top's own registers; skew 0.493 ns flat | r19 (`make check-clock-tree`) |
+| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.379 ns (slow), worst clock slew 93.0 ps (typical) | r19 |
+| flat timing | no negative slack | setup func +0.074 ns slow, +1.791 ns fast; shift +18.66 ns slow, +25.53 ns fast; hold func +0.260 ns slow, +0.046 ns fast; shift +0.258 ns slow, +0.074 ns fast | r19 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r17: delay line 3's memory input `A_DIN[7]` at 215.0 and the partition's scan_en fanout net `net13166` at 200.01, each now with a diode beside it) | r19 (`make check-antenna-strict`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r19 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists; the 146 spare flops (33 a partition, 14 at the top) on no chain, counted apart | r19 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r19 (`make check-four-state`) |
+| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 2.1 ps slow, 0.9 ps fast (the inputs' setup reference taken without the clock reconvergence credit that a view cannot carry) | r19 (`make check-views`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.059% (0.70 mV) at 38.83 mW; top 0.091% (1.10 mV) at 191.9 mW | r19 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r19 |
+| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r19 |
+| power | (figure) | partition 38.83 mW; top 191.9 mW with four partitions, each counted by its own run | r19 |
+| DRC, LVS | no marker | 0 and clean at both levels | r19 |
+| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 delay cells and a diode added; top: 4 buffers and 2 diodes added (and the diodes of antenna repair); `frozen` passes at both levels | r19 |
+| spare cells | about 1% of each level's placed cells; a spare flop within 200 um (partition) and 450 um (top) of every register (specification, section Spare cells) | partition 462 in 33 groups (1.08%), farthest register 178.1 um; top 196 in 14 groups (1.27%), 398.3 um; every group whole, tied and where it was made | r19 (`make check-spares`) |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r19 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02. Release 1.1 is signed off at both levels in run r18, each level
+The RTL is frozen at commit 6be8b02. Release 1.1 is signed off at both levels in run r19, each level
 on its layout after a scripted ECO on the routed database (`make eco-pfe_channel`, `make
 eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in `flow/<level>/eco.mk`): in the partition two
 delay cells on shift-only hold paths and a diode on a scan_en fanout net; in the top a buffer behind an
@@ -94,8 +99,6 @@ change.
 
 Open:
 
-- One clean `make signoff` of commit 536870f from an empty `build/` (about 165 minutes): release 1.1's
-  layouts come from run r18, which built on run r17's clean build and ran each ECO and all after it.
 - `partition_cells` in `signoff/pending`: 37,613 synthesized cells against the planned 18,000.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
   with the views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps
@@ -176,6 +179,6 @@ the default 4 threads. `make place` places both levels, and `make bench` runs th
 `make signoff` builds both levels from the committed files to GDS, runs each level's ECO, writes the
 partition's and the block's views and the manifest, runs `signoff run` on the partition and then on
 the top, and then every own check (`make -k`, so that one failing check does not hide another). From a
-clean checkout it took 163 minutes in run r17 (release 1.1): the partition 69 minutes to its
-sign-off (45 to GDS, 11 of ECO), the top 67 after it (37 to GDS, 11 of ECO), the own checks 27; 174
-minutes in the release run r15 of release 1.0. It is not part of the landing check.
+clean checkout it took 165 minutes in run r19, the release run of 1.1: the partition 73 minutes to
+its sign-off (43 to GDS, 17 of ECO), the top 62 after it (37 to GDS, 8 of ECO), the own checks 30.
+It took 174 minutes in the release run r15 of release 1.0. It is not part of the landing check.
