@@ -96,9 +96,11 @@ lclkN. The block captures on the rising edge.
 AXI4-Lite behaviour
 ===================
 
-- The slave serves one transaction at a time. It accepts a write when both AWVALID and WVALID are high,
-  with AWREADY and WREADY together for one cycle, and a read on ARVALID. When a write and a read are both
-  pending in the same idle cycle, the write goes first.
+- The slave serves one transaction at a time. A write is pending only when AWVALID and WVALID are both
+  high. The slave chooses between a pending write and a read (ARVALID) in an idle cycle and raises
+  READY in the next cycle, AWREADY and WREADY together for one cycle. When both are pending in the same
+  idle cycle, the write goes first.
+- Address bits 1:0 are ignored, for reads and writes.
 - A write with WSTRB other than 4'b1111 is not performed and answered with SLVERR.
 - Addresses 0x0000 to 0x0FFF are the global registers. Addresses 0x1000 + 0x1000 x N (N = 0 to 3) to
   0x1FFF + 0x1000 x N are channel N's registers, and 0x5000 to 0x5FFF is the broadcast space: a write
@@ -107,6 +109,7 @@ AXI4-Lite behaviour
   spaces read as 0 and ignore writes, with OKAY.
 - Channel and broadcast addresses are served over the register bus in the core domain. Global
   registers are answered by the slave itself.
+- Bits that a register table does not list read 0.
 
 Register bus (partition ports)
 ==============================
@@ -154,7 +157,10 @@ Other partition ports:
      - the core side has seen the FRM word, registered
    * - ``sync_start``
      - in
-     - one-cycle start strobe, registered at the input
+     - one-cycle start strobe, registered at the input. Driven d cycles after ``sync_frm_seen`` first
+       reads 1, it starts the lane at occupancy (d - 1 - ``sync_trim``) modulo 16, which must be 1 to 14:
+       a start at 0 sets ``underflow`` and one at 15 sets ``overflow`` at once. The top drives d = 5
+       modulo 16.
    * - ``sync_trim[1:0]``
      - in
      - static signed read-address trim, -2 to 1
@@ -194,7 +200,7 @@ alone, so they keep their values through a core reset.
      - RW
      - 3:0
      - 0xF
-     - lanes whose FRM the start strobe waits for
+     - lanes whose FRM the start strobe waits for (see Start strobe)
    * - 0x008
      - SYNC_TRIM
      - RW
@@ -207,25 +213,28 @@ alone, so they keep their values through a core reset.
      - 3:0, 4, 11:8
      - 0
      - frm_seen per lane; started; missing FRM per enabled lane, set 4,096 cycles after the core reset
-       ends if that lane's FRM has not been seen
+       ends if that lane's FRM has not been seen, and kept until the next core reset even if the FRM
+       comes later
    * - 0x010
      - COMMIT
      - WO
      - 0
      - 0
-     - writing 1 sends one template commit strobe to every channel in the same cycle
+     - writing 1 sends one template commit strobe to every channel in the same cycle; reads 0. During
+       a core reset the write waits, as a channel write does
    * - 0x014
      - RATE_WINDOW
      - RW
      - 23:0
      - 140,000
-     - rate window in core cycles; values below 16 act as 16
+     - rate window in core cycles; values below 16 act as 16. A write applies to the window in
+       progress, which ends when it reaches the new length, or at once if it has already run that long
    * - 0x018
      - RATE_SEQ
      - RO
      - 15:0
      - 0
-     - number of windows completed since the core reset
+     - number of windows completed since the core reset, modulo 2^16
    * - 0x020 + 4N
      - DELAYN
      - RW
@@ -237,8 +246,8 @@ alone, so they keep their values through a core reset.
      - RO
      - 31:0
      - 0
-     - events of channel N in the last complete window: E = 0 peaks, 1 lost peaks, 2 unresolved
-       pile-ups; saturating
+     - events of channel N in the last complete window: E = 0 peaks, 1 words with a lost peak,
+       2 unresolved pile-ups; saturating
 
 SYNC_STATUS and the RATE registers come from the core domain and read 0 during a core reset.
 
@@ -246,7 +255,9 @@ Channel registers
 =================
 
 Offsets from the channel's base. Core domain, cleared by ``core_rst_n``. W1C bits are cleared by
-writing 1; a set and a clear in the same cycle leave the bit set.
+writing 1; a set and a clear in the same cycle leave the bit set. Neither reset clears the histogram or
+snapshot memory: after power-up a bin reads unknown until it is written or cleared, and a snapshot word
+until it is captured.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +334,7 @@ writing 1; a set and a clear in the same cycle leave the bit set.
      - RO / W1C
      - 0, 1 / 2
      - 0
-     - busy, done (RO); collision (W1C)
+     - busy (from arming until done, also while mode 1 waits for its word), done (RO); collision (W1C)
    * - 0x108
      - SNAP_ADDR
      - RW
@@ -334,13 +345,13 @@ writing 1; a set and a clear in the same cycle leave the bit set.
      - SNAP_DATA0
      - RO
      - 31:0
-     - 
+     - not reset
      - bits 31:0 of the snapshot word at SNAP_ADDR
    * - 0x110
      - SNAP_DATA1
      - RO
      - 15:0
-     - 
+     - not reset
      - bits 47:32 of the snapshot word at SNAP_ADDR
    * - 0x200
      - HIST_CTRL
@@ -364,7 +375,7 @@ writing 1; a set and a clear in the same cycle leave the bit set.
      - HIST_DATA
      - RW
      - 31:0
-     - 
+     - not reset
      - read: the count of bin HIST_ADDR; write: sets that count
 
 Where requests meet
@@ -378,11 +389,18 @@ its bin to 0 after every earlier peak and before every later one. A clear takes 
 consecutive cycles. A clear started while one runs restarts it at bin 0. A HIST_DATA access during a clear
 waits until the clear has finished.
 
-Snapshot. A SNAP_DATA read during a capture is answered with 0 and sets ``collision``; the capture is
-not disturbed. Arming during a capture restarts it at address 0.
+Snapshot. A SNAP_DATA read while ``busy`` is set is answered with 0 and sets ``collision``; the capture
+is not disturbed. Arming during a capture restarts it at address 0.
 
-Delay line. The memory is never read and written at one address in one cycle. A DELAY write takes
-effect on the next cycle, as the specification states.
+Delay line. The memory is never read and written at one address in one cycle. A DELAYN write reaches
+the correlator port 9 core cycles after its AXI write handshake.
+
+Start strobe. The top issues the start strobe when every lane enabled in LANE_MASK has seen FRM and the
+partitions are out of reset, in a cycle that is a whole number of 16 cycles after the last rise of
+frm_seen on a lane that was enabled when it rose. A start that waits for a LANE_MASK write therefore
+finds the write pointers where the round trip after an FRM finds them, and the latency is the
+calibrated one. With LANE_MASK = 0 the strobe waits for no lane: it keeps the phase of the last rise of
+any lane's frm_seen, and goes out as soon as the partitions are out of reset when no lane has seen FRM.
 
 Template. A tap write during an autocorrelation computation restarts it. A commit and a tap write in the
 same cycle: the commit sees the shadow template and ``tmpl_ready`` as they were before the write.
@@ -404,13 +422,15 @@ Each reset alone, and what the ports do:
      - effect
    * - ``core_rst_n`` low
      - All core_clk logic of the top and of the partitions, and each lane's write side, is reset. The
-       global registers keep their values. AWREADY and ARREADY stay low for channel and broadcast
-       addresses; a channel request outstanding when the core reset takes effect is answered with SLVERR
-       (read data 0); the global registers stay accessible, with SYNC_STATUS and RATE reading 0.
+       global registers keep their values. AWREADY and WREADY stay low for channel, broadcast and
+       COMMIT writes, and ARREADY for channel and broadcast reads, until the partitions are out of
+       reset; a channel request or COMMIT outstanding when the core reset takes effect is answered with
+       SLVERR (read data 0) and not performed; the other global registers stay accessible, with
+       SYNC_STATUS and RATE reading 0.
        ``corrN_est`` is 0. Lane words are discarded.
    * - ``core_rst_n`` released
      - The lanes wait for FRM again; the top issues a new start strobe when every enabled lane has seen
-       it; estimates resume with the same latency (or one cycle more, which ``occ_min`` and ``occ_max``
+       it (see Start strobe); estimates resume with the same latency (or one cycle more, which ``occ_min`` and ``occ_max``
        show and SYNC_TRIM corrects). The first AXI access after release is served normally.
    * - ``axi_rst_n`` low
      - The AXI slave and the global registers are reset: all AXI VALID and READY outputs are low,

@@ -131,9 +131,11 @@ Read side (core_clk domain):
   round trip before that address are skipped, not read.
 - The read pointer's wrap bit is loaded so that the occupancy starts between 0 and 15. A lane that
   locked to an earlier FRM has written 16 m more words, and this keeps its occupancy equal to the others'.
+  The synchronized write pointer trails the written entries, so at a start occupancy of 15 the writer has
+  already overwritten the entry at the read address. Starts at 1 to 14 read correctly.
 - From then on one word is read every cycle while the FIFO is not empty. The occupancy is the
   synchronized write pointer less the read pointer, modulo 32. If the FIFO is empty the read side repeats its last
-  word and sets the sticky ``underflow`` flag. An occupancy of 16 or more sets the sticky ``overflow``
+  word and sets the sticky ``underflow`` flag. An occupancy of 15 or more sets the sticky ``overflow``
   flag. Both flags are armed by the start strobe, since the FIFO wraps freely before it.
 - A masked lane is read like the others. Its channel processes whatever its lane delivered.
 - The lowest and highest occupancy seen since the start strobe are kept for software (``occ_min``,
@@ -144,6 +146,13 @@ synchronizer stages and the ``frm_seen`` register. The strobe then passes the pa
 register, two band stages, the top's start register, two band stages and the partition's input
 register, and the read pointer is loaded one cycle later. About 9 words have been written by the first
 read, so K = 9 - 4 for a target occupancy of 4. The bench prints the occupancy of every lane.
+
+The strobe must keep that phase when it is released late, by a LANE_MASK write or by the end of a
+partition reset. The top's start register therefore waits for the partitions to leave reset
+(``core_ready``) and for a cycle that is a whole number of 16 cycles after the last rise of an enabled
+lane's ``frm_seen``. A 4-bit counter, cleared by each such rise one band stage early, marks those cycles.
+The lanes are frequency-locked and frame on the same sample, so every lane's pointers are then where the
+round trip finds them.
 
 A resynchronizer can resolve the pointer one core cycle later after one reset than after another. The
 whole block then reads one word later and its latency grows by one cycle. ``occ_min`` and ``occ_max``
@@ -324,8 +333,9 @@ words. The memory is never read and written at one address in one cycle. Delays 
 turnaround are served from registers.
 
 The port shows 0 until a channel's stream has delivered ``delay`` words past the delay line input.
-After a change of ``delay`` the port shows the word written ``delay`` cycles earlier, from the next
-cycle on. Words are skipped when the delay shrinks and repeated from the memory when it grows, and a
+A DELAYN write reaches the port 9 core cycles after its AXI write handshake, through the four delay
+stages and the delay line's own pipeline, and from then on the port shows the word written ``delay``
+cycles earlier. Words are skipped when the delay shrinks and repeated from the memory when it grows, and a
 position that the stream has not yet filled reads 0.
 
 Latency

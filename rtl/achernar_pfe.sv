@@ -404,11 +404,24 @@ module achernar_pfe (
 
   // Two band stages from each partition, the start register, two band stages back. The
   // start register therefore sits at the middle of the strip.
+  //
+  // The strobe waits for three things: every enabled lane's frm_seen, the partitions out of
+  // reset (core_ready), and the pointer phase of the ordinary round trip. The lanes are
+  // frequency-locked and frame on multiples of 16 words, so a cycle a whole number of 16-cycle
+  // periods after the last rise of an enabled lane's frm_seen has the write pointers where
+  // the round trip finds them, and the partitions start at the calibrated occupancy however
+  // late a LANE_MASK write releases the strobe. With no lane enabled every lane's rise counts,
+  // and before any rise the strobe goes out at once.
   logic [3:0] seen_stage1;
   logic [3:0] seen_stage2;
   logic [3:0] mask_stage1;
   logic [3:0] mask_stage2;
+  logic [3:0] phase_lanes;
+  logic       phase_rise;
+  logic [3:0] phase_count;
+  logic       phase_aligned;
   logic       all_seen;
+  logic       start_due;
   logic       start;
   logic       started;
   logic [3:0] start_stage1;
@@ -421,10 +434,19 @@ module achernar_pfe (
 
   assign all_seen = &(seen_stage2 | ~mask_stage2);
 
+  // PHASE OF THE LAST RISE
+  // phase_rise sees a rise one stage early, so phase_count is 0 in the cycle in which the rise
+  // reaches seen_stage2, and again every 16 cycles after it.
+  assign phase_lanes = (mask_stage2 == 4'd0) ? 4'hF : mask_stage2;
+  assign phase_rise = |(seen_stage1 & ~seen_stage2 & phase_lanes);
+  assign phase_aligned = (phase_count == 4'd0) || !(|(seen_stage2 & phase_lanes));
+  assign start_due = all_seen && phase_aligned && core_ready && !started;
+
   always_ff @(posedge core_clk or negedge top_rst_n) begin
     if (!top_rst_n) begin
       seen_stage1 <= 4'd0;
       seen_stage2 <= 4'd0;
+      phase_count <= 4'd0;
       start <= 1'b0;
       started <= 1'b0;
       start_stage1 <= 4'd0;
@@ -432,8 +454,9 @@ module achernar_pfe (
     end else begin
       seen_stage1 <= frm_seen;
       seen_stage2 <= seen_stage1;
-      start <= all_seen && !started;
-      started <= started || all_seen;
+      phase_count <= phase_rise ? 4'd0 : phase_count + 4'd1;
+      start <= start_due;
+      started <= started || start_due;
       start_stage1 <= {4{start}};
       start_stage2 <= start_stage1;
     end

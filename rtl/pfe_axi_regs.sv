@@ -64,6 +64,13 @@ module pfe_axi_regs (
     return region >= 4'd1 && region <= 4'd5;
   endfunction
 
+  // Addresses whose write reaches the partitions: the channel and broadcast regions, and the
+  // global COMMIT, whose strobe goes to every channel. They wait for the core domain and the
+  // partitions to leave reset.
+  function automatic logic write_core(input logic [15:0] addr);
+    return region_core(addr[15:12]) || (addr[15:12] == 4'd0 && addr[11:2] == 10'h004);
+  endfunction
+
   // ======================================================================
   // AXI SIDE (axi_clk)
   // ======================================================================
@@ -99,7 +106,7 @@ module pfe_axi_regs (
   logic read_allowed;
 
   assign write_pending = s_axi_awvalid && s_axi_wvalid;
-  assign write_allowed = core_ready || !region_core(s_axi_awaddr[15:12]);
+  assign write_allowed = core_ready || !write_core(s_axi_awaddr);
   assign read_allowed = core_ready || !region_core(s_axi_araddr[15:12]);
 
   // REQUEST DECODE
@@ -108,6 +115,7 @@ module pfe_axi_regs (
   logic       request_global;
   logic       request_channel;
   logic       request_broadcast;
+  logic       request_commit;
   logic       global_write;
 
   assign request_region = request_addr[15:12];
@@ -115,7 +123,10 @@ module pfe_axi_regs (
   assign request_global = request_region == 4'd0;
   assign request_channel = request_region >= 4'd1 && request_region <= 4'd4;
   assign request_broadcast = request_region == 4'd5;
-  assign global_write = slave_state == SLAVE_WRITE_ACCEPT && request_global && request_strobe_ok;
+  assign request_commit = request_global && request_word == 10'h004;
+  // A COMMIT accepted just before a core reset is refused like a channel write.
+  assign global_write = slave_state == SLAVE_WRITE_ACCEPT && request_global && request_strobe_ok &&
+                        !(request_commit && !core_ready);
 
   // REQUEST CAPTURE
   // Payload is taken when the request is first seen. AXI holds it stable until the handshake.
@@ -173,7 +184,8 @@ module pfe_axi_regs (
         SLAVE_WRITE_ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          if (!request_strobe_ok || !(request_global || (region_core(request_region) && core_ready))) begin
+          if (!request_strobe_ok || (request_commit && !core_ready) ||
+              !(request_global || (region_core(request_region) && core_ready))) begin
             slave_state <= SLAVE_WRITE_RESPONSE;
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= RESP_SLVERR;
@@ -251,7 +263,7 @@ module pfe_axi_regs (
       delay <= '0;
       commit_pulse <= 1'b0;
     end else begin
-      commit_pulse <= global_write && request_word == 10'h004 && request_wdata[0];
+      commit_pulse <= global_write && request_commit && request_wdata[0];
       if (global_write && request_word == 10'h001) begin
         lane_mask <= request_wdata[3:0];
       end

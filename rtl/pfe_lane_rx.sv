@@ -160,7 +160,10 @@ module pfe_lane_rx (
   end
 
   // Lanes that locked on different FRM words sit a multiple of 16 apart, so the start keeps the
-  // low pointer bits and picks the top bit that puts the occupancy in 0 to 15.
+  // low pointer bits and picks the top bit that puts the occupancy in 0 to 15. The synchronized
+  // write pointer trails the written entries by its two synchronizer stages, so the true
+  // occupancy is above the one counted here: a start at 0 underflows and a start at 15 has
+  // already overrun, and each sets its sticky flag at once.
   assign start_addr = START_OFFSET + {{2{trim[1]}}, trim};
   assign start_ptr = {sync_ptr[4] ^ (sync_ptr[3:0] < start_addr), start_addr};
 
@@ -242,7 +245,9 @@ module pfe_lane_rx (
       slip <= 1'b0;
     end else begin
       slip_previous <= sync_slip;
-      overflow <= (active && occupancy[4]) || (overflow && !clear_overflow);
+      // At an occupancy of 15 here the writer has already overwritten the entry at the read
+      // address, so the FIFO has overrun.
+      overflow <= (active && (occupancy >= 5'd15)) || (overflow && !clear_overflow);
       underflow <= (active && !not_empty) || (underflow && !clear_underflow);
       slip <= slip_event || (slip && !clear_slip);
     end
