@@ -77,13 +77,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=reset_core",
-   "+test=reset_axi",
+   "+test=reset_core,mask_zero_reset",
+   "+test=reset_axi,mask_framed",
    "+test=reset_min +seed=1",
-   "+test=lanes",
-   "+test=frm",
+   "+test=lanes,start_phase",
+   "+test=frm,mask_start",
    "+test=delay",
-   "+test=commit",
+   "+test=commit,commit_reset",
    "+test=histogram",
    "+test=snapshot",
    "+test=saturation",

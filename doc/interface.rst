@@ -396,11 +396,11 @@ Delay line. The memory is never read and written at one address in one cycle. A 
 the correlator port 9 core cycles after its AXI write handshake.
 
 Start strobe. The top issues the start strobe when every lane enabled in LANE_MASK has seen FRM and the
-partitions are out of reset, in a cycle that is a whole number of 16 cycles after the last rise of
-frm_seen on a lane that was enabled when it rose. A start that waits for a LANE_MASK write therefore
-finds the write pointers where the round trip after an FRM finds them, and the latency is the
-calibrated one. With LANE_MASK = 0 the strobe waits for no lane: it keeps the phase of the last rise of
-any lane's frm_seen, and goes out as soon as the partitions are out of reset when no lane has seen FRM.
+partitions are out of reset, in a cycle that is a whole number of 16 cycles after the last rise of any
+lane's frm_seen, enabled or masked. A start that waits for a LANE_MASK write therefore finds the write
+pointers where the round trip after an FRM finds them, and the latency is the calibrated one. With
+LANE_MASK = 0 the strobe waits for no lane's FRM, and when no lane has seen FRM it goes out as soon as the
+partitions are out of reset.
 
 Template. A tap write during an autocorrelation computation restarts it. A commit and a tap write in the
 same cycle: the commit sees the shadow template and ``tmpl_ready`` as they were before the write.

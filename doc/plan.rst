@@ -149,10 +149,10 @@ read, so K = 9 - 4 for a target occupancy of 4. The bench prints the occupancy o
 
 The strobe must keep that phase when it is released late, by a LANE_MASK write or by the end of a
 partition reset. The top's start register therefore waits for the partitions to leave reset
-(``core_ready``) and for a cycle that is a whole number of 16 cycles after the last rise of an enabled
-lane's ``frm_seen``. A 4-bit counter, cleared by each such rise one band stage early, marks those cycles.
-The lanes are frequency-locked and frame on the same sample, so every lane's pointers are then where the
-round trip finds them.
+(``core_ready``) and for a cycle that is a whole number of 16 cycles after the last rise of any lane's
+``frm_seen``, masked or not. A 4-bit counter, cleared by each rise one band stage early, marks those
+cycles. The lanes are frequency-locked and frame on the same sample, so every lane's pointers are then
+where the round trip finds them.
 
 A resynchronizer can resolve the pointer one core cycle later after one reset than after another. The
 whole block then reads one word later and its latency grows by one cycle. ``occ_min`` and ``occ_max``

@@ -3,7 +3,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # PLATFORM AND SOURCES
 export PLATFORM = ihp-sg13g2
 export RTL_DIR ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+include $(PROJECT_ROOT)/flow/rtl_files.mk
+export VERILOG_FILES = $(call rtl_files,$(DESIGN_NAME))
 export NUM_CORES ?= 4
 
 # MEMORIES
@@ -11,8 +12,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
-# Synthesis knows every memory of the design at both levels, since the sources of
-# the other level's wrappers are read too.
+# Synthesis knows every memory of the design at both levels, since the top reads the
+# partition's wrappers too.
 ALL_SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_256x16_c2_bm_bist
 export ADDITIONAL_LIBS += $(foreach m,$(ALL_SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)

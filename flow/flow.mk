@@ -8,6 +8,7 @@ RTL_DIR ?= $(CURDIR)/rtl
 NUM_CORES ?= 4
 export RTL_DIR NUM_CORES
 LEVELS = pfe_channel achernar_pfe
+include flow/rtl_files.mk
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)
@@ -30,7 +31,7 @@ define level_rules
 # SYNTHESIS
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
 $(FLOW_BUILD)/$(1)/synth.hash: FORCE
-	@$(stamp) $$@ $$(sort $$(wildcard $$(RTL_DIR)/*.sv)) flow/scripts/synth.tcl \
+	@$(stamp) $$@ $$(call rtl_files,$(1)) flow/rtl_files.mk flow/scripts/synth.tcl \
 	  flow/scripts/abc_delay.script flow/common.mk flow/$(1)/config.mk $$(SYNTH_INPUTS_$(1))
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	rm -rf $(call results,$(1))/1_* $(FLOW_BUILD)/$(1)/*/ihp-sg13g2/$(1)/base/1_*

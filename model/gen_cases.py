@@ -16,7 +16,7 @@ import pfe_model as model  # noqa: E402
 MARGIN = 12                # stream words after the last expected word, covers both look-aheads at 10 taps
 TAIL = 64                  # flat pedestal at the end of every lane file
 CASE_NAMES = ("workload", "reset_core", "reset_axi", "reset_min", "lanes", "frm", "delay", "commit",
-              "histogram", "snapshot", "saturation", "regs")
+              "histogram", "snapshot", "saturation", "regs", "mask_start")
 
 
 # RANDOM SOURCE
@@ -164,11 +164,12 @@ def traffic_lanes(seed, taps, n_words, spacing=12.0, frm_first=64):
 
 class Case:
     def __init__(self, name, n_words, frm_first, frm_period, lanes, config, trim=0, n_cand=1,
-                 n_expect=None):
+                 n_expect=None, cand_first=None):
         self.name = name
         self.n_words = n_words
         self.frm_first = frm_first
         self.frm_period = frm_period
+        self.cand_first = frm_first if cand_first is None else cand_first
         self.lanes = [add_frm(words, frm_first, frm_period) for words in lanes]
         self.config = config
         self.trim = trim
@@ -178,7 +179,7 @@ class Case:
         self.files = {}
 
     def candidates(self):
-        return [self.frm_first + i * self.frm_period for i in range(self.n_cand)]
+        return [self.cand_first + i * self.frm_period for i in range(self.n_cand)]
 
     def stream_length(self, frm):
         return self.n_words - (frm + model.K + self.trim)
@@ -291,6 +292,19 @@ def case_frm(taps):
     case = Case("frm", n_words, 64, 16, traffic_lanes(6, taps, n_words), config, n_cand=16,
                 n_expect=640)
     case.finish(taps)
+    expect_streams(case)
+    return case, {}
+
+
+# A start released late by a LANE_MASK write keeps the phase of the FRM, so with FRM every 16 words
+# it reads from a later FRM word. The candidates cover the words that the bench's release times reach.
+def case_mask_start(taps):
+    n_words = 3296
+    config = per_channel_config(traffic_channels(taps)) + commit_write()
+    case = Case("mask_start", n_words, 64, 16, traffic_lanes(11, taps, n_words), config, n_cand=6,
+                n_expect=320, cand_first=2816)
+    case.finish(taps)
+    case.extra_meta.append(("cand_first", case.cand_first))
     expect_streams(case)
     return case, {}
 
@@ -487,6 +501,7 @@ BUILDERS = {
     "snapshot": case_snapshot,
     "saturation": case_saturation,
     "regs": case_regs,
+    "mask_start": case_mask_start,
 }
 
 

@@ -407,16 +407,14 @@ module achernar_pfe (
   //
   // The strobe waits for three things: every enabled lane's frm_seen, the partitions out of
   // reset (core_ready), and the pointer phase of the ordinary round trip. The lanes are
-  // frequency-locked and frame on multiples of 16 words, so a cycle a whole number of 16-cycle
-  // periods after the last rise of an enabled lane's frm_seen has the write pointers where
-  // the round trip finds them, and the partitions start at the calibrated occupancy however
-  // late a LANE_MASK write releases the strobe. With no lane enabled every lane's rise counts,
-  // and before any rise the strobe goes out at once.
+  // frequency-locked and frame on the same sample, so in a cycle a whole number of 16 cycles
+  // after the last rise of any lane's frm_seen, masked or not, the write pointers are where the
+  // round trip finds them, and the partitions start at the calibrated occupancy however late a
+  // LANE_MASK write releases the strobe. Before any rise the strobe goes out at once.
   logic [3:0] seen_stage1;
   logic [3:0] seen_stage2;
   logic [3:0] mask_stage1;
   logic [3:0] mask_stage2;
-  logic [3:0] phase_lanes;
   logic       phase_rise;
   logic [3:0] phase_count;
   logic       phase_aligned;
@@ -437,9 +435,8 @@ module achernar_pfe (
   // PHASE OF THE LAST RISE
   // phase_rise sees a rise one stage early, so phase_count is 0 in the cycle in which the rise
   // reaches seen_stage2, and again every 16 cycles after it.
-  assign phase_lanes = (mask_stage2 == 4'd0) ? 4'hF : mask_stage2;
-  assign phase_rise = |(seen_stage1 & ~seen_stage2 & phase_lanes);
-  assign phase_aligned = (phase_count == 4'd0) || !(|(seen_stage2 & phase_lanes));
+  assign phase_rise = |(seen_stage1 & ~seen_stage2);
+  assign phase_aligned = (phase_count == 4'd0) || !(|seen_stage2);
   assign start_due = all_seen && phase_aligned && core_ready && !started;
 
   always_ff @(posedge core_clk or negedge top_rst_n) begin

@@ -162,7 +162,8 @@ module achernar_pfe_tb;
   bit  lane_junk = 0;                            // data and FRM inverted outside the valid window
   bit  lane_pattern = 0;                         // pulse pattern of the pile-up run instead of the case
   bit  frm_override = 0;                         // FRM words of the frm run instead of the case's
-  int  lane_c0 = -1;                             // core cycle that captures word 0
+  int  lane_c0 = -1;                             // core cycle that captures word lane_from
+  int  lane_from = 0;                            // first word driven after lanes_start
   int  lane_extra_frm [4] = '{-1, -1, -1, -1};   // word with an FRM out of place
   int  lane_burst [4] = '{0, 0, 0, 0};           // core periods with two lclk pulses each
   int  lane_gap [4] = '{0, 0, 0, 0};             // core periods with lclk held low
@@ -271,7 +272,7 @@ module achernar_pfe_tb;
       lane_frm[n] = 0;
       return;
     end
-    w = c - lane_c0 - lane_skew[n];
+    w = c - lane_c0 - lane_skew[n] + lane_from;
     if (w < 0) begin
       lane_data[n] = '0;
       lane_frm[n] = 0;
@@ -344,6 +345,7 @@ module achernar_pfe_tb;
   task automatic lanes_start();
     @(negedge core_clk);
     lane_c0 = cyc + 2;
+    lane_from = 0;
     for (int n = 0; n < 4; n++) begin
       for (int w = 0; w < n_words; w++) cap_cyc[n*MAX_WORDS + w] = -1;
     end
@@ -352,6 +354,12 @@ module achernar_pfe_tb;
   task automatic lanes_idle();
     @(negedge core_clk);
     lane_c0 = -1;
+  endtask
+
+  // As lanes_start, but the lanes begin at word from and never send the earlier words
+  task automatic lanes_start_from(input int from);
+    lanes_start();
+    lane_from = from;
   endtask
 
   // CORRELATOR PORT RECORD AND RESET CHECKS
@@ -416,7 +424,7 @@ module achernar_pfe_tb;
       if (s_axi_awready != s_axi_wready)
         fail("AWREADY and WREADY not together");
       if (core_low_cycles > 6 && s_axi_awvalid && s_axi_awready &&
-          s_axi_awaddr >= 16'h1000 && s_axi_awaddr < 16'h6000)
+          ((s_axi_awaddr >= 16'h1000 && s_axi_awaddr < 16'h6000) || s_axi_awaddr[15:2] == A_COMMIT[15:2]))
         fail($sformatf("write to %h accepted during the core reset", s_axi_awaddr));
       if (core_low_cycles > 6 && s_axi_arvalid && s_axi_arready &&
           s_axi_araddr >= 16'h1000 && s_axi_araddr < 16'h6000)
@@ -766,7 +774,7 @@ module achernar_pfe_tb;
 
     // estimate streams, one per FRM word the lanes can lock to
     n_cand = 0;
-    for (int f = frm_first; f < n_words && n_cand < MAX_CAND; f += frm_period) begin
+    for (int f = meta.exists("cand_first") ? meta["cand_first"] : frm_first; f < n_words && n_cand < MAX_CAND; f += frm_period) begin
       path = $sformatf("%s/expect0_f%0d.hex", case_dir, f);
       fd = open_read(path);
       if (fd == 0) continue;
@@ -970,6 +978,7 @@ module achernar_pfe_tb;
     int checked;
     int o0;
     int w0;
+    int first;
     if (c_hi > cyc) c_hi = cyc;
     for (int ch = 0; ch < 4; ch++) begin
       if (!check_chans[ch]) continue;
@@ -1012,13 +1021,15 @@ module achernar_pfe_tb;
                      what, ch, checked, rec_f[ch], best_o0, rec_lat[ch]));
     end
     if (errors != 0) fail($sformatf("%s: estimates differ from the model", what));
-    for (int ch = 1; ch < 4; ch++) begin
+    first = -1;
+    for (int ch = 0; ch < 4; ch++) begin
       if (!check_chans[ch]) continue;
-      if (rec_o0[ch] != rec_o0[0] || rec_f[ch] != rec_f[0])
-        fail($sformatf("%s: channel %0d starts at cycle %0d from FRM word %0d, channel 0 at %0d from %0d",
-                       what, ch, rec_o0[ch], rec_f[ch], rec_o0[0], rec_f[0]));
-      if (need_equal && rec_lat[ch] != rec_lat[0])
-        fail($sformatf("%s: latency %0d on channel %0d, %0d on channel 0", what, rec_lat[ch], ch, rec_lat[0]));
+      if (first < 0) first = ch;
+      if (rec_o0[ch] != rec_o0[first] || rec_f[ch] != rec_f[first])
+        fail($sformatf("%s: channel %0d starts at cycle %0d from FRM word %0d, channel %0d at %0d from %0d",
+                       what, ch, rec_o0[ch], rec_f[ch], first, rec_o0[first], rec_f[first]));
+      if (need_equal && rec_lat[ch] != rec_lat[first])
+        fail($sformatf("%s: latency %0d on channel %0d, %0d on channel %0d", what, rec_lat[ch], ch, rec_lat[first], first));
     end
   endtask
 
@@ -2652,97 +2663,455 @@ module achernar_pfe_tb;
     lane_pattern = 0;
   endtask
 
-  // One process per run, so that no generated function holds every test
-  bit tests_go = 0;
-  bit tests_done = 0;
-  initial begin
-    wait (tests_go);
-    if (test_name == "workload") begin
-      test_workload();
-      tests_done = 1;
+  // BENCH STATE BETWEEN TESTS
+  // A run can hold several tests, so each of the following starts from the lane settings of time 0.
+  task automatic bench_defaults();
+    wait (!axi_busy);
+    lanes_stop();
+    lane_phase = '{1.1, 2.9, 4.6, 6.2};
+    lane_duty = '{0.50, 0.50, 0.50, 0.50};
+    lane_skew = '{0, 0, 0, 0};
+    lane_frm_off = '{0, 0, 0, 0};
+    lane_extra_frm = '{-1, -1, -1, -1};
+    lane_burst = '{0, 0, 0, 0};
+    lane_gap = '{0, 0, 0, 0};
+    lane_random = 0;
+    lane_junk = 0;
+    lane_pattern = 0;
+    frm_override = 0;
+    check_chans = 4'hF;
+    b_delay = 0;
+    scan_mode = 0;
+    lanes_idle();
+  endtask
+
+  // START RELEASED BY A LANE_MASK WRITE
+  // Lane 0 never frames. Its missing FRM is flagged, and software then masks it, long after the
+  // other lanes framed and at a different point of their 16-word cycle in each setting. The stream
+  // must come with the latency of a start that follows the FRM itself at the same lane phases.
+  task automatic test_mask_start();
+    real phases [2][4] = '{'{0.9, 2.6, 4.4, 6.1}, '{5.6, 0.7, 3.2, 1.5}};
+    int  offsets [2][2] = '{'{0, 7}, '{3, 12}};
+    int  lat_ref [4];
+    int  lat_max;
+    int  c_lo;
+    int  write_at;
+    int  setting;
+    logic [31:0] data;
+    load_case("mask_start");
+    lane_frm_off[0] = 1;
+    check_chans = 4'hE;
+    lanes_clocks_on();
+    lanes_idle();
+    full_reset(20, 10);
+    for (int p = 0; p < 2; p++) begin
+      lanes_setting(phases[p][0], phases[p][1], phases[p][2], phases[p][3], 0.5);
+
+      // ordinary start, lane 0 masked before the lanes frame
+      wr(A_LANE_MASK, 32'hE);
+      restart_core(16);
+      c_lo = cyc;
+      lanes_start_from(meta_get("cand_first") + 8);
+      while (cyc < lane_c0 + 16 + K_START + 400) wait_cycles(1);
+      check_stream(c_lo, cyc, $sformatf("phases %0d, start after FRM", p), meta_trim, 1);
+      for (int ch = 1; ch < 4; ch++) lat_ref[ch] = rec_lat[ch];
+
+      // start released by the mask write
+      for (int w = 0; w < 2; w++) begin
+        setting = 2 * p + w;
+        wr(A_LANE_MASK, 32'hF);
+        restart_core(16);
+        lanes_start();
+        lane_c0 = released_at + 1500 - frm_first;
+        while (cyc < released_at + 4200) wait_cycles(1);
+        expect_rd(A_SYNC_STATUS, 32'h10E, "SYNC_STATUS with lane 0 silent");
+        while (cyc < released_at + 4283 + offsets[p][w]) wait_cycles(1);
+        c_lo = cyc;
+        wr(A_LANE_MASK, 32'hE);
+        write_at = last_aw_cyc - released_at;
+        while (cyc < c_lo + 400) wait_cycles(1);
+        rd(A_SYNC_STATUS, data);
+        if (!data[4]) fail($sformatf("setting %0d: not started after LANE_MASK 0xE (SYNC_STATUS %h)", setting, data));
+        check_stream(c_lo, cyc, $sformatf("setting %0d, start by LANE_MASK at cycle %0d", setting, write_at), meta_trim, 1);
+        check_lane_flags($sformatf("setting %0d", setting), 4'hE);
+        lat_max = max_latency();
+        for (int ch = 1; ch < 4; ch++) begin
+          if (rec_lat[ch] != lat_ref[ch] && rec_lat[ch] != lat_ref[ch] + 1)
+            fail($sformatf("setting %0d: latency %0d on channel %0d after a LANE_MASK write, %0d after the FRM",
+                           setting, rec_lat[ch], ch, lat_ref[ch]));
+        end
+        note($sformatf("setting %0d: LANE_MASK written %0d cycles after the release, latency %0d, %0d after the FRM",
+                       setting, write_at, lat_max, lat_ref[1]));
+        if (lat_max > 36) fail($sformatf("setting %0d: latency %0d exceeds 36 cycles", setting, lat_max));
+      end
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      tests_done = 1;
+    lane_frm_off[0] = 0;
+    check_chans = 4'hF;
+  endtask
+
+  // START PHASE AT THE PARTITION
+  // A masked lane may frame on any word. Lane 3 is masked and runs 0 to 15 words ahead of the
+  // others, so its partition takes the start strobe at every point of its 16-word cycle. The start
+  // occupancy must step with the lead, and the flags must mark the two starts that read wrong
+  // words: 0 underflows and 15 has already overrun.
+  task automatic test_start_phase();
+    logic [31:0] data;
+    int          occ_start [16];
+    bit          seen_empty;
+    bit          seen_full;
+    load_case("frm");
+    lanes_clocks_on();
+    lanes_idle();
+    full_reset(20, 10);
+    wr(A_LANE_MASK, 32'h7);
+    seen_empty = 0;
+    seen_full = 0;
+    for (int lead = 0; lead < 16; lead++) begin
+      lanes_idle();
+      lane_skew[3] = -lead;
+      core_pulse(16);
+      wait_cycles(4);
+      lanes_start();
+      while (cyc < lane_c0 + frm_first + 80) wait_cycles(1);
+      check_lane_flags($sformatf("lane 3 %0d words ahead", lead), 4'h7);
+      rd(ch_addr(3, C_LANE_STATUS), data);
+      note($sformatf("lane 3 %0d words ahead: occ_min %0d occ_max %0d overflow %0d underflow %0d",
+                     lead, data[12:8], data[20:16], data[0], data[1]));
+      if (!data[3] || !data[4]) fail($sformatf("lane 3 %0d words ahead: not started (LANE_STATUS %h)", lead, data));
+      if (data[2]) fail($sformatf("lane 3 %0d words ahead: slip flag set", lead));
+      if (data[0] != (data[20:16] >= 15))
+        fail($sformatf("lane 3 %0d words ahead: overflow flag %0d with occupancy up to %0d", lead, data[0], data[20:16]));
+      if (data[1] != (data[12:8] == 0))
+        fail($sformatf("lane 3 %0d words ahead: underflow flag %0d with occupancy down to %0d", lead, data[1], data[12:8]));
+      occ_start[lead] = data[12:8];
+      if (occ_start[lead] != (occ_start[0] + lead) % 16)
+        fail($sformatf("lane 3 %0d words ahead starts at occupancy %0d, %0d when level", lead, occ_start[lead], occ_start[0]));
+      if (data[12:8] == 0) seen_empty = 1;
+      if (data[12:8] == 15 && data[20:16] == 15) seen_full = 1;
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "reset_axi") begin
-      test_reset_axi();
-      tests_done = 1;
+    if (occ_start[0] < 1 || occ_start[0] > 14) fail($sformatf("level lanes start lane 3 at occupancy %0d", occ_start[0]));
+    if (!seen_empty || !seen_full) fail("no lead gave a start at occupancy 0 and at 15");
+    lane_skew[3] = 0;
+  endtask
+
+  // LANE_MASK 0 THROUGH A CORE RESET
+  // No lane is waited for, so the start goes out as the partitions leave reset, before the next
+  // FRM, and every channel then processes what its lane delivers.
+  task automatic test_mask_zero_reset();
+    logic [31:0] data;
+    int          rel;
+    int          count;
+    int          frm_next;
+    load_case("reset_core");
+    lanes_clocks_on();
+    bring_up(0);
+    while (cyc < lane_c0 + frm_first + K_START + 200) wait_cycles(1);
+    wr(A_LANE_MASK, 32'h0);
+    core_pulse(16);
+    rel = cyc;
+    wait_cycles(4);
+    configure(0);
+    frm_next = frm_first + frm_period;
+    if (cyc > lane_c0 + frm_next - 20) fail("configuration not finished before the next FRM");
+
+    // started before any FRM
+    expect_rd(A_SYNC_STATUS, 32'h10, "SYNC_STATUS with LANE_MASK 0 after a core reset");
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_LANE_STATUS), data);
+      if (data[4:3] != 2'b10) fail($sformatf("LANE_STATUS %h of lane %0d before the next FRM, expected started", data, ch));
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "reset_min") begin
-      test_reset_min();
-      tests_done = 1;
+
+    // estimates once the pulses after the next FRM arrive
+    while (cyc < lane_c0 + frm_next + K_START + 400) wait_cycles(1);
+    expect_rd(A_SYNC_STATUS, 32'h1F, "SYNC_STATUS with LANE_MASK 0 after the FRM");
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_LANE_STATUS), data);
+      if (data[4:3] != 2'b11) fail($sformatf("LANE_STATUS %h of lane %0d after the FRM", data, ch));
+      count = 0;
+      for (int c = rel; c < cyc; c++) if (rec[ch*MAX_CYCLES + c] != 0) count++;
+      note($sformatf("LANE_MASK 0: channel %0d shows %0d estimate words after the core reset", ch, count));
+      if (count < 16) fail($sformatf("channel %0d shows %0d estimate words with LANE_MASK 0", ch, count));
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "lanes") begin
-      test_lanes();
-      tests_done = 1;
+    print_lane_status("LANE_MASK 0");
+  endtask
+
+  // COMMIT DURING A CORE RESET
+  // The write waits for the partitions, as a channel write does, and then commits exactly once on
+  // every channel, whether it came in mid-reset or just before the release.
+  task automatic commit_over_reset(input int lead, input int accept_ref, input string what);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          rel;
+    int          valid_at;
+    wait_cycles(1);
+    #(1.7);
+    core_rst_n = 0;
+    wait_cycles(16 - lead);
+    done = 0;
+    fork
+      axi_write_full(A_COMMIT, 32'h1, 4'hF, 0, resp, done);
+    join_none
+
+    // VALID rises between core edges, so the next edge is the first to see it
+    wait (s_axi_awvalid);
+    valid_at = cyc + 1;
+    while (cyc < valid_at + lead - 1 || core_low_cycles < 16) wait_cycles(1);
+    if (done) fail($sformatf("%s: COMMIT answered during the core reset", what));
+    #(2.1);
+    core_rst_n = 1;
+    rel = cyc;
+    wait (done);
+    if (resp != OKAY) fail($sformatf("%s: COMMIT held over the core reset answered %b", what, resp));
+    note($sformatf("%s: VALID at the last %0d edges before the release, accepted %0d cycles after it (a channel write %0d)",
+                   what, rel - valid_at + 1, last_aw_cyc - rel, accept_ref));
+    if (last_aw_cyc - rel < accept_ref - 1)
+      fail($sformatf("%s: COMMIT accepted %0d cycles after the release, a channel write waits %0d", what, last_aw_cyc - rel, accept_ref));
+    for (int ch = 0; ch < 4; ch++) begin
+      rd(ch_addr(ch, C_TMPL_STATUS), data);
+      if (data[2:1] != 2'b01) fail($sformatf("%s: TMPL_STATUS %h on channel %0d, expected one commit", what, data, ch));
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "frm") begin
-      test_frm();
-      tests_done = 1;
+  endtask
+
+  task automatic test_commit_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          rel;
+    int          accept_ref;
+    int          slverr;
+    int          held;
+    logic [1:0]  want;
+    lanes_clocks_on();
+    lanes_idle();
+    full_reset(20, 10);
+    wait_cycles(4);
+
+    // a channel write held over a core reset
+    wait_cycles(1);
+    #(1.7);
+    core_rst_n = 0;
+    wait_cycles(10);
+    done = 0;
+    fork
+      axi_write_full(ch_addr(1, C_HIST_ADDR), 32'h5A, 4'hF, 0, resp, done);
+    join_none
+    wait_cycles(8);
+    release_core();
+    rel = cyc;
+    wait (done);
+    if (resp != OKAY) fail("channel write held over the core reset not answered OKAY");
+    accept_ref = last_aw_cyc - rel;
+
+    // COMMIT in mid-reset and in each of the last three cycles before the release
+    commit_over_reset(10, accept_ref, "COMMIT in mid-reset");
+    expect_rd(ch_addr(2, C_PEAK_THR), 32'd200, "first read after a COMMIT held over the core reset");
+    for (int lead = 1; lead <= 3; lead++) begin
+      commit_over_reset(lead, accept_ref, $sformatf("COMMIT %0d cycles before the release", lead));
+      wr(ch_addr(0, C_HIST_ADDR), 32'(lead));
+      expect_rd(ch_addr(0, C_HIST_ADDR), 32'(lead), "channel write after a COMMIT held over the core reset");
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "delay") begin
-      test_delay();
-      tests_done = 1;
+
+    // COMMIT met by the reset assertion: performed before it and cleared, refused, or held over it
+    slverr = 0;
+    held = 0;
+    for (int k = 0; k < 10; k++) begin
+      done = 0;
+      fork
+        begin
+          wait_cycles(k);
+          axi_write_full(A_COMMIT, 32'h1, 4'hF, 0, resp, done);
+        end
+      join_none
+      wait_cycles(3);
+      core_pulse(16);
+      rel = cyc;
+      wait (done);
+      if (resp == SLVERR) slverr++;
+      if (resp == OKAY && last_aw_cyc > rel) held++;
+      want = (resp == OKAY && last_aw_cyc > rel) ? 2'b01 : 2'b00;
+      for (int ch = 0; ch < 4; ch++) begin
+        rd(ch_addr(ch, C_TMPL_STATUS), data);
+        if (data[2:1] != want)
+          fail($sformatf("TMPL_STATUS %h on channel %0d after a COMMIT answered %b %0d cycles from the release",
+                         data, ch, resp, last_aw_cyc - rel));
+      end
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "commit") begin
-      test_commit();
-      tests_done = 1;
+    note($sformatf("COMMIT met by a core reset: %0d refused with SLVERR, %0d held over it, in 10", slverr, held));
+    if (slverr == 0 || held == 0) fail("the COMMIT sweep missed the reset assertion");
+  endtask
+
+  // LANES THAT FRAMED WHILE MASKED
+  // Lane 3 is silent and alone enabled while lanes 0 to 2 frame; writing LANE_MASK 0x7 then
+  // releases the start, which must keep the latency of an ordinary start.
+  task automatic test_mask_framed();
+    real phases [2][4] = '{'{0.9, 2.6, 4.4, 6.1}, '{5.6, 0.7, 3.2, 1.5}};
+    int  offsets [2][2] = '{'{0, 7}, '{3, 12}};
+    int  lat_ref [4];
+    int  lat_max;
+    int  c_lo;
+    int  write_at;
+    int  setting;
+    logic [31:0] data;
+    load_case("mask_start");
+    lane_frm_off[3] = 1;
+    check_chans = 4'h7;
+    lanes_clocks_on();
+    lanes_idle();
+    full_reset(20, 10);
+    for (int p = 0; p < 2; p++) begin
+      lanes_setting(phases[p][0], phases[p][1], phases[p][2], phases[p][3], 0.5);
+
+      // ordinary start, lane 3 masked before the lanes frame
+      wr(A_LANE_MASK, 32'h7);
+      restart_core(16);
+      c_lo = cyc;
+      lanes_start_from(meta_get("cand_first") + 8);
+      while (cyc < lane_c0 + 16 + K_START + 400) wait_cycles(1);
+      check_stream(c_lo, cyc, $sformatf("phases %0d, start after FRM", p), meta_trim, 1);
+      for (int ch = 0; ch < 3; ch++) lat_ref[ch] = rec_lat[ch];
+
+      // lanes 0 to 2 frame while masked, then the mask write releases the start
+      for (int w = 0; w < 2; w++) begin
+        setting = 2 * p + w;
+        wr(A_LANE_MASK, 32'h8);
+        restart_core(16);
+        lanes_start();
+        lane_c0 = released_at + 1500 - frm_first + 5 * setting + 1;
+        while (cyc < released_at + 4200) wait_cycles(1);
+        while (cyc < released_at + 4283 + offsets[p][w]) wait_cycles(1);
+        c_lo = cyc;
+        wr(A_LANE_MASK, 32'h7);
+        write_at = last_aw_cyc - released_at;
+        while (cyc < c_lo + 400) wait_cycles(1);
+        rd(A_SYNC_STATUS, data);
+        if (!data[4]) fail($sformatf("setting %0d: not started after LANE_MASK 0xE (SYNC_STATUS %h)", setting, data));
+        check_stream(c_lo, cyc, $sformatf("setting %0d, start by LANE_MASK at cycle %0d", setting, write_at), meta_trim, 1);
+        lat_max = max_latency();
+        for (int ch = 0; ch < 3; ch++) begin
+          if (rec_lat[ch] != lat_ref[ch] && rec_lat[ch] != lat_ref[ch] + 1)
+            fail($sformatf("setting %0d: latency %0d on channel %0d after a LANE_MASK write, %0d after the FRM",
+                           setting, rec_lat[ch], ch, lat_ref[ch]));
+        end
+        note($sformatf("setting %0d: LANE_MASK written %0d cycles after the release, latency %0d, %0d after the FRM",
+                       setting, write_at, lat_max, lat_ref[0]));
+        if (lat_max > 36) fail($sformatf("setting %0d: latency %0d exceeds 36 cycles", setting, lat_max));
+      end
     end
+    lane_frm_off[3] = 0;
+    check_chans = 4'hF;
+  endtask
+
+  // One process per test, so that no generated function holds every test. A run takes one test or
+  // several separated by commas (+test=frm,mask_start), run in that order.
+  string test_names [17] = '{"workload", "reset_core", "reset_axi", "reset_min", "lanes", "frm", "delay", "commit",
+                             "histogram", "snapshot", "saturation", "regs", "mask_start", "start_phase",
+                             "mask_zero_reset", "commit_reset", "mask_framed"};
+  string test_list [$];
+  int    test_now = -1;                    // index in test_names of the running test
+
+  initial begin
+    wait (test_now == 0);
+    test_workload();
+    test_now = -1;
   end
   initial begin
-    wait (tests_go);
-    if (test_name == "histogram") begin
-      test_histogram();
-      tests_done = 1;
+    wait (test_now == 1);
+    test_reset_core();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 2);
+    test_reset_axi();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 3);
+    test_reset_min();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 4);
+    test_lanes();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 5);
+    test_frm();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 6);
+    test_delay();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 7);
+    test_commit();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 8);
+    test_histogram();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 9);
+    test_snapshot();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 10);
+    test_saturation();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 11);
+    test_regs();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 12);
+    bench_defaults();
+    test_mask_start();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 13);
+    bench_defaults();
+    test_start_phase();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 14);
+    bench_defaults();
+    test_mask_zero_reset();
+    test_now = -1;
+  end
+  initial begin
+    wait (test_now == 15);
+    bench_defaults();
+    test_commit_reset();
+    test_now = -1;
+  end
+
+  initial begin
+    wait (test_now == 16);
+    bench_defaults();
+    test_mask_framed();
+    test_now = -1;
+  end
+
+  function automatic void split_tests(input string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        test_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
     end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "snapshot") begin
-      test_snapshot();
-      tests_done = 1;
-    end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "saturation") begin
-      test_saturation();
-      tests_done = 1;
-    end
-  end
-  initial begin
-    wait (tests_go);
-    if (test_name == "regs") begin
-      test_regs();
-      tests_done = 1;
-    end
-  end
-  initial begin
-    wait (tests_go);
-    if (!(test_name inside {"workload", "reset_core", "reset_axi", "reset_min", "lanes", "frm", "delay", "commit", "histogram", "snapshot", "saturation", "regs"})) fail({"unknown test ", test_name});
-  end
+  endfunction
 
   // MAIN
   initial begin
@@ -2751,8 +3120,16 @@ module achernar_pfe_tb;
     drive_idle();
     wait_cycles(2);
     note($sformatf("test %s, core period %0.3f ns", test_name, period_ns));
-    tests_go = 1;
-    wait (tests_done);
+    split_tests(test_name);
+    foreach (test_list[i]) begin
+      int index;
+      index = -1;
+      foreach (test_names[n]) if (test_names[n] == test_list[i]) index = n;
+      if (index < 0) fail({"unknown test ", test_list[i]});
+      note({"start of test ", test_list[i]});
+      test_now = index;
+      wait (test_now < 0);
+    end
     if (errors != 0) fail($sformatf("%0d errors", errors));
     $display("FIGURE cycles %0d", cyc);
     $display("BENCH PASS");
