@@ -14,7 +14,7 @@ odb = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.odb"
 gds = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds"
 
 # The layout is the routed database after its scripted ECO (make eco-achernar_pfe, edits
-# in flow/achernar_pfe/eco.mk): four buffers and a diode, placed and routed incrementally. The
+# in flow/achernar_pfe/eco.mk): one buffer, placed and routed incrementally. The
 # ECO keeps the logic but for the added cells, the pins, their order, the outline and
 # the clock tree of its start, the flow's final database. Fill cells are taken out and
 # put back, so placement is not held.

@@ -7,11 +7,23 @@
 # tree step's estimate had repaired the first to +0.10 ns. Each gets a delay cell ahead
 # of its load pin; both are shift-only paths (in func the first is a lclk to core_clk
 # crossing, bounded to one period, and the second is bounded to 40 ns).
-# Under the strict antenna deck on the release 1.1 top's GDS (run r17), net13166, a
-# scan_en fanout net with two buffer inputs as its only gates (fanout13166 and
-# fanout13152, 76 um apart), read a cumulative ratio of 200.01 up to Metal4 (93.0 on
-# Metal3, 105.5 on Metal4) against 200. The kit's deck passes it, so repair_antennas
-# places nothing there. It gets a diode beside one of its two gates.
+# Under the strict antenna deck on the partition's GDS of release 1.2 (run r20), two gates
+# read over 200 that the kit's deck passes, so repair_antennas places nothing there. The
+# pile-up resolver's buffer place10677 has its net u_pileup/_11555_ reach its driver only
+# above Metal3, and read 200.1 up to Metal3 (196.7 on Metal3). The histogram memory's clock
+# input A_CLK, on the tree net that also clocks the snapshot memory, reaches its driver only
+# on Metal5, and read 213.4 up to Metal4 (189.5 on Metal4). Each gets a diode beside it.
+# Sign-off of that layout after those edits (run r20) read two misses. In func at slow, 7
+# endpoints of the pile-up resolver's term[0] accumulator missed setup by up to 0.067 ns from
+# slot_bank[1]: on their two branches an a21oi_1 (_37564_) and a nand2_1 (_37601_) each drive
+# about 69 fF at 0.9 and 0.65 ns of slew. Each gets the cell of twice the drive. In shift at
+# fast the lane chain flop write_gray[3] reached the first stage of its synchronizer 0.010 ns
+# before hold, as the slip toggle does, and gets a delay cell ahead of its load pin (in func
+# a lclk to core_clk crossing, bounded to one period).
 ECO_EDITS_pfe_channel = pin u_lane_rx/u_sync_slip/stage1*/D sg13g2_dlygate4sd3_1 \
   pin scan_port_buffer_scan_out_3/A sg13g2_dlygate4sd1_1 \
-  diode fanout13166/A
+  pin u_lane_rx/u_sync/stage1?3?*/D sg13g2_dlygate4sd1_1 \
+  diode u_pileup/place10677/A \
+  diode u_histogram/u_memory/u_macro/A_CLK \
+  size u_pileup/_37564_ sg13g2_a21oi_2 \
+  size u_pileup/_37601_ sg13g2_nand2_2

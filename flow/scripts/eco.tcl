@@ -9,6 +9,9 @@
 #                           that PATTERN matches, on its net; for a gate that the kit's
 #                           deck passes and the strict deck does not, as the diode
 #                           that repair_antennas would not place
+#   size PATTERN CELL       the one instance that PATTERN matches becomes CELL, a cell of
+#                           the same function and pins with more drive; it may move in
+#                           legalization, and its nets are routed again
 # New cells stand beside the pin, the driver or the group's centre. The cells already
 # placed are locked while the new ones are legalized; fill cells are taken out first
 # and put back after. The nets that the edits cut lose their wires, and only those are
@@ -154,6 +157,23 @@ while {[llength $edits]} {
       lappend touched $net
       puts "ECO: diode beside [get_full_name $pin], net [$net getName]"
       incr count
+    }
+    size {
+      lassign $edits kind pattern cell
+      set edits [lrange $edits 3 end]
+      set cells [get_cells -hierarchical $pattern]
+      if {[llength $cells] != 1} { error "eco: $pattern matches [llength $cells] instances, not one" }
+      set inst [sta::sta_to_db_inst [lindex $cells 0]]
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} { error "eco: no cell $cell" }
+      set old_master [[$inst getMaster] getName]
+      if {![$inst swapMaster $master]} { error "eco: $cell cannot replace $old_master at [$inst getName]" }
+      $inst setPlacementStatus PLACED
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+      }
+      puts "ECO: [$inst getName] from $old_master to $cell"
     }
     default { error "eco: unknown edit kind '$kind'" }
   }
