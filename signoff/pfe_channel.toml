@@ -9,11 +9,11 @@ odb = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.odb"
 gds = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds"
 
 # The layout is the routed database after its scripted ECO (make eco-pfe_channel, edits
-# in flow/pfe_channel/eco.mk): three delay cells ahead of three load pins, two diodes and
-# two gates of twice the drive, placed and routed incrementally. The ECO keeps the logic
-# but for the added cells, the pins, their order, the outline and the clock tree of its
-# start, the flow's final database. Fill cells are taken out and put back, so placement is
-# not held.
+# in flow/pfe_channel/eco.mk): three delay cells ahead of three load pins, two diodes,
+# three gates of more drive and a buffer behind a fourth, placed and routed incrementally.
+# The ECO keeps the logic but for the added cells, the pins, their order, the outline and
+# the clock tree of its start, the flow's final database. Fill cells are taken out and put
+# back, so placement is not held.
 [frozen]
 start = "build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_0_start.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]

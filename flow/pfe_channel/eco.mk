@@ -19,11 +19,17 @@
 # about 69 fF at 0.9 and 0.65 ns of slew. Each gets the cell of twice the drive. In shift at
 # fast the lane chain flop write_gray[3] reached the first stage of its synchronizer 0.010 ns
 # before hold, as the slip toggle does, and gets a delay cell ahead of its load pin (in func
-# a lclk to core_clk crossing, bounded to one period).
+# a lclk to core_clk crossing, bounded to one period). Sign-off after that round still read
+# two setup misses at slow, by 0.009 ns at term[0][44] through a third branch, where the
+# buffer place10780 (buf_1) drives 75 fF, and by 0.003 ns in the matched filter, where the
+# nand3_1 _08867_ drives 53 fF at 0.74 ns of slew. The buffer becomes a buf_4, and the
+# nand3, which has no stronger size, gets a buf_4 behind it.
 ECO_EDITS_pfe_channel = pin u_lane_rx/u_sync_slip/stage1*/D sg13g2_dlygate4sd3_1 \
   pin scan_port_buffer_scan_out_3/A sg13g2_dlygate4sd1_1 \
   pin u_lane_rx/u_sync/stage1?3?*/D sg13g2_dlygate4sd1_1 \
   diode u_pileup/place10677/A \
   diode u_histogram/u_memory/u_macro/A_CLK \
   size u_pileup/_37564_ sg13g2_a21oi_2 \
-  size u_pileup/_37601_ sg13g2_nand2_2
+  size u_pileup/_37601_ sg13g2_nand2_2 \
+  size u_pileup/place10780 sg13g2_buf_4 \
+  driver u_matched_filter/_08867_/Y sg13g2_buf_4
