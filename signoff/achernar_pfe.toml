@@ -14,13 +14,15 @@ odb = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.odb"
 gds = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds"
 
 # The layout is the routed database after its scripted ECO (make eco-achernar_pfe, edits
-# in flow/achernar_pfe/eco.mk): one buffer, placed and routed incrementally. The
+# in flow/achernar_pfe/eco.mk): four buffers, placed and routed incrementally. The
 # ECO keeps the logic but for the added cells, the pins, their order, the outline and
 # the clock tree of its start, the flow's final database. Fill cells are taken out and
 # put back, so placement is not held.
 [frozen]
 start = "build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_0_start.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+except = ["g_bus[1].u_reg_pipe.u_payload_gate.*", "g_bus[3].u_reg_pipe.u_payload_gate.*"]
+reason = "The ECO puts buffers ahead of the clock pins of register bus stages 1 and 3's payload gates, so that their flops land within the flat core_clk skew target; the rest of the tree is kept."
 
 # MODES
 [[mode]]
