@@ -24,8 +24,10 @@ covers it. Bench runs are those of the top-level testbench.
      - high
      - The write side discards words until FRM and writes it at address 0. The start strobe loads every
        read pointer with one constant K, so the round trip's words are skipped. 16 entries, lane mask,
-       sticky overflow, underflow, slip and missing-FRM flags.
-     - ``lanes``, ``workload`` (occupancy and latency per channel), ``frm``
+       sticky overflow, underflow, slip and missing-FRM flags. A start that a LANE_MASK write releases
+       keeps the round trip's pointer phase.
+     - ``lanes``, ``workload`` (occupancy and latency per channel), ``frm``, ``mask_start``,
+       ``mask_framed``, ``start_phase``, ``mask_zero_reset``
    * - DR-2
      - The processor builds its own 70 MHz from core_clk in the opposite phase, and its inputs arrive
        after our axi_clk edge.
@@ -37,10 +39,10 @@ covers it. Bench runs are those of the top-level testbench.
      - A channel read is in the register bus when the core reset asserts and the answer never comes; a
        late answer after an AXI reset is taken for the next read.
      - high
-     - The slave sees the core reset, holds AWREADY and ARREADY low for channel addresses, answers an
-       outstanding request with SLVERR and drops an answer with nothing outstanding. The core side
-       takes a request only after two cycles of valid.
-     - ``reset_core``, ``reset_axi``, ``reset_min``
+     - The slave sees the core reset, holds AWREADY and ARREADY low for channel addresses and AWREADY for
+       COMMIT, answers an outstanding request with SLVERR and drops an answer with nothing outstanding. The
+       core side takes a request only after two cycles of valid.
+     - ``reset_core``, ``reset_axi``, ``reset_min``, ``commit_reset``
    * - DR-4
      - In shift mode a zero shifted through the reset pipeline resets a partition and clears its chains.
      - medium

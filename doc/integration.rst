@@ -10,23 +10,25 @@ AXI4-Lite and scan enter on the west edge. These notes are for whoever places th
 and for the owners of the ADC bank and the correlator. What the ports and registers do is in the
 Achernar-PFE interface, and the function in the Achernar-PFE specification.
 
-Every figure in these notes comes from run r19, the release run of release 1.1 (a clean build of
-commit c16a05e, whose flow is commit 536870f's; RTL of commit 6be8b02). Both levels pass sign-off
-on those layouts (``signoff run`` prints SIGNOFF PASS at the partition and at the top, and again
-with ``--release``). Timing is taken on extracted parasitics with 5% derates on cells and nets,
-0.21 ns setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input and 10 fF on
-every output, as the hand-off constraints set them. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C). Figures called flat are taken by the project's own checks across both levels at once, on the
-netlists and parasitics that sign-off wrote, each partition copy with its own parasitics.
+Every figure in these notes comes from run r20, that of release 1.2 (both levels built from the RTL
+of commit 937cd7b, each mended by its scripted ECO; see the release notes for the commits of the
+run). Both levels pass sign-off on those layouts (``signoff run`` prints SIGNOFF PASS at the partition
+and at the top, and again with ``--release``). Timing is taken on extracted parasitics with 5% derates
+on cells and nets, 0.21 ns setup and 0.05 ns hold uncertainty, a ``sg13g2_buf_4`` driving every input
+and 10 fF on every output, as the hand-off constraints set them. The corners are slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Figures called flat are taken by the project's own
+checks across both levels at once, on the netlists and parasitics that sign-off wrote, each partition
+copy with its own parasitics.
 
-Release 1.1 is release 1.0 with spare cells for a later metal-only fix, added by the flow after global
-placement: 33 groups of 14 cells in the partition (462 cells in each copy) and 14 groups in the top's
-band (196 cells). Every spare input is tied and every output is open, so no spare is on a port, and
-the spare flops' clocks are tied low, off every clock tree. The RTL, the pins, the LEF views (outline,
-pin order and obstructions) and the budgets of the hand-off constraints are those of release 1.0, though
-the generated constraint files name other representative register pins. The layouts were built again,
-so the Liberty views' timing and the figures below changed. The spares' names and their use in an ECO
-are in the Achernar-PFE specification, section Spare cells.
+Release 1.2 mends how the start strobe and the COMMIT strobe reach the partitions (Lane alignment and
+Resets below). Both levels were built again, so the Liberty views' timing and the figures below
+changed; the pins, the LEF views (outline, pin order and obstructions) and the budgets of the hand-off
+constraints are those of release 1.1, though the generated constraint files name other
+representative register pins. Both levels carry spare cells for a later metal-only fix, added by the
+flow after global placement: 33 groups of 14 cells in the partition (462 cells in each copy) and 14
+groups in the top's band (196 cells). Every spare input is tied and every output is open, so no spare
+is on a port, and the spare flops' clocks are tied low, off every clock tree. The spares' names and
+their use in an ECO are in the Achernar-PFE specification, section Spare cells.
 
 Block
 =====
@@ -51,9 +53,9 @@ Block
    * - delay lines
      - in the band, each 100.32 um east of its partition's west edge
    * - placed cells
-     - 15,384 in the top and 42,796 in each partition, spare cells included
+     - 15,369 in the top and 42,552 in each partition, spare cells included
    * - partition utilization (cells and macros over the core)
-     - 52.3%
+     - 52.1%
    * - signal routing
      - Metal2 to Metal5 in the partitions, up to TopMetal1 in the top
 
@@ -102,21 +104,21 @@ constraints put on each input.
 
 ``make check-views`` reads each Liberty view back in the standalone timer, with the block alone on
 ports of the same names, and compares 433 figures (the AXI4-Lite slacks with zero budgets and the
-latency of ``axi_clk_out``) with those of the full layout. Both pass: the largest difference is 2.1 ps
-at slow and 0.9 ps at fast, against 5 ps allowed. The full layout removes clock reconvergence
+latency of ``axi_clk_out``) with those of the full layout. Both pass: the largest difference is 1.8 ps
+at slow and 0.7 ps at fast, against 5 ps allowed. The full layout removes clock reconvergence
 pessimism between ``axi_clk_out`` and the AXI4-Lite registers, which share the clock path from
 ``core_clk`` through the divider, and a view cannot carry that credit. The inputs' setup reference
-figures are therefore taken without it, and the views are pessimistic there by up to 5.3 ps at slow
-and 2.5 ps at fast. ``axi_clk_out`` is written as an inout, so that the timer keeps the
+figures are therefore taken without it, and the views are pessimistic there by up to 4.1 ps at slow
+and 2.1 ps at fast. ``axi_clk_out`` is written as an inout, so that the timer keeps the
 AXI4-Lite arcs related to it, with no pin capacitance of its own.
 
 Sign-off ran the kit's 590 DRC rules with no marker at either level, and LVS is clean at both. It did
 not run the kit's extra rules or check density. The kit's antenna rules pass at both levels, though
 at the top they cannot judge the nets into the partitions' inputs, since the partition's LEF gives no
 gate area. A stricter antenna deck of the project (ratio at most 200, ``make check-antenna-strict``)
-passes on the top's GDS with no marker. On run r17's layouts it found two gates over the limit, delay
-line 3's memory input ``A_DIN[7]`` (215.0) and the partition's scan_en fanout net ``net13166``
-(200.01); each now has a diode beside it, placed by the ECO.
+passes on the top's GDS with no marker. On the partition's GDS before its ECO it found two gates over
+the limit, the pile-up buffer ``place10677`` (200.1) and the histogram memory's clock input ``A_CLK``
+(213.4); each now has a diode beside it, placed by the ECO.
 
 Power
 =====
@@ -172,19 +174,19 @@ testbench's sustained workload. The drop in the chip's own grid comes on top.
      - power at the workload
    * - ``pfe_channel``
      - 2.0%
-     - 0.0501% (0.601 mV)
-     - 0.0587% (0.704 mV)
-     - 38.83 mW
+     - 0.0713% (0.856 mV)
+     - 0.0739% (0.887 mV)
+     - 38.82 mW
    * - ``achernar_pfe``
      - 1.0%
-     - 0.0913% (1.10 mV)
-     - 0.0883% (1.06 mV)
-     - 191.9 mW, of which 165.7 mW in the macros (each partition counted with its own 38.83 mW)
+     - 0.124% (1.49 mV)
+     - 0.0878% (1.05 mV)
+     - 192.3 mW, of which 165.6 mW in the macros (each partition counted with its own 38.82 mW)
 
 Source: the sign-off runs of both levels.
 
-The top's worst drops lie in the band at core_clk buffers, at (1300.08, 1194.99) um on VDD and
-(2902.32, 1002.09) um on VSS. The activity comes from a simulation without cell delays, so glitch power
+The top's worst drops lie in the band at a core_clk buffer, at (1597.68, 1194.99) um on VDD and
+(1597.68, 1197.87) um on VSS. The activity comes from a simulation without cell delays, so glitch power
 is left out.
 
 Clocks
@@ -222,45 +224,45 @@ targets apply at the slow corner.
      - insertion fast (ns)
      - skew fast (ns)
      - target
-   * - core_clk, all 11,988 registers (flat)
-     - 5.333 (4.977 to 5.471)
-     - 0.493
-     - 2.288 (2.150 to 2.443)
-     - 0.293
+   * - core_clk, all 11,992 registers (flat)
+     - 5.308 (5.047 to 5.599)
+     - 0.553
+     - 2.274 (2.121 to 2.500)
+     - 0.379
      - mean 5.1 +/- 0.25, skew at most 0.6
-   * - core_clk, the top's 2,280 registers
-     - 5.279 (4.977 to 5.471)
-     - 0.493
-     - 2.317 (2.169 to 2.443)
-     - 0.274
+   * - core_clk, the top's 2,284 registers
+     - 5.252 (5.047 to 5.599)
+     - 0.553
+     - 2.310 (2.219 to 2.500)
+     - 0.281
      - mean 5.1 +/- 0.25
    * - core_clk, the partitions' 9,708 registers
-     - 5.346 (5.104 to 5.424)
-     - 0.320
-     - 2.281 (2.150 to 2.319)
-     - 0.169
+     - 5.322 (5.080 to 5.436)
+     - 0.357
+     - 2.265 (2.121 to 2.318)
+     - 0.196
      -
    * - axi_clk, 156 registers
-     - 5.482 (5.279 to 5.861)
-     - 0.581
-     - 2.241 (2.145 to 2.411)
-     - 0.266
+     - 5.304 (5.070 to 5.733)
+     - 0.663
+     - 2.164 (2.062 to 2.344)
+     - 0.281
      - at the core_clk mean
    * - lclkN, 354 registers of each lane
-     - 1.158 (0.943 to 1.336)
-     - 0.394
-     - 0.481 (0.386 to 0.558)
-     - 0.172
+     - 1.181 (0.956 to 1.358)
+     - 0.402
+     - 0.491 (0.393 to 0.570)
+     - 0.177
      - latest at most 2.7, skew at most 0.5
 
 Source: ``make check-integration-figures``, flat. The four lanes agree within 1 ps, and the table gives
 lane 0.
 
 The correlator's tree is balanced to 5.1 ns at the slow corner, and our core_clk mean meets it within
-the 0.25 ns tolerance, flat and over the top's own registers. The flat mean is 17 ps inside that band.
-Sign-off's port skew at the slow corner is 0.205 ns on core_clk (70 port registers) and 0.379 ns on
-axi_clk (91 port registers), against 0.5 ns, and 0.499 ns on core_clk in shift mode, against 1.2 ns.
-The worst clock slew is 93.0 ps at the typical corner, against 150 ps.
+the 0.25 ns tolerance, flat and over the top's own registers. The flat mean is 42 ps inside that band.
+Sign-off's port skew at the slow corner is 0.087 ns on core_clk (70 port registers) and 0.428 ns on
+axi_clk (91 port registers), against 0.5 ns, and 0.567 ns on core_clk in shift mode, against 1.2 ns.
+The worst clock slew is 96.0 ps at the typical corner, against 150 ps.
 
 Single clock pins inside the block arrive at:
 
@@ -271,36 +273,36 @@ Single clock pins inside the block arrive at:
      - arrival slow (ns)
      - arrival fast (ns)
    * - ``u_channel0/core_clk``
-     - 3.632
-     - 1.511
+     - 3.661
+     - 1.520
    * - ``u_channel1/core_clk``
-     - 3.677
-     - 1.517
+     - 3.700
+     - 1.524
    * - ``u_channel2/core_clk``
-     - 3.717
-     - 1.532
+     - 3.605
+     - 1.484
    * - ``u_channel3/core_clk``
-     - 3.728
-     - 1.528
+     - 3.750
+     - 1.540
    * - axi_clk divider register, clock pin
-     - 3.731
-     - 1.553
+     - 3.542
+     - 1.467
    * - ``axi_clk_out`` port
-     - 5.478
-     - 2.237
+     - 5.264
+     - 2.151
 
 Source: ``make check-integration-figures``, flat.
 
 Each partition's core_clk pin is fed ahead of the band's registers by the partition's own internal
 insertion, through a repeater chain of its own from the port with delay cells at the pin. The four pins
-lie within 0.095 ns of each other at the slow corner.
+lie within 0.145 ns of each other at the slow corner.
 
 ``axi_clk`` is a generated clock on the divider's bypass mux, and ``axi_clk_out`` a generated clock on
-the output pin. The divider register is fed from the port ahead of the core_clk leaves (1.602 ns ahead
+the output pin. The divider register is fed from the port ahead of the core_clk leaves (1.766 ns ahead
 of the flat mean at the slow corner), by the depth of the axi_clk tree behind it, so that axi_clk
-reaches its registers at the core_clk mean. At the slow corner it reaches them 0.149 ns after the flat
-mean and 0.203 ns after the top's. ``axi_clk_out`` leaves the pin 0.199 ns after the top's core_clk
-mean at the slow corner and 0.080 ns before it at the fast corner. The processor must clock
+reaches its registers at the core_clk mean. At the slow corner it reaches them 0.004 ns before the flat
+mean and 0.052 ns after the top's. ``axi_clk_out`` leaves the pin 0.012 ns after the top's core_clk
+mean at the slow corner and 0.159 ns before it at the fast corner. The processor must clock
 its AXI master from ``axi_clk_out`` itself, since the AXI4-Lite budgets count from that pin.
 
 Memory clock pins
@@ -324,30 +326,30 @@ Lead of each memory clock pin on the flat core_clk mean, slow corner (ns):
      - channel 2
      - channel 3
    * - delay line, ``A_CLK`` / ``B_CLK``
-     - 0.656 / 0.656
-     - 0.684 / 0.701
-     - 0.636 / 0.636
-     - 0.245 / 0.254
+     - 0.609 / 0.608
+     - 0.593 / 0.593
+     - 0.670 / 0.670
+     - 0.269 / 0.271
    * - histogram, ``A_CLK`` / ``B_CLK``
-     - 0.734 / 0.735
-     - 0.688 / 0.689
-     - 0.650 / 0.650
-     - 0.640 / 0.640
+     - 0.627 / 0.800
+     - 0.585 / 0.759
+     - 0.682 / 0.855
+     - 0.538 / 0.712
    * - snapshot, ``A_CLK``
-     - 0.723
-     - 0.677
-     - 0.639
-     - 0.628
+     - 0.633
+     - 0.591
+     - 0.688
+     - 0.545
 
 Source: ``make check-clock-tree``, flat.
 
-At the fast corner the leads range from 0.060 to 0.355 ns (``make check-integration-figures``). The
-delay line of channel 3 leads by only 0.245 ns, since no tree net within reach came nearer the target.
-Its read data path is the top's worst setup check at the slow corner, at +1.324 ns, and also the top's
-worst max-delay check. The worst recovery check, the core reset's release into the rate counters,
-has +1.353 ns. At the slow corner the top's worst hold path lies in the AXI4-Lite slave
-(``u_axi_regs/s_axi_rdata[10]``, +0.260 ns), and the worst into a memory is the write address of the
-delay line of channel 1 (+0.288 ns).
+At the fast corner the leads range from 0.058 to 0.420 ns (``make check-integration-figures``). The
+delay line of channel 3 leads by only 0.269 ns, since no tree net within reach came nearer the target.
+The top's worst setup check at the slow corner, at +1.130 ns, runs from the band's rate events of
+channel 3 into the rate counters, and the worst recovery check, the core reset's release into the
+rate counters, has +1.391 ns. At the slow corner the top's
+worst hold path lies between the start strobe's band register and register bus stage 1's scan input
+(+0.180 ns), and the worst into a memory is the write data of the delay line of channel 1 (+0.273 ns).
 
 Lane interface
 ==============
@@ -370,33 +372,34 @@ constraints, which already hold the margin, the same paths show 0.4 ns less.
      - setup fast (ns)
      - hold fast (ns)
    * - 0
-     - 2.279
-     - 1.714
-     - 2.192
-     - 2.027
+     - 2.280
+     - 1.719
+     - 2.199
+     - 2.019
    * - 1
-     - 2.277
-     - 1.715
-     - 2.191
-     - 2.027
+     - 2.281
+     - 1.719
+     - 2.200
+     - 2.019
    * - 2
-     - 2.279
-     - 1.715
-     - 2.192
-     - 2.027
+     - 2.281
+     - 1.719
+     - 2.200
+     - 2.019
    * - 3
-     - 2.279
-     - 1.716
-     - 2.191
-     - 2.027
+     - 2.281
+     - 1.719
+     - 2.200
+     - 2.019
    * - required
      - 0.4
      - 0.4
      - 0.4
      - 0.4
 
-Source: ``make check-lane-slack``, flat. The worst bits are ``laneN_data[13]`` for setup and
-``laneN_data[1]`` for hold on every lane, at both corners.
+Source: ``make check-lane-slack``, flat. The worst bits are ``laneN_data[11]`` for setup
+(``lane0_data[10]`` at the fast corner) and ``laneN_data[12]`` for hold on every lane, at both
+corners.
 
 The lane receiver is hardened once, so the four lanes differ only by a few ps of wire from the pins.
 The lclk insertion and skew of every lane are in the clock table above.
@@ -411,9 +414,12 @@ FRM marks the same sample on all four lanes, with the same timing as the data. I
 multiple of 16 words and at most 2,048 words. After a core reset each lane discards words until its
 first FRM and writes that word at FIFO address 0. An FRM at any other write address sets the lane's
 sticky ``slip`` flag, and an enabled lane (LANE_MASK) whose FRM has not come 4,096 cycles after the
-core reset ends is flagged in SYNC_STATUS. When every enabled lane has seen FRM, the top sends one start
-strobe with equal depth to all partitions, and every lane reads the same sample index in the same core
-cycle, so the latency is equal on all channels.
+core reset ends is flagged in SYNC_STATUS. When every enabled lane has seen FRM and the partitions are
+out of reset, the top sends one start strobe with equal depth to all partitions, in a cycle a whole
+number of 16 cycles after the last rise of any lane's ``frm_seen``. Every lane then reads the same
+sample index in the same core cycle, so the latency is equal on all channels, and a start that a
+LANE_MASK write releases (a lane whose FRM never comes, masked out) has the same latency as one that
+follows the last FRM.
 
 A pointer synchronizer can resolve one core cycle later after one reset than after another. The start
 then comes one cycle later and the latency grows by one cycle on all channels. SYNC_TRIM (global
@@ -449,25 +455,25 @@ The outputs change within this window after the rising edge of ``core_clk`` at t
      - earliest fast (ns)
      - latest fast (ns)
    * - ``corr0_est``
-     - 6.446
-     - 7.266
-     - 2.806
-     - 3.138
+     - 6.427
+     - 7.234
+     - 2.801
+     - 3.132
    * - ``corr1_est``
-     - 6.098
-     - 7.135
-     - 2.680
-     - 3.092
+     - 6.009
+     - 7.845
+     - 2.648
+     - 3.406
    * - ``corr2_est``
-     - 5.982
-     - 7.214
-     - 2.600
-     - 3.111
+     - 5.976
+     - 7.316
+     - 2.608
+     - 3.106
    * - ``corr3_est``
      - 5.778
-     - 6.780
-     - 2.519
-     - 2.963
+     - 6.799
+     - 2.504
+     - 2.953
 
 Source: ``make check-integration-figures``, flat.
 
@@ -476,7 +482,7 @@ The window is counted from the edge that launched the data. At the slow corner t
 
 The correlator needs its data 2.5 ns before the capturing edge at its flops. With its flops at a
 reference insertion T, the slack is T + 7.143 - 0.21 - 2.5 - latest for setup and earliest - T - 0.05
-for hold. The table takes T at the top's own core_clk mean (5.279 ns slow, 2.317 ns fast), from which
+for hold. The table takes T at the top's own core_clk mean (5.252 ns slow, 2.310 ns fast), from which
 sign-off counts the port budget, and at the slow corner also at 5.1 ns, where the correlator's tree is
 balanced.
 
@@ -491,44 +497,44 @@ balanced.
      - setup, T = 5.1 ns, slow
      - hold, T = 5.1 ns, slow
    * - ``corr0_est``
-     - 2.446
-     - 1.117
-     - 3.612
-     - 0.439
-     - 2.267
-     - 1.296
+     - 2.451
+     - 1.125
+     - 3.611
+     - 0.441
+     - 2.299
+     - 1.277
    * - ``corr1_est``
-     - 2.577
-     - 0.769
-     - 3.657
-     - 0.314
-     - 2.398
-     - 0.948
+     - 1.839
+     - 0.708
+     - 3.337
+     - 0.288
+     - 1.688
+     - 0.859
    * - ``corr2_est``
-     - 2.497
-     - 0.653
-     - 3.639
-     - 0.233
-     - 2.319
-     - 0.832
+     - 2.369
+     - 0.675
+     - 3.637
+     - 0.248
+     - 2.217
+     - 0.826
    * - ``corr3_est``
-     - 2.932
-     - 0.450
-     - 3.786
-     - 0.152
-     - 2.753
+     - 2.886
+     - 0.477
+     - 3.790
+     - 0.144
+     - 2.734
      - 0.628
 
 Source: ``make check-integration-figures``, flat, in ns.
 
 Our constraints widen the budget by the 0.25 ns insertion tolerance on each side (-max 2.75 ns,
 -min -0.25 ns), which these figures leave out. Every slack in the table is above 0.25 ns except the
-hold of ``corr2_est`` (0.233 ns) and ``corr3_est`` (0.152 ns) at the fast corner. Counted from the
-top's fast mean, these two ports miss the widened hold budget by 0.017 and 0.098 ns, so the
-correlator's flops must not clock more than 0.152 ns after that mean at the fast corner. Sign-off,
+hold of ``corr2_est`` (0.248 ns) and ``corr3_est`` (0.144 ns) at the fast corner. Counted from the
+top's fast mean, these two ports miss the widened hold budget by 0.002 and 0.106 ns, so the
+correlator's flops must not clock more than 0.144 ns after that mean at the fast corner. Sign-off,
 which times the port from a register at the top's mean, passes it at every corner (worst output hold
-+0.018 ns at the fast corner, on ``corr3_est[15]``). It counts from that register's early arrival with
-the 5% derate, 2.200 ns at the fast corner, where the table counts from the mean of 2.317 ns.
++0.010 ns at the fast corner, on ``corr3_est[2]``). It counts from that register's early arrival with
+the 5% derate, where the table counts from the mean of 2.310 ns.
 
 AXI4-Lite
 =========
@@ -553,17 +559,17 @@ that pin:
      - hold fast (ns)
      - worst register
    * - inputs
-     - 1.443
-     - 1.168
-     - 4.379
-     - 0.429
-     - ``u_axi_regs/request_addr[15]`` (setup), ``u_axi_regs/request_wdata[30]`` (hold)
+     - 1.359
+     - 1.081
+     - 4.353
+     - 0.415
+     - ``u_axi_regs/request_addr[4]`` (setup), ``u_axi_regs/request_addr[2]`` (hold)
    * - outputs
-     - 4.742
-     - 0.438
-     - 5.742
-     - 0.127
-     - ``u_axi_regs/s_axi_rdata[18]`` (setup), ``u_axi_regs/s_axi_bresp[1]`` (hold)
+     - 4.404
+     - 0.640
+     - 5.666
+     - 0.205
+     - ``u_axi_regs/s_axi_rresp[1]`` (setup), ``u_axi_regs/s_axi_rdata[4]`` (hold)
 
 Source: ``make check-integration-figures``, flat.
 
@@ -609,8 +615,8 @@ We ask the chip for this sequence:
 1. Start core_clk and the lane clocks.
 2. Assert both resets together for at least 16 core cycles, so the divider's phase is set.
 3. Release them in either order. The AXI slave takes its first request in the first cycle after
-   ``axi_rst_n`` is released. Channel and broadcast addresses wait (AWREADY and ARREADY low) until the
-   core domain and the partitions are out of reset.
+   ``axi_rst_n`` is released. Channel and broadcast addresses and COMMIT wait (AWREADY and ARREADY
+   low) until the core domain and the partitions are out of reset.
 4. Each lane leaves reset on its own lclk, waits for FRM, and the block starts as described under Lane
    alignment.
 
@@ -621,7 +627,7 @@ last register on its path, so the reset pins do nothing in test.
 Scan
 ====
 
-Every functional register is a scan flop on one of 20 chains, 13,561 flops in all. Each chain runs from
+Every functional register is a scan flop on one of 20 chains, 13,565 flops in all. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``. The 146 spare flops (33 in each partition and 14 in the top) are on
 no chain, since they hold no function and their clocks are tied low.
 
@@ -635,7 +641,7 @@ no chain, since they hold no function and their clocks are tied low.
    * - 0, 1, 2
      - top, core_clk domain
      - core_clk
-     - 761, 761, 759
+     - 762, 762, 761
    * - 3
      - top, axi_clk domain
      - the divider's bypass mux
@@ -691,20 +697,20 @@ timed together.
      - setup fast (ns)
      - hold fast (ns)
    * - ``pfe_channel`` sign-off
-     - +22.594
-     - +0.260
-     - +27.172
-     - +0.074
+     - +23.538
+     - +0.274
+     - +27.476
+     - +0.083
    * - ``achernar_pfe`` sign-off
-     - +15.865
-     - +0.288
-     - +23.958
-     - +0.093
+     - +17.045
+     - +0.180
+     - +24.357
+     - +0.043
    * - flat, both levels
-     - +18.663
-     - +0.258
-     - +25.532
-     - +0.074
+     - +19.859
+     - +0.180
+     - +25.894
+     - +0.043
 
 Source: the sign-off runs of both levels, and ``make check-flat-timing``.
 

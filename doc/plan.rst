@@ -1033,9 +1033,7 @@ blockages and of the other groups (2 um apart), and may lie at most 60 um from i
 As built
 --------
 
-Run r19 (the release run of 1.1, ``make check-spares`` on the final layouts after their ECOs); run
-r18 gave the same figures. Runs r16 and r17 gave them too, with 2 (partition) and 1 (top) placed
-cells fewer, the antenna diodes of the later ECOs:
+Run r20 (release 1.2, ``make check-spares`` on the final layouts after their ECOs):
 
 .. list-table::
    :header-rows: 1
@@ -1047,23 +1045,23 @@ cells fewer, the antenna diodes of the later ECOs:
      - 33
      - 14
    * - spare cells / placed cells
-     - 462 / 42,796 (1.08%)
-     - 196 / 15,384 (1.27%)
+     - 462 / 42,552 (1.09%)
+     - 196 / 15,369 (1.28%)
    * - spare area
-     - 5,807.9 um2 (utilization 51.9% in 1.0, 52.3% in 1.1)
+     - 5,807.9 um2 (utilization 52.1%)
      - 2,464.0 um2
    * - leakage at the typical corner, in the tied states
-     - 73.1 nW of the level's 7.842 uW (0.93%)
-     - 31.0 nW of the top's own 4.873 uW (0.64%; partitions apart)
+     - 73.1 nW of the level's 7.786 uW (0.94%)
+     - 31.0 nW of the top's own 4.887 uW (0.63%; partitions apart)
    * - farthest register from a spare flop
-     - 178.1 um (limit 200 um)
-     - 398.3 um (limit 450 um)
+     - 175.8 um (limit 200 um)
+     - 392.0 um (limit 450 um)
    * - farthest spare flop from a clock leaf with a free load
-     - 194.8 um
-     - 508.8 um
+     - 201.2 um
+     - 510.0 um
    * - largest offset of a group from its anchor
      - 34.5 um (limit 60 um)
-     - 12.3 um
+     - 10.1 um
 
 Every spare is where it was made: the check compares each one's master, place and orientation on the
 final layout with the record written when it was created, at both levels.

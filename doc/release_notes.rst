@@ -2,28 +2,56 @@
 Achernar-PFE release notes
 ===========================
 
-Release 1.1 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
-times, from the RTL frozen at commit 6be8b02, on the outline fixed at RTL freeze (die 6,008.92 x
-1,201.68 um, partition 1,483.20 x 942.68 um), with spare cells in both levels, at commit 536870f.
+Release 1.2 is the hard block ``achernar_pfe`` with its channel partition ``pfe_channel`` placed four
+times, on the outline fixed at RTL freeze (die 6,008.92 x 1,201.68 um, partition 1,483.20 x 942.68
+um), with the start and COMMIT strobes mended in the RTL of commit 937cd7b and both levels built
+again from it.
 
-Its release run is run r19 (``runs/r19_release.rst``): a clean checkout of commit c16a05e, which
-holds 536870f's flow, ECO edits and views with records and documents, ran ``make signoff`` from an
-empty ``build/``, every level from the committed files to GDS, each mended by its scripted ECO,
-sign-off at both levels and every own check, end to end with exit 0 in 165 minutes (16:42 to
-19:28); then ``signoff run --release`` passed at both levels and the strict antenna deck found no
-marker. Its layouts equal run r18's. Every figure below is from run r19 unless it names another.
+Its run is run r20 (``runs/r20_release.rst``). Each level was built from an empty ``build/`` and
+mended by its scripted ECO, whose edits were derived on these layouts. ``make signoff`` at commit
+3c0884f passed sign-off at both levels and failed the own clock tree check (flat core_clk skew
+0.690 ns against 0.6). The top's ECO then put buffers ahead of two register bus stages' payload clock
+gates (commit 274c08d), and its ``frozen`` check was told of that change to the tree (commit
+c910513). On that layout both levels print SIGNOFF PASS, every own check passes, ``signoff run
+--release`` passes at both levels, and the strict antenna deck finds no marker. Every figure below is
+from run r20 unless it names another.
 
-Two runs led to it. Run r17: a clean checkout of commit 5a6b2b3 ran ``make signoff``, every level from
-the committed files to GDS, each mended by its scripted ECO, sign-off at both levels and every own
-check, end to end with exit 0 in 163 minutes; ``signoff run --release`` passed at both levels; the
-strict antenna deck (``make check-antenna-strict``) flagged two gates. Commit 60e6667 puts a diode
-at each in the ECO stages, and commit 536870f holds the views that follow. Run r18: ``make signoff``
-at 536870f on run r17's build. The stages before each level's ECO follow their inputs by content and
-did not run again (the top is placed and routed against the partition's views from before its ECO);
-each ECO and all after it ran: exit 0 in 68 minutes, then ``signoff run --release`` at both levels
-and the strict antenna deck.
+Release 1.1 stays at commit 536870f (run r19, ``runs/r19_release.rst``) and release 1.0 at commit
+05939fd (run r15, ``runs/r15_release.rst``), from which each rebuilds.
 
-Release 1.0 stays at commit 05939fd, from which it rebuilds (run r15, ``runs/r15_release.rst``).
+Release 1.2 against release 1.1
+===============================
+
+- **Start strobe** (interface, Start strobe): the top issues it only once the partitions are out of
+  reset, in a cycle a whole number of 16 cycles after the last rise of any lane's ``frm_seen``. A
+  start that a LANE_MASK write releases keeps the calibrated latency (release 1.1: 30 to 42 cycles,
+  by the write's phase), and with LANE_MASK = 0 every channel starts after a core reset (release
+  1.1: none).
+- **Lane receiver** (specification, Lane receiver): a synchronized occupancy of 15 sets ``overflow``,
+  so a start at an overrun FIFO is flagged at once. The interface gives the timing that
+  ``sync_start`` must keep against ``sync_frm_seen``.
+- **COMMIT during a core reset** (interface, Resets): the write waits for the partitions to leave
+  reset and commits once (release 1.1: answered OKAY and lost); one accepted as the reset takes
+  effect is answered with SLVERR.
+- **Bench**: ``mask_start``, ``mask_framed``, ``start_phase``, ``mask_zero_reset`` and
+  ``commit_reset``, each failing on release 1.1's RTL; ``+test`` takes a comma list, so that the
+  bench keeps 12 runs.
+- **Interface and specification**: the DELAYN write reaches the correlator port 9 core cycles after
+  its handshake; RATEN_1 counts words with a lost peak; SNAP busy, address bits 1:0, unlisted bits,
+  the sticky missing-FRM bits, RATE_WINDOW writes, RATE_SEQ's wrap and the memories' reset state are
+  written down.
+- **Flow**: the partition's synthesis reads its own hierarchy only. The ECO stage gained a ``size``
+  edit.
+- **ECO edits**, derived on the new layouts (``flow/<level>/eco.mk``): in the partition the two shift
+  hold delay cells of 1.1 and a third on ``write_gray[3]``'s synchronizer, diodes beside the pile-up
+  buffer ``place10677`` (200.1 under the strict antenna deck) and the histogram memory's ``A_CLK``
+  (213.4), three gates of more drive and a buffer on setup paths of the pile-up resolver and the
+  matched filter; in the top the buffer behind channel 2's register bus stage. Release 1.1's edits
+  name cells and nets of its own layouts and stay in ``flow/<level>/eco_release_1_1.mk``, which the
+  build does not read.
+- **Hand-off**: the four Liberty views change (their timing); the LEFs, the pin orders
+  (``doc/pin_order.rst``) and the hand-off SDCs' constraints do not, though the SDCs name other
+  representative register pins.
 
 Release 1.1 against release 1.0
 ===============================
@@ -52,6 +80,8 @@ Release 1.1 against release 1.0
 Spare cells, as built
 ---------------------
 
+The spare cells of release 1.2 (run r20, ``make check-spares`` on the final layouts):
+
 .. list-table::
    :header-rows: 1
 
@@ -63,17 +93,17 @@ Spare cells, as built
        grid_0_0 to grid_5_3
      - 14: axi, rate, bus0 to bus3, line0 to line3, band0 to band3
    * - spare cells / placed cells
-     - 462 / 42,796 (1.08%)
-     - 196 / 15,384 (1.27%)
+     - 462 / 42,552 (1.09%)
+     - 196 / 15,369 (1.28%)
    * - area
      - 5,807.9 um2
      - 2,464.0 um2
    * - leakage, typical corner, tied states
-     - 73.1 nW of 7.842 uW (0.932%)
-     - 31.0 nW of the top's own 4.873 uW (0.636%)
+     - 73.1 nW of 7.786 uW (0.939%)
+     - 31.0 nW of the top's own 4.887 uW (0.635%)
    * - farthest register from a spare flop
-     - 178.1 um (limit 200)
-     - 398.3 um (limit 450)
+     - 175.8 um (limit 200)
+     - 392.0 um (limit 450)
 
 Runs and verdicts
 =================
@@ -85,29 +115,31 @@ Runs and verdicts
      - run
      - verdict
    * - pfe_channel
-     - r19, ``make signoff``
+     - r20, ``make signoff`` at 274c08d
      - SIGNOFF PASS: 32 checks pass, frozen among them
    * - pfe_channel
-     - r19, ``signoff run --release``
+     - r20, ``signoff run --release``
      - SIGNOFF PASS: 32 checks pass, record among them
    * - achernar_pfe
-     - r19, ``make signoff``
+     - r20, ``signoff run`` at c910513
      - SIGNOFF PASS: 33 checks pass, levels and frozen among them
    * - achernar_pfe
-     - r19, ``signoff run --release``
+     - r20, ``signoff run --release``
      - SIGNOFF PASS: 33 checks pass, record among them
 
-Every own check that ``make signoff`` runs passed: layout figures, TopMetal2 spacing, spare cells,
-scan shift and four-state simulations, flat timing, clock tree, lane capture slack, the block views'
-read-back, the hand-off SDCs read back on the layout, and the integration figures. The strict antenna
-deck (``make check-antenna-strict``) on the top's GDS: ANTENNA-STRICT PASS, 0 markers over 31 rules.
+Every own check passed at c910513 (``make -k checks check-views check-handoff
+check-integration-figures``): layout figures, TopMetal2 spacing, spare cells, scan shift and
+four-state simulations, flat timing, clock tree, lane capture slack, the block views' read-back, the
+integration figures, and the hand-off SDCs once ``make handoff-sdc`` had written them for this layout.
+The strict antenna deck (``make check-antenna-strict``'s deck) on the top's GDS
+after its ECO: ANTENNA-STRICT PASS, 0 markers over 31 rules.
 
 Worst slack
 ===========
 
-Worst slack of every mode and corner, as sign-off reports it (ns; the worst max-delay check, setup or
-recovery, and the worst min-delay check, hold or removal), release 1.0 (run r15) beside release 1.1
-(run r19), with the 1.1 path.
+Worst slack of every mode and corner, as sign-off reports it (ns; the worst max-delay check, setup,
+recovery or output setup, and the worst min-delay check, hold, removal or output hold), release 1.1
+(run r19) beside release 1.2 (run r20), with the 1.2 path.
 
 .. list-table::
    :header-rows: 1
@@ -115,107 +147,111 @@ recovery, and the worst min-delay check, hold or removal), release 1.0 (run r15)
    * - level
      - mode
      - corner
-     - max-delay 1.0 (r15)
-     - max-delay 1.1, path
-     - min-delay 1.0 (r15)
-     - min-delay 1.1, path
+     - max-delay 1.1 (r19)
+     - max-delay 1.2, path
+     - min-delay 1.1 (r19)
+     - min-delay 1.2, path
    * - pfe_channel
      - func
      - slow
-     - +0.026
-     - +0.074 setup, ``u_template/index[1]$_DFFE_PN0P_/Q`` to ``u_template/acc[12]$_SDFFE_PP0P_/D``
-     - +0.319
-     - +0.260 hold, ``u_histogram/op_rdata[30]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[30]``
+     - +0.074
+     - +0.014 setup, ``u_pileup/slot_bank[1]$_DFF_P_/Q`` to ``u_pileup/term[0][29]$_DFF_P_/D``
+     - +0.260
+     - +0.274 hold, ``u_histogram/op_rdata[13]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[13]``
    * - pfe_channel
      - func
      - typ
-     - +1.525
-     - +1.520 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
-     - +0.164
-     - +0.157 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
+     - +1.520
+     - +1.472 setup, ``u_lane_rx/write_gray[3]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[3]$_DFF_PN0_/D``
+     - +0.157
+     - +0.176 hold, ``u_lane_rx/capture_data[8]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[4].stored[8]$_DFF_PN0_/D``
    * - pfe_channel
-     - func
-     - fast
-     - +1.826
-     - +1.823 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
-     - +0.070
-     - +0.074 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
-   * - pfe_channel
-     - shift
-     - slow
-     - +22.664
-     - +22.594 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.302
-     - +0.260 hold, ``u_histogram/op_rdata[30]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[30]``
-   * - pfe_channel
-     - shift
-     - typ
-     - +25.536
-     - +25.519 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.145
-     - +0.157 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
-   * - pfe_channel
-     - shift
-     - fast
-     - +27.183
-     - +27.172 setup, ``scan_en`` to ``u_lane_rx/g_entry[2].u_entry_gate/u_gate/SCE``
-     - +0.036
-     - +0.074 hold, ``u_lane_rx/capture_data[11]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[5].stored[11]$_DFF_PN0_/D``
-   * - achernar_pfe
-     - func
-     - slow
-     - +0.817
-     - +1.324 setup, ``g_band[3].u_delay_line/u_memory/u_macro/B_DOUT[7]`` to ``g_band[3].u_delay_line/read_data[7]$_DFF_P_/D``
-     - +0.079
-     - +0.260 hold, ``u_axi_regs/core_answer_rdata[10]$_DFF_P_/Q`` to ``u_axi_regs/s_axi_rdata[10]$_DFFE_PN0P_/D``
-   * - achernar_pfe
-     - func
-     - typ
-     - +1.873
-     - +1.865 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
-     - +0.092
-     - +0.175 output hold, ``g_band[3].u_delay_line/out_data[15]$_DFF_PN0_/Q`` to ``corr3_est[15]``
-   * - achernar_pfe
      - func
      - fast
      - +1.823
-     - +1.817 setup, ``lane0_data[18]`` to ``u_channel0/lane_data[18]``
-     - +0.078
-     - +0.018 output hold, ``g_band[3].u_delay_line/out_data[15]$_DFF_PN0_/Q`` to ``corr3_est[15]``
+     - +1.812 setup, ``u_lane_rx/write_gray[4]$_DFFE_PN0P_/Q`` to ``u_lane_rx/u_sync/stage1[4]$_DFF_PN0_/D``
+     - +0.074
+     - +0.089 hold, ``u_lane_rx/capture_data[8]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[4].stored[8]$_DFF_PN0_/D``
+   * - pfe_channel
+     - shift
+     - slow
+     - +22.594
+     - +23.538 setup, ``scan_en`` to ``u_lane_rx/g_entry[13].u_entry_gate/u_gate/SCE``
+     - +0.260
+     - +0.274 hold, ``u_histogram/op_rdata[13]$_DFF_P_/Q`` to ``u_histogram/u_memory/u_macro/B_DIN[13]``
+   * - pfe_channel
+     - shift
+     - typ
+     - +25.519
+     - +26.050 setup, ``scan_en`` to ``u_lane_rx/g_entry[13].u_entry_gate/u_gate/SCE``
+     - +0.157
+     - +0.176 hold, ``u_lane_rx/capture_data[8]$_DFF_PN0_/Q`` to ``u_lane_rx/g_entry[4].stored[8]$_DFF_PN0_/D``
+   * - pfe_channel
+     - shift
+     - fast
+     - +27.172
+     - +27.476 setup, ``scan_en`` to ``u_lane_rx/g_entry[13].u_entry_gate/u_gate/SCE``
+     - +0.074
+     - +0.083 hold, ``scan_in[0]`` to ``u_baseline/baseline[3]$_SDFFE_PP0P_/SCD``
+   * - achernar_pfe
+     - func
+     - slow
+     - +1.324
+     - +1.130 setup, ``g_band[3].rate_stage[13]$_DFF_P_/Q`` to ``u_rate_counters/g_channel[3].g_event[0].running[3]$_DFF_PN0_/D``
+     - +0.260
+     - +0.180 hold, ``start_stage1[0]$_DFF_PN0_/Q`` to ``g_bus[1].u_reg_pipe/down_addr[6]$_DFF_P_/SCD``
+   * - achernar_pfe
+     - func
+     - typ
+     - +1.865
+     - +1.863 setup, ``lane0_data[10]`` to ``u_channel0/lane_data[10]``
+     - +0.175
+     - +0.087 hold, ``start_stage1[0]$_DFF_PN0_/Q`` to ``g_bus[1].u_reg_pipe/down_addr[6]$_DFF_P_/SCD``
+   * - achernar_pfe
+     - func
+     - fast
+     - +1.817
+     - +1.820 setup, ``lane0_data[10]`` to ``u_channel0/lane_data[10]``
+     - +0.018
+     - +0.010 output hold, ``g_band[3].u_delay_line/out_data[2]$_DFF_PN0_/Q`` to ``corr3_est[2]``
    * - achernar_pfe
      - shift
      - slow
-     - +15.756
-     - +15.865 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.079
-     - +0.288 hold, ``g_band[1].u_delay_line/write_addr[3]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/u_memory/u_macro/A_ADDR[3]``
+     - +15.865
+     - +17.045 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.288
+     - +0.180 hold, ``start_stage1[0]$_DFF_PN0_/Q`` to ``g_bus[1].u_reg_pipe/down_addr[6]$_DFF_P_/SCD``
    * - achernar_pfe
      - shift
      - typ
-     - +20.958
-     - +21.004 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.092
-     - +0.179 hold, ``g_band[1].est_stage[28]$_DFF_P_/Q`` to ``g_band[1].est_stage[15]$_DFF_P_/SCD``
+     - +21.004
+     - +21.693 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.179
+     - +0.087 hold, ``start_stage1[0]$_DFF_PN0_/Q`` to ``g_bus[1].u_reg_pipe/down_addr[6]$_DFF_P_/SCD``
    * - achernar_pfe
      - shift
      - fast
-     - +23.953
-     - +23.958 setup, ``scan_en`` to ``u_channel2/scan_en``
-     - +0.078
-     - +0.093 hold, ``g_band[1].u_delay_line/out_data[13]$_DFF_PN0_/Q`` to ``g_band[1].u_delay_line/out_data[15]$_DFF_PN0_/SCD``
+     - +23.958
+     - +24.357 setup, ``scan_en`` to ``u_channel2/scan_en``
+     - +0.093
+     - +0.043 hold, ``start_stage1[0]$_DFF_PN0_/Q`` to ``g_bus[1].u_reg_pipe/down_addr[6]$_DFF_P_/SCD``
 
 Figures
 =======
 
-Every figure of the README's targets table is from run r19; the table there names the check that
+Every figure of the README's targets table is from run r20; the table there names the check that
 gave each.
 
 Open items
 ==========
 
 Neither level's sign-off has a pending row. One row stays in ``signoff/pending`` for the plan:
-``partition_cells``, 37,613 synthesized cells against the planned 18,000 (within the size check's
+``partition_cells``, 37,728 synthesized cells against the planned 18,000 (within the size check's
 54,000).
+
+The partition's setup margin is +0.014 ns at the slow corner (1.1: +0.074 ns). The flow left the
+rebuilt layout at -0.067 ns, and three ECO rounds of larger cells on the paths that sign-off named
+closed it.
 
 Six mutant survivors of sign-off's draw have no test, with the argument beside the bench's tests:
 partition 28 (a histogram bin read writes back the count it holds), 95 (``RHO_SHADOW`` during a
@@ -223,28 +259,30 @@ computation, which the interface leaves open), 106 and 107 and top 10 and 92 (a 
 its own reset clears: the first core edge of any reset clears it while every reader is still held).
 Both mutant checks pass.
 
-The top's fast hold margin is +0.018 ns, on the output hold of ``corr3_est[15]`` against the hand-off
-SDC's output delay (1.0: +0.078 ns elsewhere), and the core_clk mean, 5.333 ns, sits 17 ps inside its
-band of 5.1 +/- 0.25 ns. The spares are on neither path; the rebuilt top's tree and repair landed
-there. Counted from the top's fast core_clk mean rather than from sign-off's reference register, the
-correlator port's hold slack is 0.233 ns on ``corr2_est`` and 0.152 ns on ``corr3_est``, under the
-0.25 ns insertion tolerance that the constraints allow (integration notes, section Correlator port).
+The top's fast hold margin is +0.010 ns, on the output hold of ``corr3_est[2]`` against the hand-off
+SDC's output delay (1.1: +0.018 ns). Counted from the top's fast core_clk mean rather than from
+sign-off's reference register, the correlator port's hold slack is 0.248 ns on ``corr2_est`` and
+0.144 ns on ``corr3_est``, under the 0.25 ns insertion tolerance that the constraints allow
+(integration notes, section Correlator port). This is listed, not fixed.
 
 Not run
 =======
 
 - The top was placed and routed against the partition's views from before the partition's ECO;
-  sign-off timed it with the views after it (0.23 ns apart on ``scan_out[3]``'s arcs, at most 8 ps
-  elsewhere). A top built against the later views was not run.
+  sign-off timed it with the views after it (up to 0.14 ns apart on ``scan_out[3]``'s arcs, at most
+  4 ps elsewhere, compared table by table). A top built against the later views was not run.
+- The strict antenna deck ran outside ``make`` on the GDS of each level before its ECO and on the
+  top's final GDS, with the deck that ``make check-antenna-strict`` writes.
 - The release runs' notes say that the kit's extra DRC rules were not run (a release of over 10,000
   cells) and that density was not checked.
 
 Views and manifest
 ==================
 
-The manifest of release 1.1 that ``make signoff`` wrote in run r19
-(``build/views/achernar_pfe/manifest.txt``). The LEF and Liberty views committed in ``views/`` are
-release 1.1's; sign-off's ``rebuilt`` check holds them to those rebuilt. The GDS and SPEF files carry
+The manifest of release 1.2 that ``make views-achernar_pfe`` wrote in run r20
+(``build/views/achernar_pfe/manifest.txt``), with the sums of the hand-off SDCs that ``make
+handoff-sdc`` wrote after it. The LEF and Liberty views committed in ``views/`` are
+release 1.2's; sign-off's ``rebuilt`` check holds them to those rebuilt. The GDS and SPEF files carry
 their write date, so their sums change from run to run; the netlists repeat.
 
 .. list-table::
@@ -254,23 +292,23 @@ their write date, so their sums change from run to run; the netlists repeat.
      - bytes
      - SHA-256
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.gds``
-     - 73356182
-     - ``0a3b1bcd0531d78d8cc5cbefbc21cf581f28235435cd9c346dc71e968d6a03c6``
+     - 73516206
+     - ``93df5906d8c0a889e657773dbdcebb0b3da0103dd4555dc0f463d910b64b511f``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v``
-     - 2696879
-     - ``598f1fbf6aa8a7eaa477befd2537b181edc31e7d39ae8af40401096f9d51fabc``
+     - 2696259
+     - ``79b21378dec80218943887efdef0f9361b21e3b62c176d0c27914c3f9e6f4855``
    * - ``build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.spef``
-     - 15756477
-     - ``696b524be1f94d781b3ba7a2efa912a057e0667643018f44f0ba3bbdaed6f603``
+     - 15962561
+     - ``7ceb032b52dc5d31ca6ab7ef1bd70f1259df0b704fee7052f276831931217f23``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.gds``
-     - 48078676
-     - ``5a5cc7e15d2c5cf3451460cc8ed37cf1c08a05be5f204a78b4b992cc810e76a8``
+     - 47885800
+     - ``696a7cc98827f50f2cc8e7dbcef0196b38aeebb43ff01c97ced4e9c80f01f95e``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.v``
-     - 6896293
-     - ``75b6829312c851f86faee209a2374d65dbdeac94300ad37a8d46a926967e0fa8``
+     - 6869700
+     - ``03f4e240435363c909a56bed4e3f55deb5022f2fb3b934aa621e2d63fad5d9b8``
    * - ``build/flow/pfe_channel/results/ihp-sg13g2/pfe_channel/eco/6_final.spef``
-     - 37085143
-     - ``d225fd98243ad064dd544f1bd5af46e857f1126f1966f026238f931c02be4bf4``
+     - 36920555
+     - ``6c67f9f23c9b605ad960eae49471fb6276cdc09386007d7838ac8dbd6fab4d2e``
    * - ``flow/achernar_pfe/func.sdc``
      - 5273
      - ``d9947f826db6c86bb95ad115a456ad4097c8999038e42086da02000c85683237``
@@ -278,26 +316,26 @@ their write date, so their sums change from run to run; the netlists repeat.
      - 2292
      - ``cef098eb5c01531dcb651b6285ff829f0b1416978f4c22f9447bb2353ae7947a``
    * - ``handoff/achernar_pfe_func.sdc``
-     - 20367
-     - ``39c0f01d2a3b35faede74f81e9442c985df4a8c4c3d89c09623bc0cdac5cbad0``
+     - 20151
+     - ``0f5a707ca125f2418d8b1fa51eb4eb09929640a5c17949eeaba69f8fb36f75a6``
    * - ``handoff/achernar_pfe_shift.sdc``
-     - 16619
-     - ``897a35d5716c874b0e516966724637f906c688ba0f4c0bac738fa3fbd575350d``
+     - 16609
+     - ``d4b43a90fd16c6a8ef38c111d2f2ad321a73b6e22aa88de04153e13805c81f19``
    * - ``build/views/achernar_pfe/achernar_pfe.lef``
      - 52113
      - ``dd75b1189bbeaf89fc7415a4538ca51476d2b7f53e86a8509f749d5cd72c6051``
    * - ``build/views/achernar_pfe/achernar_pfe_slow.lib``
      - 233528
-     - ``e9f0fd947c2a7aa37cf4a39d43d47c357818efb7ea3a2a676079c5bbb5c90116``
+     - ``8295c7080ff080ecb5494479d45f849e3abc410b7615593d5310f4e859482dd5``
    * - ``build/views/achernar_pfe/achernar_pfe_fast.lib``
      - 233526
-     - ``fcc517ab6e369c3c6c2612661577b64e1f4ab4cd4220e1272c173abe658d8091``
+     - ``798b29e0cf43f6aece221e69590a51d320003d044b42af17cef449ac95e060f1``
    * - ``build/views/pfe_channel/pfe_channel.lef``
      - 25526
      - ``cb5b371335c7b300b6d5f6eeaaf2af6bc33ea6847dd32c0c1e6a504fd9af0583``
    * - ``build/views/pfe_channel/pfe_channel_slow.lib``
-     - 108365
-     - ``41537dce6832f3fe0ef2790bf60c926f51f004ecea0e8b7c323949177839b4f0``
+     - 108363
+     - ``bc2dd42aa2b0d6b1508d0eae2fe4871eda1ab5ed1f4ced41773987eec72e3e8d``
    * - ``build/views/pfe_channel/pfe_channel_fast.lib``
-     - 108364
-     - ``6f8f8f07ab80dc8098fdd9e471681f2b1e889b75df9f1a7e02387d1ceb1285fa``
+     - 108363
+     - ``2948811ad7b078d7d4dd2df1dc024482e2ffcd050769e10fa42a88f9fed440bd``

@@ -188,9 +188,8 @@ set_output_delay -clock axi_clk_out -min 0.0 [get_ports {s_axi_awready s_axi_wre
 # CORRELATOR PORT (core_clk)
 # The correlator's 2.5 ns is widened by the 0.25 ns tolerance on our mean insertion
 # delay, on both sides, so its flops at 5.1 ns are covered wherever our mean falls.
-set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -max 2.75 \
-    [get_ports {corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] corr0_est[11] \
+set_output_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -max 2.75 [get_ports {corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] corr0_est[11] \
     corr0_est[10] corr0_est[9] corr0_est[8] corr0_est[7] corr0_est[6] corr0_est[5] corr0_est[4] \
     corr0_est[3] corr0_est[2] corr0_est[1] corr0_est[0] corr1_est[15] corr1_est[14] \
     corr1_est[13] corr1_est[12] corr1_est[11] corr1_est[10] corr1_est[9] corr1_est[8] \
@@ -201,9 +200,8 @@ set_output_delay -clock core_clk -reference_pin \
     corr3_est[13] corr3_est[12] corr3_est[11] corr3_est[10] corr3_est[9] corr3_est[8] \
     corr3_est[7] corr3_est[6] corr3_est[5] corr3_est[4] corr3_est[3] corr3_est[2] corr3_est[1] \
     corr3_est[0]}]
-set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -min -0.25 \
-    [get_ports {corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] corr0_est[11] \
+set_output_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -min -0.25 [get_ports {corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] corr0_est[11] \
     corr0_est[10] corr0_est[9] corr0_est[8] corr0_est[7] corr0_est[6] corr0_est[5] corr0_est[4] \
     corr0_est[3] corr0_est[2] corr0_est[1] corr0_est[0] corr1_est[15] corr1_est[14] \
     corr1_est[13] corr1_est[12] corr1_est[11] corr1_est[10] corr1_est[9] corr1_est[8] \
@@ -216,26 +214,24 @@ set_output_delay -clock core_clk -reference_pin \
     corr3_est[0]}]
 
 # SCAN PORTS (core_clk)
-set_input_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -max 1.0 \
-    [get_ports {scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
+set_input_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -max 1.0 [get_ports {scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
     scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
     scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
-set_input_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -min 0.0 \
-    [get_ports {scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
+set_input_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -min 0.0 [get_ports {scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
     scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
     scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
-set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -max 1.0 \
-    [get_ports {scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] scan_out[14] \
-    scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] \
-    scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-set_output_delay -clock core_clk -reference_pin \
-    [get_pins {u_rate_counters/g_channel[1].g_event[1].running[17]$_DFF_PN0_/CLK}] -min 0.0 \
-    [get_ports {scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] scan_out[14] \
-    scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] \
-    scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -max 1.0 [get_ports {scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] \
+    scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] \
+    scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] \
+    scan_out[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {timeout_count[11]$_DFFE_PN0N_/CLK}] \
+    -min 0.0 [get_ports {scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] \
+    scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] \
+    scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] \
+    scan_out[0]}]
 
 # scan_en is held at 0 in this mode, so no flop takes its scan input. The chains of
 # the lane and AXI domains start in lclk and axi_clk flops, a crossing that carries

@@ -89,111 +89,113 @@ set_load 0.010 [get_ports {axi_clk_out corr0_est[0] corr0_est[10] corr0_est[11] 
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 
 # PORTS (core_clk)
-set_input_delay -clock core_clk -reference_pin [get_pins {g_band[1].rate_stage[8]$_DFF_P_/CLK}] \
-    -max 10.0 [get_ports {core_rst_n axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] \
-    s_axi_awaddr[13] s_axi_awaddr[12] s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] \
-    s_axi_awaddr[8] s_axi_awaddr[7] s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] \
-    s_axi_awaddr[3] s_axi_awaddr[2] s_axi_awaddr[1] s_axi_awaddr[0] s_axi_awvalid \
-    s_axi_wdata[31] s_axi_wdata[30] s_axi_wdata[29] s_axi_wdata[28] s_axi_wdata[27] \
-    s_axi_wdata[26] s_axi_wdata[25] s_axi_wdata[24] s_axi_wdata[23] s_axi_wdata[22] \
-    s_axi_wdata[21] s_axi_wdata[20] s_axi_wdata[19] s_axi_wdata[18] s_axi_wdata[17] \
-    s_axi_wdata[16] s_axi_wdata[15] s_axi_wdata[14] s_axi_wdata[13] s_axi_wdata[12] \
-    s_axi_wdata[11] s_axi_wdata[10] s_axi_wdata[9] s_axi_wdata[8] s_axi_wdata[7] s_axi_wdata[6] \
-    s_axi_wdata[5] s_axi_wdata[4] s_axi_wdata[3] s_axi_wdata[2] s_axi_wdata[1] s_axi_wdata[0] \
-    s_axi_wstrb[3] s_axi_wstrb[2] s_axi_wstrb[1] s_axi_wstrb[0] s_axi_wvalid s_axi_bready \
-    s_axi_araddr[15] s_axi_araddr[14] s_axi_araddr[13] s_axi_araddr[12] s_axi_araddr[11] \
-    s_axi_araddr[10] s_axi_araddr[9] s_axi_araddr[8] s_axi_araddr[7] s_axi_araddr[6] \
-    s_axi_araddr[5] s_axi_araddr[4] s_axi_araddr[3] s_axi_araddr[2] s_axi_araddr[1] \
-    s_axi_araddr[0] s_axi_arvalid s_axi_rready lane0_data[19] lane0_data[18] lane0_data[17] \
-    lane0_data[16] lane0_data[15] lane0_data[14] lane0_data[13] lane0_data[12] lane0_data[11] \
-    lane0_data[10] lane0_data[9] lane0_data[8] lane0_data[7] lane0_data[6] lane0_data[5] \
-    lane0_data[4] lane0_data[3] lane0_data[2] lane0_data[1] lane0_data[0] lane1_data[19] \
-    lane1_data[18] lane1_data[17] lane1_data[16] lane1_data[15] lane1_data[14] lane1_data[13] \
-    lane1_data[12] lane1_data[11] lane1_data[10] lane1_data[9] lane1_data[8] lane1_data[7] \
-    lane1_data[6] lane1_data[5] lane1_data[4] lane1_data[3] lane1_data[2] lane1_data[1] \
-    lane1_data[0] lane2_data[19] lane2_data[18] lane2_data[17] lane2_data[16] lane2_data[15] \
-    lane2_data[14] lane2_data[13] lane2_data[12] lane2_data[11] lane2_data[10] lane2_data[9] \
-    lane2_data[8] lane2_data[7] lane2_data[6] lane2_data[5] lane2_data[4] lane2_data[3] \
-    lane2_data[2] lane2_data[1] lane2_data[0] lane3_data[19] lane3_data[18] lane3_data[17] \
-    lane3_data[16] lane3_data[15] lane3_data[14] lane3_data[13] lane3_data[12] lane3_data[11] \
-    lane3_data[10] lane3_data[9] lane3_data[8] lane3_data[7] lane3_data[6] lane3_data[5] \
-    lane3_data[4] lane3_data[3] lane3_data[2] lane3_data[1] lane3_data[0] lane0_frm lane1_frm \
-    lane2_frm lane3_frm scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
-    scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
-    scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_band[1].rate_stage[8]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {core_rst_n axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] s_axi_awaddr[13] \
-    s_axi_awaddr[12] s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] s_axi_awaddr[8] \
-    s_axi_awaddr[7] s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] s_axi_awaddr[3] \
-    s_axi_awaddr[2] s_axi_awaddr[1] s_axi_awaddr[0] s_axi_awvalid s_axi_wdata[31] \
-    s_axi_wdata[30] s_axi_wdata[29] s_axi_wdata[28] s_axi_wdata[27] s_axi_wdata[26] \
-    s_axi_wdata[25] s_axi_wdata[24] s_axi_wdata[23] s_axi_wdata[22] s_axi_wdata[21] \
-    s_axi_wdata[20] s_axi_wdata[19] s_axi_wdata[18] s_axi_wdata[17] s_axi_wdata[16] \
-    s_axi_wdata[15] s_axi_wdata[14] s_axi_wdata[13] s_axi_wdata[12] s_axi_wdata[11] \
-    s_axi_wdata[10] s_axi_wdata[9] s_axi_wdata[8] s_axi_wdata[7] s_axi_wdata[6] s_axi_wdata[5] \
-    s_axi_wdata[4] s_axi_wdata[3] s_axi_wdata[2] s_axi_wdata[1] s_axi_wdata[0] s_axi_wstrb[3] \
-    s_axi_wstrb[2] s_axi_wstrb[1] s_axi_wstrb[0] s_axi_wvalid s_axi_bready s_axi_araddr[15] \
-    s_axi_araddr[14] s_axi_araddr[13] s_axi_araddr[12] s_axi_araddr[11] s_axi_araddr[10] \
-    s_axi_araddr[9] s_axi_araddr[8] s_axi_araddr[7] s_axi_araddr[6] s_axi_araddr[5] \
-    s_axi_araddr[4] s_axi_araddr[3] s_axi_araddr[2] s_axi_araddr[1] s_axi_araddr[0] \
-    s_axi_arvalid s_axi_rready lane0_data[19] lane0_data[18] lane0_data[17] lane0_data[16] \
-    lane0_data[15] lane0_data[14] lane0_data[13] lane0_data[12] lane0_data[11] lane0_data[10] \
-    lane0_data[9] lane0_data[8] lane0_data[7] lane0_data[6] lane0_data[5] lane0_data[4] \
-    lane0_data[3] lane0_data[2] lane0_data[1] lane0_data[0] lane1_data[19] lane1_data[18] \
-    lane1_data[17] lane1_data[16] lane1_data[15] lane1_data[14] lane1_data[13] lane1_data[12] \
-    lane1_data[11] lane1_data[10] lane1_data[9] lane1_data[8] lane1_data[7] lane1_data[6] \
-    lane1_data[5] lane1_data[4] lane1_data[3] lane1_data[2] lane1_data[1] lane1_data[0] \
-    lane2_data[19] lane2_data[18] lane2_data[17] lane2_data[16] lane2_data[15] lane2_data[14] \
-    lane2_data[13] lane2_data[12] lane2_data[11] lane2_data[10] lane2_data[9] lane2_data[8] \
-    lane2_data[7] lane2_data[6] lane2_data[5] lane2_data[4] lane2_data[3] lane2_data[2] \
-    lane2_data[1] lane2_data[0] lane3_data[19] lane3_data[18] lane3_data[17] lane3_data[16] \
-    lane3_data[15] lane3_data[14] lane3_data[13] lane3_data[12] lane3_data[11] lane3_data[10] \
-    lane3_data[9] lane3_data[8] lane3_data[7] lane3_data[6] lane3_data[5] lane3_data[4] \
-    lane3_data[3] lane3_data[2] lane3_data[1] lane3_data[0] lane0_frm lane1_frm lane2_frm \
-    lane3_frm scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_in[15] scan_in[14] \
-    scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] \
-    scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_band[1].rate_stage[8]$_DFF_P_/CLK}] \
-    -max 10.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid \
-    s_axi_arready s_axi_rdata[31] s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] \
-    s_axi_rdata[27] s_axi_rdata[26] s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] \
-    s_axi_rdata[22] s_axi_rdata[21] s_axi_rdata[20] s_axi_rdata[19] s_axi_rdata[18] \
-    s_axi_rdata[17] s_axi_rdata[16] s_axi_rdata[15] s_axi_rdata[14] s_axi_rdata[13] \
-    s_axi_rdata[12] s_axi_rdata[11] s_axi_rdata[10] s_axi_rdata[9] s_axi_rdata[8] s_axi_rdata[7] \
-    s_axi_rdata[6] s_axi_rdata[5] s_axi_rdata[4] s_axi_rdata[3] s_axi_rdata[2] s_axi_rdata[1] \
-    s_axi_rdata[0] s_axi_rresp[1] s_axi_rresp[0] s_axi_rvalid corr0_est[15] corr0_est[14] \
-    corr0_est[13] corr0_est[12] corr0_est[11] corr0_est[10] corr0_est[9] corr0_est[8] \
-    corr0_est[7] corr0_est[6] corr0_est[5] corr0_est[4] corr0_est[3] corr0_est[2] corr0_est[1] \
-    corr0_est[0] corr1_est[15] corr1_est[14] corr1_est[13] corr1_est[12] corr1_est[11] \
-    corr1_est[10] corr1_est[9] corr1_est[8] corr1_est[7] corr1_est[6] corr1_est[5] corr1_est[4] \
-    corr1_est[3] corr1_est[2] corr1_est[1] corr1_est[0] corr2_est[15] corr2_est[14] \
-    corr2_est[13] corr2_est[12] corr2_est[11] corr2_est[10] corr2_est[9] corr2_est[8] \
-    corr2_est[7] corr2_est[6] corr2_est[5] corr2_est[4] corr2_est[3] corr2_est[2] corr2_est[1] \
-    corr2_est[0] corr3_est[15] corr3_est[14] corr3_est[13] corr3_est[12] corr3_est[11] \
-    corr3_est[10] corr3_est[9] corr3_est[8] corr3_est[7] corr3_est[6] corr3_est[5] corr3_est[4] \
-    corr3_est[3] corr3_est[2] corr3_est[1] corr3_est[0] scan_out[19] scan_out[18] scan_out[17] \
-    scan_out[16] scan_out[15] scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] \
-    scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] \
-    scan_out[2] scan_out[1] scan_out[0]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_band[1].rate_stage[8]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid \
-    s_axi_arready s_axi_rdata[31] s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] \
-    s_axi_rdata[27] s_axi_rdata[26] s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] \
-    s_axi_rdata[22] s_axi_rdata[21] s_axi_rdata[20] s_axi_rdata[19] s_axi_rdata[18] \
-    s_axi_rdata[17] s_axi_rdata[16] s_axi_rdata[15] s_axi_rdata[14] s_axi_rdata[13] \
-    s_axi_rdata[12] s_axi_rdata[11] s_axi_rdata[10] s_axi_rdata[9] s_axi_rdata[8] s_axi_rdata[7] \
-    s_axi_rdata[6] s_axi_rdata[5] s_axi_rdata[4] s_axi_rdata[3] s_axi_rdata[2] s_axi_rdata[1] \
-    s_axi_rdata[0] s_axi_rresp[1] s_axi_rresp[0] s_axi_rvalid corr0_est[15] corr0_est[14] \
-    corr0_est[13] corr0_est[12] corr0_est[11] corr0_est[10] corr0_est[9] corr0_est[8] \
-    corr0_est[7] corr0_est[6] corr0_est[5] corr0_est[4] corr0_est[3] corr0_est[2] corr0_est[1] \
-    corr0_est[0] corr1_est[15] corr1_est[14] corr1_est[13] corr1_est[12] corr1_est[11] \
-    corr1_est[10] corr1_est[9] corr1_est[8] corr1_est[7] corr1_est[6] corr1_est[5] corr1_est[4] \
-    corr1_est[3] corr1_est[2] corr1_est[1] corr1_est[0] corr2_est[15] corr2_est[14] \
-    corr2_est[13] corr2_est[12] corr2_est[11] corr2_est[10] corr2_est[9] corr2_est[8] \
-    corr2_est[7] corr2_est[6] corr2_est[5] corr2_est[4] corr2_est[3] corr2_est[2] corr2_est[1] \
-    corr2_est[0] corr3_est[15] corr3_est[14] corr3_est[13] corr3_est[12] corr3_est[11] \
-    corr3_est[10] corr3_est[9] corr3_est[8] corr3_est[7] corr3_est[6] corr3_est[5] corr3_est[4] \
-    corr3_est[3] corr3_est[2] corr3_est[1] corr3_est[0] scan_out[19] scan_out[18] scan_out[17] \
-    scan_out[16] scan_out[15] scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] \
-    scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] \
-    scan_out[2] scan_out[1] scan_out[0]}]
+set_input_delay -clock core_clk -reference_pin \
+    [get_pins {g_bus[0].u_reg_pipe/up_ack[3]$_DFF_PN0_/CLK}] -max 10.0 [get_ports {core_rst_n \
+    axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] s_axi_awaddr[13] s_axi_awaddr[12] \
+    s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] s_axi_awaddr[8] s_axi_awaddr[7] \
+    s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] s_axi_awaddr[3] s_axi_awaddr[2] \
+    s_axi_awaddr[1] s_axi_awaddr[0] s_axi_awvalid s_axi_wdata[31] s_axi_wdata[30] \
+    s_axi_wdata[29] s_axi_wdata[28] s_axi_wdata[27] s_axi_wdata[26] s_axi_wdata[25] \
+    s_axi_wdata[24] s_axi_wdata[23] s_axi_wdata[22] s_axi_wdata[21] s_axi_wdata[20] \
+    s_axi_wdata[19] s_axi_wdata[18] s_axi_wdata[17] s_axi_wdata[16] s_axi_wdata[15] \
+    s_axi_wdata[14] s_axi_wdata[13] s_axi_wdata[12] s_axi_wdata[11] s_axi_wdata[10] \
+    s_axi_wdata[9] s_axi_wdata[8] s_axi_wdata[7] s_axi_wdata[6] s_axi_wdata[5] s_axi_wdata[4] \
+    s_axi_wdata[3] s_axi_wdata[2] s_axi_wdata[1] s_axi_wdata[0] s_axi_wstrb[3] s_axi_wstrb[2] \
+    s_axi_wstrb[1] s_axi_wstrb[0] s_axi_wvalid s_axi_bready s_axi_araddr[15] s_axi_araddr[14] \
+    s_axi_araddr[13] s_axi_araddr[12] s_axi_araddr[11] s_axi_araddr[10] s_axi_araddr[9] \
+    s_axi_araddr[8] s_axi_araddr[7] s_axi_araddr[6] s_axi_araddr[5] s_axi_araddr[4] \
+    s_axi_araddr[3] s_axi_araddr[2] s_axi_araddr[1] s_axi_araddr[0] s_axi_arvalid s_axi_rready \
+    lane0_data[19] lane0_data[18] lane0_data[17] lane0_data[16] lane0_data[15] lane0_data[14] \
+    lane0_data[13] lane0_data[12] lane0_data[11] lane0_data[10] lane0_data[9] lane0_data[8] \
+    lane0_data[7] lane0_data[6] lane0_data[5] lane0_data[4] lane0_data[3] lane0_data[2] \
+    lane0_data[1] lane0_data[0] lane1_data[19] lane1_data[18] lane1_data[17] lane1_data[16] \
+    lane1_data[15] lane1_data[14] lane1_data[13] lane1_data[12] lane1_data[11] lane1_data[10] \
+    lane1_data[9] lane1_data[8] lane1_data[7] lane1_data[6] lane1_data[5] lane1_data[4] \
+    lane1_data[3] lane1_data[2] lane1_data[1] lane1_data[0] lane2_data[19] lane2_data[18] \
+    lane2_data[17] lane2_data[16] lane2_data[15] lane2_data[14] lane2_data[13] lane2_data[12] \
+    lane2_data[11] lane2_data[10] lane2_data[9] lane2_data[8] lane2_data[7] lane2_data[6] \
+    lane2_data[5] lane2_data[4] lane2_data[3] lane2_data[2] lane2_data[1] lane2_data[0] \
+    lane3_data[19] lane3_data[18] lane3_data[17] lane3_data[16] lane3_data[15] lane3_data[14] \
+    lane3_data[13] lane3_data[12] lane3_data[11] lane3_data[10] lane3_data[9] lane3_data[8] \
+    lane3_data[7] lane3_data[6] lane3_data[5] lane3_data[4] lane3_data[3] lane3_data[2] \
+    lane3_data[1] lane3_data[0] lane0_frm lane1_frm lane2_frm lane3_frm scan_in[19] scan_in[18] \
+    scan_in[17] scan_in[16] scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11] \
+    scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] \
+    scan_in[2] scan_in[1] scan_in[0] scan_en}]
+set_input_delay -clock core_clk -reference_pin \
+    [get_pins {g_bus[0].u_reg_pipe/up_ack[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {core_rst_n \
+    axi_rst_n s_axi_awaddr[15] s_axi_awaddr[14] s_axi_awaddr[13] s_axi_awaddr[12] \
+    s_axi_awaddr[11] s_axi_awaddr[10] s_axi_awaddr[9] s_axi_awaddr[8] s_axi_awaddr[7] \
+    s_axi_awaddr[6] s_axi_awaddr[5] s_axi_awaddr[4] s_axi_awaddr[3] s_axi_awaddr[2] \
+    s_axi_awaddr[1] s_axi_awaddr[0] s_axi_awvalid s_axi_wdata[31] s_axi_wdata[30] \
+    s_axi_wdata[29] s_axi_wdata[28] s_axi_wdata[27] s_axi_wdata[26] s_axi_wdata[25] \
+    s_axi_wdata[24] s_axi_wdata[23] s_axi_wdata[22] s_axi_wdata[21] s_axi_wdata[20] \
+    s_axi_wdata[19] s_axi_wdata[18] s_axi_wdata[17] s_axi_wdata[16] s_axi_wdata[15] \
+    s_axi_wdata[14] s_axi_wdata[13] s_axi_wdata[12] s_axi_wdata[11] s_axi_wdata[10] \
+    s_axi_wdata[9] s_axi_wdata[8] s_axi_wdata[7] s_axi_wdata[6] s_axi_wdata[5] s_axi_wdata[4] \
+    s_axi_wdata[3] s_axi_wdata[2] s_axi_wdata[1] s_axi_wdata[0] s_axi_wstrb[3] s_axi_wstrb[2] \
+    s_axi_wstrb[1] s_axi_wstrb[0] s_axi_wvalid s_axi_bready s_axi_araddr[15] s_axi_araddr[14] \
+    s_axi_araddr[13] s_axi_araddr[12] s_axi_araddr[11] s_axi_araddr[10] s_axi_araddr[9] \
+    s_axi_araddr[8] s_axi_araddr[7] s_axi_araddr[6] s_axi_araddr[5] s_axi_araddr[4] \
+    s_axi_araddr[3] s_axi_araddr[2] s_axi_araddr[1] s_axi_araddr[0] s_axi_arvalid s_axi_rready \
+    lane0_data[19] lane0_data[18] lane0_data[17] lane0_data[16] lane0_data[15] lane0_data[14] \
+    lane0_data[13] lane0_data[12] lane0_data[11] lane0_data[10] lane0_data[9] lane0_data[8] \
+    lane0_data[7] lane0_data[6] lane0_data[5] lane0_data[4] lane0_data[3] lane0_data[2] \
+    lane0_data[1] lane0_data[0] lane1_data[19] lane1_data[18] lane1_data[17] lane1_data[16] \
+    lane1_data[15] lane1_data[14] lane1_data[13] lane1_data[12] lane1_data[11] lane1_data[10] \
+    lane1_data[9] lane1_data[8] lane1_data[7] lane1_data[6] lane1_data[5] lane1_data[4] \
+    lane1_data[3] lane1_data[2] lane1_data[1] lane1_data[0] lane2_data[19] lane2_data[18] \
+    lane2_data[17] lane2_data[16] lane2_data[15] lane2_data[14] lane2_data[13] lane2_data[12] \
+    lane2_data[11] lane2_data[10] lane2_data[9] lane2_data[8] lane2_data[7] lane2_data[6] \
+    lane2_data[5] lane2_data[4] lane2_data[3] lane2_data[2] lane2_data[1] lane2_data[0] \
+    lane3_data[19] lane3_data[18] lane3_data[17] lane3_data[16] lane3_data[15] lane3_data[14] \
+    lane3_data[13] lane3_data[12] lane3_data[11] lane3_data[10] lane3_data[9] lane3_data[8] \
+    lane3_data[7] lane3_data[6] lane3_data[5] lane3_data[4] lane3_data[3] lane3_data[2] \
+    lane3_data[1] lane3_data[0] lane0_frm lane1_frm lane2_frm lane3_frm scan_in[19] scan_in[18] \
+    scan_in[17] scan_in[16] scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11] \
+    scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] \
+    scan_in[2] scan_in[1] scan_in[0] scan_en}]
+set_output_delay -clock core_clk -reference_pin \
+    [get_pins {g_bus[0].u_reg_pipe/up_ack[3]$_DFF_PN0_/CLK}] -max 10.0 [get_ports {s_axi_awready \
+    s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid s_axi_arready s_axi_rdata[31] \
+    s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] s_axi_rdata[27] s_axi_rdata[26] \
+    s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] s_axi_rdata[22] s_axi_rdata[21] \
+    s_axi_rdata[20] s_axi_rdata[19] s_axi_rdata[18] s_axi_rdata[17] s_axi_rdata[16] \
+    s_axi_rdata[15] s_axi_rdata[14] s_axi_rdata[13] s_axi_rdata[12] s_axi_rdata[11] \
+    s_axi_rdata[10] s_axi_rdata[9] s_axi_rdata[8] s_axi_rdata[7] s_axi_rdata[6] s_axi_rdata[5] \
+    s_axi_rdata[4] s_axi_rdata[3] s_axi_rdata[2] s_axi_rdata[1] s_axi_rdata[0] s_axi_rresp[1] \
+    s_axi_rresp[0] s_axi_rvalid corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] \
+    corr0_est[11] corr0_est[10] corr0_est[9] corr0_est[8] corr0_est[7] corr0_est[6] corr0_est[5] \
+    corr0_est[4] corr0_est[3] corr0_est[2] corr0_est[1] corr0_est[0] corr1_est[15] corr1_est[14] \
+    corr1_est[13] corr1_est[12] corr1_est[11] corr1_est[10] corr1_est[9] corr1_est[8] \
+    corr1_est[7] corr1_est[6] corr1_est[5] corr1_est[4] corr1_est[3] corr1_est[2] corr1_est[1] \
+    corr1_est[0] corr2_est[15] corr2_est[14] corr2_est[13] corr2_est[12] corr2_est[11] \
+    corr2_est[10] corr2_est[9] corr2_est[8] corr2_est[7] corr2_est[6] corr2_est[5] corr2_est[4] \
+    corr2_est[3] corr2_est[2] corr2_est[1] corr2_est[0] corr3_est[15] corr3_est[14] \
+    corr3_est[13] corr3_est[12] corr3_est[11] corr3_est[10] corr3_est[9] corr3_est[8] \
+    corr3_est[7] corr3_est[6] corr3_est[5] corr3_est[4] corr3_est[3] corr3_est[2] corr3_est[1] \
+    corr3_est[0] scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] scan_out[14] \
+    scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] \
+    scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+set_output_delay -clock core_clk -reference_pin \
+    [get_pins {g_bus[0].u_reg_pipe/up_ack[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {s_axi_awready \
+    s_axi_wready s_axi_bresp[1] s_axi_bresp[0] s_axi_bvalid s_axi_arready s_axi_rdata[31] \
+    s_axi_rdata[30] s_axi_rdata[29] s_axi_rdata[28] s_axi_rdata[27] s_axi_rdata[26] \
+    s_axi_rdata[25] s_axi_rdata[24] s_axi_rdata[23] s_axi_rdata[22] s_axi_rdata[21] \
+    s_axi_rdata[20] s_axi_rdata[19] s_axi_rdata[18] s_axi_rdata[17] s_axi_rdata[16] \
+    s_axi_rdata[15] s_axi_rdata[14] s_axi_rdata[13] s_axi_rdata[12] s_axi_rdata[11] \
+    s_axi_rdata[10] s_axi_rdata[9] s_axi_rdata[8] s_axi_rdata[7] s_axi_rdata[6] s_axi_rdata[5] \
+    s_axi_rdata[4] s_axi_rdata[3] s_axi_rdata[2] s_axi_rdata[1] s_axi_rdata[0] s_axi_rresp[1] \
+    s_axi_rresp[0] s_axi_rvalid corr0_est[15] corr0_est[14] corr0_est[13] corr0_est[12] \
+    corr0_est[11] corr0_est[10] corr0_est[9] corr0_est[8] corr0_est[7] corr0_est[6] corr0_est[5] \
+    corr0_est[4] corr0_est[3] corr0_est[2] corr0_est[1] corr0_est[0] corr1_est[15] corr1_est[14] \
+    corr1_est[13] corr1_est[12] corr1_est[11] corr1_est[10] corr1_est[9] corr1_est[8] \
+    corr1_est[7] corr1_est[6] corr1_est[5] corr1_est[4] corr1_est[3] corr1_est[2] corr1_est[1] \
+    corr1_est[0] corr2_est[15] corr2_est[14] corr2_est[13] corr2_est[12] corr2_est[11] \
+    corr2_est[10] corr2_est[9] corr2_est[8] corr2_est[7] corr2_est[6] corr2_est[5] corr2_est[4] \
+    corr2_est[3] corr2_est[2] corr2_est[1] corr2_est[0] corr3_est[15] corr3_est[14] \
+    corr3_est[13] corr3_est[12] corr3_est[11] corr3_est[10] corr3_est[9] corr3_est[8] \
+    corr3_est[7] corr3_est[6] corr3_est[5] corr3_est[4] corr3_est[3] corr3_est[2] corr3_est[1] \
+    corr3_est[0] scan_out[19] scan_out[18] scan_out[17] scan_out[16] scan_out[15] scan_out[14] \
+    scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] \
+    scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]

@@ -325,6 +325,26 @@ synthesized cell area with the memories up to r03, the routed cell area with the
      - 0
      - 8,826 synthesized
      - 302,996 (top cells)
+   * - r20
+     - pfe_channel
+     - release 1.2 (mended start and COMMIT strobes): rebuilt from an empty ``build/``, three ECO rounds, SIGNOFF PASS (``make signoff`` at 274c08d); release run SIGNOFF PASS
+     - +0.014
+     - 0.00
+     - +0.083
+     - 0
+     - 0
+     - 37,728 synthesized
+     - 549,400 (cells)
+   * - r20
+     - achernar_pfe
+     - same run, two ECO rounds (the second for the flat core_clk skew), SIGNOFF PASS (``signoff run`` at c910513); release run SIGNOFF PASS; strict antenna deck PASS, 0 markers
+     - +1.130
+     - 0.00
+     - +0.010
+     - 0
+     - 0
+     - 8,786 synthesized
+     - 303,324 (top cells)
 
 Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst``,
 ``r04_partition_routed.rst``, ``r05_top_first_route.rst``, ``r06_top_routed.rst``,
@@ -332,5 +352,6 @@ Records: ``r01_taps_trial.rst``, ``r02_timing_driven.rst``, ``r03_placement.rst`
 ``r09_top_tree_fix_attempt.rst``, ``r10_top_root_stage_attempt.rst``,
 ``r11_tree_step_rework.rst``, ``r12_both_levels.rst``, ``r13_views_and_feeds.rst``,
 ``r14_release.rst``, ``r15_release.rst``,
-``r16_spares.rst``, ``r17_release.rst``, ``r18_release.rst``, ``r19_release.rst``. Sign-off figures
-of the last full runs (r19, the release run of 1.1; equal to r18's) are in ``signoff.csv``; release 1.0's (r15) are in it at commit 05939fd.
+``r16_spares.rst``, ``r17_release.rst``, ``r18_release.rst``, ``r19_release.rst``,
+``r20_release.rst``. Sign-off figures of the last full run (r20, release 1.2) are in ``signoff.csv``;
+release 1.1's (r19) are in it at commit 6d6c52b and release 1.0's (r15) at commit 05939fd.

@@ -6,19 +6,19 @@ achernar_pfe,bench_latency_cycles_ch1,32
 achernar_pfe,bench_latency_cycles_ch2,32
 achernar_pfe,bench_latency_cycles_ch3,32
 achernar_pfe,bench_samples_per_cycle,8
-achernar_pfe,cell_area_um2,303281
+achernar_pfe,cell_area_um2,303324
 achernar_pfe,core_area_um2,7.16573e+06
 achernar_pfe,die_area_um2,7.2208e+06
 achernar_pfe,excepted_endpoints,22
 achernar_pfe,exceptions,10
-achernar_pfe,hold_slack_ns,0.011731
+achernar_pfe,hold_slack_ns,0.009563
 achernar_pfe,max_delays_ns,47.143
 achernar_pfe,period_ns,7.143
-achernar_pfe,power_mw,192.31
-achernar_pfe,setup_slack_ns,1.1335
+achernar_pfe,power_mw,192.327
+achernar_pfe,setup_slack_ns,1.13041
 achernar_pfe,synth_cells,8786
 achernar_pfe,timed_endpoints,14632
-achernar_pfe,wire_length_um,1.36724e+06
+achernar_pfe,wire_length_um,1.36727e+06
 pfe_channel,bench_cycles,6738
 pfe_channel,bench_latency_cycles,32
 pfe_channel,bench_latency_cycles_ch0,32

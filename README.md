@@ -9,36 +9,54 @@ It is built in IHP SG13G2 with OpenROAD-flow-scripts and the team's own Tcl, in 
 
 ![routed top, from its GDS](runs/achernar_pfe_gds.png)
 
-The routed top of release 1.1, rendered from its final GDS by `make layout-picture`: the four
+The routed top of release 1.2, rendered from its final GDS by `make layout-picture`: the four
 partitions (navy), the twelve memories (green outlines, covered by their gold Metal5 straps), the
 TopMetal1 (violet) and TopMetal2 (orange) supply straps, and the other upper-metal wiring in grey.
 
+## Release 1.2
+
+Release 1.2 mends how the start strobe and the COMMIT strobe reach the partitions. Its RTL is at
+commit 937cd7b:
+
+- The top issues the start strobe only once the partitions are out of reset (`core_ready`), and only
+  in a cycle a whole number of 16 cycles after the last rise of any lane's `frm_seen`. A start that
+  a LANE_MASK write releases therefore keeps the calibrated latency of 32 cycles, where release 1.1
+  gave 30 to 42, and with LANE_MASK = 0 every channel starts after a core reset.
+- The lane receiver sets its `overflow` flag at a synchronized occupancy of 15, at which the FIFO
+  has already overrun, so that no start leaves a FIFO overrun or empty without a flag.
+- A COMMIT write during a core reset waits, as a channel write does, and commits once when the
+  partitions are out of reset; one accepted as the reset takes effect is answered with SLVERR.
+
+The interface (Start strobe, `sync_start`, COMMIT, Resets) and the specification (Lane receiver)
+describe the new behaviour. Five bench tests (`mask_start`, `mask_framed`, `start_phase`,
+`mask_zero_reset`, `commit_reset`) fail on release 1.1's RTL and pass on 1.2's. Both levels were
+built again from the new RTL, and their ECO edits were derived again on the new layouts
+(`flow/<level>/eco.mk`): in the partition three delay cells on shift hold paths, diodes at the two
+gates that the strict antenna deck read over 200, and more drive at four gates on setup paths of the
+pile-up resolver and the matched filter (three larger cells and a buffer); in the top the buffer
+behind the overloaded register bus stage and three buffers ahead of two register bus stages' payload
+clock gates. Release 1.1's ECO edits, which name cells and nets of its layouts, are kept in
+`flow/<level>/eco_release_1_1.mk`; the build does not read them, and they run at commit 536870f.
+
+Its run is run r20 (`runs/r20_release.rst`), on 15 cores and 47 GB with the default thread counts
+(4 for synthesis and placement, 8 from the clock tree on, pinned): each level built from an empty
+`build/` and mended through its ECO rounds, each round judged by sign-off and the strict antenna
+deck. `make signoff` at commit 3c0884f passed sign-off at both levels but failed the own clock tree
+check (flat core_clk skew 0.690 ns against 0.6); the top's ECO then put buffers ahead of two register
+bus stages' payload clock gates (commit 274c08d), and the top's `frozen` check was told of that tree
+change (commit c910513). On that layout both levels print SIGNOFF PASS (the partition in `make
+signoff` at 274c08d, the top in `signoff run` at c910513), every own check passes (run at c910513;
+the hand-off SDCs were written again with `make handoff-sdc`, since they name other representative
+registers), `signoff run --release` passes at both levels and the strict antenna deck finds no marker
+on the top's GDS.
+
 ## Release 1.1
 
-Release 1.1 is release 1.0 with spare cells in both levels (the specification's section Spare cells):
-33 groups of 14 cells in the partition and 14 at the top, about 1% of each level's placed cells, so
-that a late fix can be made in metal only. The flow adds them after global placement; the RTL is
-unchanged. Its flow, ECO edits and views stand at commit 536870f. Its release run is run r19: a
-clean checkout of commit c16a05e (536870f's flow, with records and documents), with an empty
-`build/` and the default thread counts (4 for synthesis and placement, 8 from the clock tree on,
-pinned) on 15 cores and 47 GB, ran plain `make signoff` end to end in 165 minutes, exit 0: both
-levels built from the committed files, each mended by its scripted ECO, SIGNOFF PASS at both levels
-(partition 32 checks, top 33), every own check passed; `signoff run --release` passed at both levels
-and `make check-antenna-strict` found no marker. The record is `runs/r19_release.rst`, with the
-manifest of GDS, LEF, Liberty, netlists, SPEF and SDCs. Its layouts equal run r18's. Two runs led to
-it:
-
-- Run r17: a clean checkout of commit 5a6b2b3, with an empty `build/` and the default thread counts
-  (4 for synthesis and placement, 8 from the clock tree on, pinned) on 15 cores and 47 GB, ran plain
-  `make signoff` end to end in 163 minutes, exit 0: both levels built from the committed files, each
-  mended by its scripted ECO, SIGNOFF PASS at both levels (partition 32 checks, top 33), every own
-  check passed; `signoff run --release` passed at both levels. The strict antenna deck flagged two
-  gates (`runs/r17_release.rst`).
-- Run r18: commit 60e6667 puts a diode at each of those gates in the ECO stages and 536870f commits
-  the views that follow; `make signoff` at 536870f on r17's build ran each ECO and all after it
-  again (the earlier stages follow their inputs by content and were r17's): SIGNOFF PASS at both
-  levels, every own check passed, `signoff run --release` passed at both levels and `make
-  check-antenna-strict` found no marker (`runs/r18_release.rst`).
+Release 1.1 is release 1.0 with spare cells in both levels (the specification's section Spare cells),
+33 groups of 14 cells in the partition and 14 at the top. Its flow, ECO edits and views stand at
+commit 536870f, and its release run is run r19 (`runs/r19_release.rst`): a clean checkout of commit
+c16a05e ran plain `make signoff` end to end in 165 minutes, exit 0, SIGNOFF PASS at both levels,
+both release runs and the strict antenna deck passing. Runs r17 and r18 led to it.
 
 ## Release 1.0
 
@@ -50,65 +68,70 @@ both release runs and the strict antenna deck passing.
 
 Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at the
 slow, typical and fast corners. The top's worst max-delay check is a setup check; the core reset's
-recovery at the rate counters, release 1.0's worst (+0.817 ns), reads +1.353 ns.
+recovery at the rate counters reads +1.391 ns.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 140 MHz (7.143 ns) | partition +0.074 ns (slow, setup into the template correlator's accumulator); top +1.324 ns (slow, setup from delay line 3's memory into its read data); flat across both levels +0.074 ns | r19 |
-| hold | no negative slack | partition worst +0.074 ns (fast, the lane receiver's capture register into its entry); top worst +0.018 ns (fast, output hold of `corr3_est[15]`); flat worst +0.046 ns (func fast, the same output) | r19 |
-| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r19 (bench, gatesim) |
-| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel | r19 (bench) |
-| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r19 (`make check-layout`) |
-| partition utilization | about 52% | 52.3% (51.9% in release 1.0; the spare cells add 5,808 um2) | r19 (`make check-layout`) |
-| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r19 (`make check-layout`) |
-| lane capture slack | 0.4 ns each side of the window | setup at least 2.191 ns, hold at least 1.714 ns against the bare window, every lane at slow and fast | r19 (`make check-lane-slack`) |
-| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.336 ns / 0.394 ns on every lane | r19 (`make check-clock-tree`) |
-| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.333 ns flat, 5.278 ns over the top's own registers; skew 0.493 ns flat | r19 (`make check-clock-tree`) |
-| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.379 ns (slow), worst clock slew 93.0 ps (typical) | r19 |
-| flat timing | no negative slack | setup func +0.074 ns slow, +1.791 ns fast; shift +18.66 ns slow, +25.53 ns fast; hold func +0.260 ns slow, +0.046 ns fast; shift +0.258 ns slow, +0.074 ns fast | r19 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (r17: delay line 3's memory input `A_DIN[7]` at 215.0 and the partition's scan_en fanout net `net13166` at 200.01, each now with a diode beside it) | r19 (`make check-antenna-strict`) |
-| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r19 (`make check-tm2-spacing`) |
-| scan | every register in a chain, 20 chains | 13,561 flops in 20 chains, each shifted on the final netlists; the 146 spare flops (33 a partition, 14 at the top) on no chain, counted apart | r19 (`make check-scan-shift`) |
-| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r19 (`make check-four-state`) |
-| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 2.1 ps slow, 0.9 ps fast (the inputs' setup reference taken without the clock reconvergence credit that a view cannot carry) | r19 (`make check-views`) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.059% (0.70 mV) at 38.83 mW; top 0.091% (1.10 mV) at 191.9 mW | r19 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r19 |
-| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r19 |
-| power | (figure) | partition 38.83 mW; top 191.9 mW with four partitions, each counted by its own run | r19 |
-| DRC, LVS | no marker | 0 and clean at both levels | r19 |
-| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 2 delay cells and a diode added; top: 4 buffers and 2 diodes added (and the diodes of antenna repair); `frozen` passes at both levels | r19 |
-| spare cells | about 1% of each level's placed cells; a spare flop within 200 um (partition) and 450 um (top) of every register (specification, section Spare cells) | partition 462 in 33 groups (1.08%), farthest register 178.1 um; top 196 in 14 groups (1.27%), 398.3 um; every group whole, tied and where it was made | r19 (`make check-spares`) |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r19 |
+| clock | 140 MHz (7.143 ns) | partition +0.014 ns (slow, setup into the pile-up resolver's `term[0]` accumulator); top +1.130 ns (slow, setup from the band's rate events into the rate counters); flat across both levels +0.014 ns | r20 |
+| hold | no negative slack | partition worst +0.083 ns (shift, fast, `scan_in[0]` into the baseline restorer); top worst +0.010 ns (fast, output hold of `corr3_est[2]`); flat worst +0.043 ns (func fast, the same output) | r20 |
+| throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r20 (bench, gatesim) |
+| latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel, also for a start that a LANE_MASK write releases | r20 (bench) |
+| outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r20 (`make check-layout`) |
+| partition utilization | about 52% | 52.1% (51.9% in release 1.0, 52.3% in 1.1; the spare cells add 5,808 um2) | r20 (`make check-layout`) |
+| channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r20 (`make check-layout`) |
+| lane capture slack | 0.4 ns each side of the window | setup at least 2.199 ns, hold at least 1.719 ns against the bare window, every lane at slow and fast | r20 (`make check-lane-slack`) |
+| lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.358 ns / 0.402 ns on every lane | r20 (`make check-clock-tree`) |
+| core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.308 ns flat, 5.251 ns over the top's own registers; skew 0.553 ns flat | r20 (`make check-clock-tree`) |
+| AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.428 ns (slow), worst clock slew 96.0 ps (typical) | r20 |
+| flat timing | no negative slack | setup func +0.014 ns slow, +1.799 ns fast; shift +19.86 ns slow, +25.89 ns fast; hold func +0.180 ns slow, +0.043 ns fast; shift +0.180 ns slow, +0.043 ns fast | r20 (`make check-flat-timing`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (on the partition's GDS before its ECO: the pile-up buffer `place10677` at 200.1 and the histogram memory's `A_CLK` at 213.4, each now with a diode beside it) | r20 (the deck of `make check-antenna-strict`) |
+| TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r20 (`make check-tm2-spacing`) |
+| scan | every register in a chain, 20 chains | 13,565 flops in 20 chains, each shifted on the final netlists; the 146 spare flops (33 a partition, 14 at the top) on no chain, counted apart | r20 (`make check-scan-shift`) |
+| four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r20 (`make check-four-state`) |
+| block views | read back within 5 ps of the layout | 433 figures each view, largest difference 1.8 ps slow, 0.7 ps fast (the inputs' setup reference taken without the clock reconvergence credit that a view cannot carry) | r20 (`make check-views`) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.074% (0.89 mV) at 38.82 mW; top 0.124% (1.49 mV) at 192.3 mW | r20 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 99.8% lines, 99.5% branches | r20 |
+| mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r20 |
+| power | (figure) | partition 38.82 mW; top 192.3 mW with four partitions, each counted by its own run | r20 |
+| DRC, LVS | no marker | 0 and clean at both levels | r20 |
+| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 3 delay cells, 2 diodes, 3 larger cells and a buffer; top: 4 buffers (3 ahead of two payload clock gates, which `frozen.except` lets change the tree there) and the diodes of antenna repair; `frozen` passes at both levels | r20 |
+| spare cells | about 1% of each level's placed cells; a spare flop within 200 um (partition) and 450 um (top) of every register (specification, section Spare cells) | partition 462 in 33 groups (1.09%), farthest register 175.8 um; top 196 in 14 groups (1.28%), 392.0 um; every group whole, tied and where it was made | r20 (`make check-spares`) |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r20 |
 
 ## Status
 
-The RTL is frozen at commit 6be8b02. Release 1.1 is signed off at both levels in run r19, each level
-on its layout after a scripted ECO on the routed database (`make eco-pfe_channel`, `make
-eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in `flow/<level>/eco.mk`): in the partition two
-delay cells on shift-only hold paths and a diode on a scan_en fanout net; in the top a buffer behind an
-overloaded register bus stage, a 48-load repeater split in groups of eight, and diodes beside delay
-line 1's memory input `A_DIN[1]` and delay line 3's `A_DIN[7]`, each of which the strict antenna deck
-read over 200 without it. Sign-off's `frozen` check holds each ECO to its start.
+The RTL of release 1.2 is at commit 937cd7b (release 1.1's was frozen at 6be8b02). Release 1.2 is
+signed off at both levels in run r20, each level on its layout after a scripted ECO on the routed
+database (`make eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in
+`flow/<level>/eco.mk`): in the partition three delay cells on shift-only hold paths, diodes beside two
+gates that the strict antenna deck read over 200, and three larger cells and a buffer on setup paths;
+in the top a buffer behind an overloaded register bus stage and three buffers ahead of two register
+bus stages' payload clock gates, which bring the flat core_clk skew under 0.6 ns. Sign-off's `frozen`
+check holds each ECO to its start; at the top it lets the tree change at those two gates
+(`signoff/achernar_pfe.toml`, with the reason).
 
-Release 1.1 against 1.0: the spare cells (462 in the partition, 196 at the top, the specification's
-section Spare cells), their check, and the ECO edits that the rebuilt layouts needed. Worst slack:
-partition setup +0.074 ns and hold +0.074 ns (1.0: +0.026 and +0.036); top +1.324 ns setup (1.0:
-+0.817 ns recovery) and +0.018 ns hold (1.0: +0.078). `views/`, `handoff/`, `doc/pin_order.rst` and
-the integration notes are those of 1.1; the LEFs, the hand-off constraints and the pin order did not
-change.
+Release 1.2 against 1.1: the mended start and COMMIT strobes and their five bench tests, and the
+layouts built again from the new RTL with their own ECO edits. Worst slack: partition setup +0.014 ns
+and hold +0.083 ns (1.1: +0.074 and +0.074); top setup +1.130 ns and hold +0.010 ns (1.1:
++1.324 and +0.018). The Liberty views in `views/` and the SDCs in `handoff/` are 1.2's; the LEFs, the
+pin order and the hand-off constraints did not change.
 
 Open:
 
-- `partition_cells` in `signoff/pending`: 37,613 synthesized cells against the planned 18,000.
+- `partition_cells` in `signoff/pending`: 37,728 synthesized cells against the planned 18,000.
+- Release 1.2 has no clean `make signoff` of one commit from an empty `build/`: run r20 built the
+  stages target by target and ran its last sign-off and own checks as listed above.
+- The partition's setup margin is +0.014 ns at slow (1.1: +0.074 ns). The flow left the rebuilt
+  layout at -0.067 ns, and three ECO rounds of larger cells on the paths that sign-off named closed
+  it.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
-  with the views after it, which differ by 0.23 ns on `scan_out[3]`'s arcs and by at most 8 ps
+  with the views after it, which differ by up to 0.14 ns on `scan_out[3]`'s arcs and by at most 4 ps
   elsewhere. A top built against the later views was not run.
-- The top's fast hold margin is +0.018 ns (output hold of `corr3_est[15]`, against the hand-off
-  SDC's output delay), and the core_clk mean sits 17 ps inside its band (5.333 ns against 5.1 +/-
-  0.25 ns). Counted from the top's fast core_clk mean, the correlator port's hold slack is 0.233 ns
-  on `corr2_est` and 0.152 ns on `corr3_est`, under the 0.25 ns insertion tolerance (integration
-  notes, section Correlator port); sign-off counts from the reference register's early
-  arrival and passes.
+- The top's fast hold margin is +0.010 ns (output hold of `corr3_est[2]`, against the hand-off
+  SDC's output delay). Counted from the top's fast core_clk mean, the correlator port's hold slack is
+  0.248 ns on `corr2_est` and 0.144 ns on `corr3_est`, under the 0.25 ns insertion tolerance
+  (integration notes, section Correlator port); sign-off counts from the reference register's early
+  arrival and passes. Not fixed.
 - Six mutant survivors (partition 28, 95, 106, 107; top 10, 92) have no test: the bench holds the
   argument beside its tests for each (a register whose input its own reset clears; a histogram
   write-back of the value already held; RHO_SHADOW during a computation, which the interface leaves
@@ -181,4 +204,6 @@ partition's and the block's views and the manifest, runs `signoff run` on the pa
 the top, and then every own check (`make -k`, so that one failing check does not hide another). From a
 clean checkout it took 165 minutes in run r19, the release run of 1.1: the partition 73 minutes to
 its sign-off (43 to GDS, 17 of ECO), the top 62 after it (37 to GDS, 8 of ECO), the own checks 30.
-It took 174 minutes in the release run r15 of release 1.0. It is not part of the landing check.
+In run r20 the partition took 26 minutes from synthesis to its views and each ECO round about 10,
+the top 24 minutes from synthesis to GDS; with the stages built, the two sign-offs took 27 minutes
+and the own checks 17. It is not part of the landing check.
