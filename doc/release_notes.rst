@@ -131,8 +131,8 @@ Every own check passed at c910513 (``make -k checks check-views check-handoff
 check-integration-figures``): layout figures, TopMetal2 spacing, spare cells, scan shift and
 four-state simulations, flat timing, clock tree, lane capture slack, the block views' read-back, the
 integration figures, and the hand-off SDCs once ``make handoff-sdc`` had written them for this layout.
-The strict antenna deck (``make check-antenna-strict``'s deck) on the top's GDS
-after its ECO: ANTENNA-STRICT PASS, 0 markers over 31 rules.
+``make check-antenna-strict`` on the top's GDS after its ECO: ANTENNA-STRICT PASS, 0 markers over
+31 rules.
 
 Worst slack
 ===========
@@ -271,8 +271,8 @@ Not run
 - The top was placed and routed against the partition's views from before the partition's ECO;
   sign-off timed it with the views after it (up to 0.14 ns apart on ``scan_out[3]``'s arcs, at most
   4 ps elsewhere, compared table by table). A top built against the later views was not run.
-- The strict antenna deck ran outside ``make`` on the GDS of each level before its ECO and on the
-  top's final GDS, with the deck that ``make check-antenna-strict`` writes.
+- The strict antenna deck ran outside ``make`` on the GDS of each level before its ECO, with the deck
+  that ``make check-antenna-strict`` writes; ``make check-antenna-strict`` ran on the top's final GDS.
 - The release runs' notes say that the kit's extra DRC rules were not run (a release of over 10,000
   cells) and that density was not checked.
 

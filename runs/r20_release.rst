@@ -52,8 +52,8 @@ ECO rounds
 ----------
 
 The ECO edits of release 1.1 name cells and nets of its layouts. On the new layouts each edit was
-judged again, by sign-off and by the strict antenna deck (``make check-antenna-strict``'s deck, run by
-hand on each level's GDS before its ECO).
+judged again, by sign-off and by the strict antenna deck (the deck that ``make check-antenna-strict``
+writes, run outside ``make`` on each level's GDS before its ECO).
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ hand on each level's GDS before its ECO).
        strict deck on the GDS after the ECO: no marker; flat core_clk skew 0.553 ns
      -
 
-The partition's three setup rounds each mended the paths that sign-off named, and each round's next
-worst path was one that the earlier round had not reached; its setup margin is now +0.014 ns, against
-+0.074 ns in release 1.1.
+The partition's two setup rounds each mended the paths that sign-off named, and the second round's
+paths were ones that the first had not reached; its setup margin is now +0.014 ns, against +0.074 ns
+in release 1.1.
 
 Build
 -----
@@ -137,6 +137,9 @@ tree on and in each ECO):
    * - strict antenna deck on the final GDS, outside ``make``
      -
      - 07:03 to 07:25, 0 markers over 31 rules
+   * - ``make check-antenna-strict`` at 43e411a
+     -
+     - 08:06 to 08:23, ANTENNA-STRICT PASS, 0 markers over 31 rules
 
 A first build of the partition (03:18 to 03:45) was left when the start rule changed again; its
 synthesis had read the top's RTL too, so every top change rebuilt it. ``flow/rtl_files.mk`` ends that.
@@ -165,6 +168,7 @@ Verdicts
    SIGNOFF PASS pfe_channel: 32 passed; not applicable: levels, faults          (--release)
    SIGNOFF PASS achernar_pfe: 33 passed; not applicable: faults                 (--release, c910513)
    ANTENNA-STRICT PASS: 0 markers over 31 rules                                  (the top's final GDS)
+   ANTENNA-STRICT PASS: 0 markers over 31 rules                                  (make check-antenna-strict)
 
 Own checks
 ----------
