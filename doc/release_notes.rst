@@ -250,7 +250,7 @@ Neither level's sign-off has a pending row. One row stays in ``signoff/pending``
 54,000).
 
 The partition's setup margin is +0.014 ns at the slow corner (1.1: +0.074 ns). The flow left the
-rebuilt layout at -0.067 ns, and three ECO rounds of larger cells on the paths that sign-off named
+rebuilt layout at -0.067 ns, and two ECO rounds of larger cells on the paths that sign-off named
 closed it.
 
 Six mutant survivors of sign-off's draw have no test, with the argument beside the bench's tests:

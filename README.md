@@ -122,7 +122,7 @@ Open:
 - Release 1.2 has no clean `make signoff` of one commit from an empty `build/`: run r20 built the
   stages target by target and ran its last sign-off and own checks as listed above.
 - The partition's setup margin is +0.014 ns at slow (1.1: +0.074 ns). The flow left the rebuilt
-  layout at -0.067 ns, and three ECO rounds of larger cells on the paths that sign-off named closed
+  layout at -0.067 ns, and two ECO rounds of larger cells on the paths that sign-off named closed
   it.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
   with the views after it, which differ by up to 0.14 ns on `scan_out[3]`'s arcs and by at most 4 ps
