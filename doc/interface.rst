@@ -158,9 +158,9 @@ Other partition ports:
    * - ``sync_start``
      - in
      - one-cycle start strobe, registered at the input. Driven d cycles after ``sync_frm_seen`` first
-       reads 1, it starts the lane at occupancy (d - 1 - ``sync_trim``) modulo 16, which must be 1 to 14:
-       a start at 0 sets ``underflow`` and one at 15 sets ``overflow`` at once. The top drives d = 5
-       modulo 16.
+       reads 1, where d is at least 2, it starts the lane at occupancy (d - 1 - ``sync_trim``) modulo
+       16, which must be 1 to 14: a start at 0 sets ``underflow`` and one at 15 sets ``overflow`` at
+       once. A start at d = 0 or 1 can reach back before the FRM word. The top drives d = 5 modulo 16.
    * - ``sync_trim[1:0]``
      - in
      - static signed read-address trim, -2 to 1

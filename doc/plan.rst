@@ -428,9 +428,9 @@ on.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6be8b02, the last change to ``rtl/``. The first routed pass of both
-levels (runs r04 to r06) called for no change to it: its misses are closed in the flow, in the
-constraints or by ECO on the routed databases. From here an RTL change needs its reason from a
+The RTL was frozen at commit 6be8b02. The RTL of release 1.2 is at commit 937cd7b. The first
+routed pass of both levels (runs r04 to r06) called for no change to the frozen RTL: its misses are
+closed in the flow, in the constraints or by ECO on the routed databases. From here an RTL change needs its reason from a
 report, a review finding or a failing test, and coverage runs in the landing check.
 
 Floorplan

@@ -13,57 +13,6 @@ The routed top of release 1.2, rendered from its final GDS by `make layout-pictu
 partitions (navy), the twelve memories (green outlines, covered by their gold Metal5 straps), the
 TopMetal1 (violet) and TopMetal2 (orange) supply straps, and the other upper-metal wiring in grey.
 
-## Release 1.2
-
-Release 1.2 mends how the start strobe and the COMMIT strobe reach the partitions. Its RTL is at
-commit 937cd7b:
-
-- The top issues the start strobe only once the partitions are out of reset (`core_ready`), and only
-  in a cycle a whole number of 16 cycles after the last rise of any lane's `frm_seen`. A start that
-  a LANE_MASK write releases therefore keeps the calibrated latency of 32 cycles, where release 1.1
-  gave 30 to 42, and with LANE_MASK = 0 every channel starts after a core reset.
-- The lane receiver sets its `overflow` flag at a synchronized occupancy of 15, at which the FIFO
-  has already overrun, so that no start leaves a FIFO overrun or empty without a flag.
-- A COMMIT write during a core reset waits, as a channel write does, and commits once when the
-  partitions are out of reset; one accepted as the reset takes effect is answered with SLVERR.
-
-The interface (Start strobe, `sync_start`, COMMIT, Resets) and the specification (Lane receiver)
-describe the new behaviour. Five bench tests (`mask_start`, `mask_framed`, `start_phase`,
-`mask_zero_reset`, `commit_reset`) fail on release 1.1's RTL and pass on 1.2's. Both levels were
-built again from the new RTL, and their ECO edits were derived again on the new layouts
-(`flow/<level>/eco.mk`): in the partition three delay cells on shift hold paths, diodes at the two
-gates that the strict antenna deck read over 200, and more drive at four gates on setup paths of the
-pile-up resolver and the matched filter (three larger cells and a buffer); in the top the buffer
-behind the overloaded register bus stage and three buffers ahead of two register bus stages' payload
-clock gates. Release 1.1's ECO edits, which name cells and nets of its layouts, are kept in
-`flow/<level>/eco_release_1_1.mk`; the build does not read them, and they run at commit 536870f.
-
-Its run is run r20 (`runs/r20_release.rst`), on 15 cores and 47 GB with the default thread counts
-(4 for synthesis and placement, 8 from the clock tree on, pinned): each level built from an empty
-`build/` and mended through its ECO rounds, each round judged by sign-off and the strict antenna
-deck. `make signoff` at commit 3c0884f passed sign-off at both levels but failed the own clock tree
-check (flat core_clk skew 0.690 ns against 0.6); the top's ECO then put buffers ahead of two register
-bus stages' payload clock gates (commit 274c08d), and the top's `frozen` check was told of that tree
-change (commit c910513). On that layout both levels print SIGNOFF PASS (the partition in `make
-signoff` at 274c08d, the top in `signoff run` at c910513), every own check passes (run at c910513;
-the hand-off SDCs were written again with `make handoff-sdc`, since they name other representative
-registers), `signoff run --release` passes at both levels and the strict antenna deck finds no marker
-on the top's GDS.
-
-## Release 1.1
-
-Release 1.1 is release 1.0 with spare cells in both levels (the specification's section Spare cells),
-33 groups of 14 cells in the partition and 14 at the top. Its flow, ECO edits and views stand at
-commit 536870f, and its release run is run r19 (`runs/r19_release.rst`): a clean checkout of commit
-c16a05e ran plain `make signoff` end to end in 165 minutes, exit 0, SIGNOFF PASS at both levels,
-both release runs and the strict antenna deck passing. Runs r17 and r18 led to it.
-
-## Release 1.0
-
-Release 1.0 is the release run r15 of commit 05939fd (`runs/r15_release.rst`), from which it
-rebuilds: `make signoff` from a clean checkout, exit 0 in 174 minutes, SIGNOFF PASS at both levels,
-both release runs and the strict antenna deck passing.
-
 ## Targets and results
 
 Timing is extracted, with 5% derates and 0.21 ns setup uncertainty, in the func and shift modes at the
@@ -77,14 +26,14 @@ recovery at the rate counters reads +1.391 ns.
 | throughput | 2 samples per lane per cycle (8.0 for four lanes) | 8.0, every estimate equal to the model, on RTL and on the final netlists | r20 (bench, gatesim) |
 | latency, lane pins to correlator | at most 36 cycles, equal on all channels | 32 on every channel, also for a start that a LANE_MASK write releases | r20 (bench) |
 | outline | frozen at RTL freeze | die 6,008.92 x 1,201.68 um (7.22 mm2, 5.000:1), partition 1,483.20 x 942.68 um | r20 (`make check-layout`) |
-| partition utilization | about 52% | 52.1% (51.9% in release 1.0, 52.3% in 1.1; the spare cells add 5,808 um2) | r20 (`make check-layout`) |
+| partition utilization | about 52% | 52.1% (the spare cells take 5,808 um2) | r20 (`make check-layout`) |
 | channels between partitions | 20 um, at most 40 um | 20.16 um, all three | r20 (`make check-layout`) |
 | lane capture slack | 0.4 ns each side of the window | setup at least 2.199 ns, hold at least 1.719 ns against the bare window, every lane at slow and fast | r20 (`make check-lane-slack`) |
 | lclk insertion / skew | at most 2.7 ns / 0.5 ns | 1.358 ns / 0.402 ns on every lane | r20 (`make check-clock-tree`) |
 | core_clk insertion / skew | 5.1 +/- 0.25 ns mean / 0.6 ns, flat | mean 5.308 ns flat, 5.251 ns over the top's own registers; skew 0.553 ns flat | r20 (`make check-clock-tree`) |
 | AXI clock | port skew 0.5 ns, clock slew 150 ps (typical) | axi_clk port skew 0.428 ns (slow), worst clock slew 96.0 ps (typical) | r20 |
 | flat timing | no negative slack | setup func +0.014 ns slow, +1.799 ns fast; shift +19.86 ns slow, +25.89 ns fast; hold func +0.180 ns slow, +0.043 ns fast; shift +0.180 ns slow, +0.043 ns fast | r20 (`make check-flat-timing`) |
-| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules (on the partition's GDS before its ECO: the pile-up buffer `place10677` at 200.1 and the histogram memory's `A_CLK` at 213.4, each now with a diode beside it) | r20 (the deck of `make check-antenna-strict`) |
+| antennas, strict deck on the top's GDS | ratio at most 200 | 0 markers over 31 rules | r20 (the deck of `make check-antenna-strict`) |
 | TopMetal2 spacing | lines over 5 um keep 5 um over 50 um | no TopMetal2 line over 5 um, nearest lines 4.23 um apart | r20 (`make check-tm2-spacing`) |
 | scan | every register in a chain, 20 chains | 13,565 flops in 20 chains, each shifted on the final netlists; the 146 spare flops (33 a partition, 14 at the top) on no chain, counted apart | r20 (`make check-scan-shift`) |
 | four-state after reset | no unknown control output | 0 unknown samples of 9 outputs, on RTL and on the final netlists | r20 (`make check-four-state`) |
@@ -94,36 +43,43 @@ recovery at the rate counters reads +1.391 ns.
 | mutants | 85% and 70% (control) | partition 97% and 85%; top 97% and 95% | r20 |
 | power | (figure) | partition 38.82 mW; top 192.3 mW with four partitions, each counted by its own run | r20 |
 | DRC, LVS | no marker | 0 and clean at both levels | r20 |
-| ECO against its start | logic, pins, pin order, outline and clock tree kept | partition: 3 delay cells, 2 diodes, 3 larger cells and a buffer; top: 4 buffers (3 ahead of two payload clock gates, which `frozen.except` lets change the tree there) and the diodes of antenna repair; `frozen` passes at both levels | r20 |
+| ECO against its start | logic, pins, pin order, outline and clock tree kept | `frozen` passes at both levels, for the edits listed under Status | r20 |
 | spare cells | about 1% of each level's placed cells; a spare flop within 200 um (partition) and 450 um (top) of every register (specification, section Spare cells) | partition 462 in 33 groups (1.09%), farthest register 175.8 um; top 196 in 14 groups (1.28%), 392.0 um; every group whole, tied and where it was made | r20 (`make check-spares`) |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (32 checks); top SIGNOFF PASS (33 checks, levels included); `--release` SIGNOFF PASS at both | r20 |
 
 ## Status
 
-The RTL of release 1.2 is at commit 937cd7b (release 1.1's was frozen at 6be8b02). Release 1.2 is
-signed off at both levels in run r20, each level on its layout after a scripted ECO on the routed
-database (`make eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in
-`flow/<level>/eco.mk`): in the partition three delay cells on shift-only hold paths, diodes beside two
-gates that the strict antenna deck read over 200, and three larger cells and a buffer on setup paths;
-in the top a buffer behind an overloaded register bus stage and three buffers ahead of two register
-bus stages' payload clock gates, which bring the flat core_clk skew under 0.6 ns. Sign-off's `frozen`
-check holds each ECO to its start; at the top it lets the tree change at those two gates
-(`signoff/achernar_pfe.toml`, with the reason).
+Release 1.2 is signed off at both levels in run r20 (`runs/r20_release.rst`). Both levels print
+SIGNOFF PASS (the partition in `make signoff` at commit 274c08d, the top in `signoff run` at commit
+c910513), `signoff run --release` passes at both, every own check passes and the strict antenna deck
+finds no marker on the top's GDS. Its RTL is at commit 937cd7b, and the release notes list what it
+changes against release 1.1.
 
-Release 1.2 against 1.1: the mended start and COMMIT strobes and their five bench tests, and the
-layouts built again from the new RTL with their own ECO edits. Worst slack: partition setup +0.014 ns
-and hold +0.083 ns (1.1: +0.074 and +0.074); top setup +1.130 ns and hold +0.010 ns (1.1:
-+1.324 and +0.018). The Liberty views in `views/` and the SDCs in `handoff/` are 1.2's; the LEFs, the
-pin order and the hand-off constraints did not change.
+Each level is signed off on its layout after a scripted ECO on the routed database (`make
+eco-pfe_channel`, `make eco-achernar_pfe`, `flow/scripts/eco.tcl`, edits in `flow/<level>/eco.mk`):
+
+- Partition: three delay cells on shift-only hold paths, diodes beside the two gates that the strict
+  antenna deck reads over 200 without them (the pile-up buffer `place10677` and the histogram
+  memory's `A_CLK`), and three larger cells and a buffer on setup paths of the pile-up resolver and
+  the matched filter.
+- Top: a buffer behind an overloaded register bus stage, and three buffers ahead of two register bus
+  stages' payload clock gates, which keep the flat core_clk skew under 0.6 ns. Sign-off's `frozen`
+  check holds each ECO to its start, and at the top it lets the tree change at those two gates
+  (`signoff/achernar_pfe.toml`, with the reason).
+
+The Liberty views in `views/` and the SDCs in `handoff/` are release 1.2's.
+
+Earlier releases rebuild from their own commits: release 1.1 from 536870f (run r19), release 1.0
+from 05939fd (run r15). Release 1.1's ECO edits name cells and nets of its layouts, so they are kept
+in `flow/<level>/eco_release_1_1.mk`, which the build does not read, and they run at commit 536870f.
 
 Open:
 
 - `partition_cells` in `signoff/pending`: 37,728 synthesized cells against the planned 18,000.
-- Release 1.2 has no clean `make signoff` of one commit from an empty `build/`: run r20 built the
-  stages target by target and ran its last sign-off and own checks as listed above.
-- The partition's setup margin is +0.014 ns at slow (1.1: +0.074 ns). The flow left the rebuilt
-  layout at -0.067 ns, and two ECO rounds of larger cells on the paths that sign-off named closed
-  it.
+- Release 1.2 has no clean `make signoff` of one commit from an empty `build/`. Run r20 built the
+  stages target by target, and its record gives the commit of each verdict.
+- The partition's setup margin at slow is +0.014 ns. It rests on the ECO's larger cells, since the
+  routed layout reads -0.067 ns before the ECO.
 - The top is placed and routed against the partition's views from before its ECO; sign-off times it
   with the views after it, which differ by up to 0.14 ns on `scan_out[3]`'s arcs and by at most 4 ps
   elsewhere. A top built against the later views was not run.
@@ -204,6 +160,6 @@ partition's and the block's views and the manifest, runs `signoff run` on the pa
 the top, and then every own check (`make -k`, so that one failing check does not hide another). From a
 clean checkout it took 165 minutes in run r19, the release run of 1.1: the partition 73 minutes to
 its sign-off (43 to GDS, 17 of ECO), the top 62 after it (37 to GDS, 8 of ECO), the own checks 30.
-In run r20 the partition took 26 minutes from synthesis to its views and each ECO round about 10,
-the top 24 minutes from synthesis to GDS; with the stages built, the two sign-offs took 27 minutes
+In run r20 the partition took 26 minutes from synthesis to its views and its ECO about 10, the top
+24 minutes from synthesis to GDS; with the stages built, the two sign-offs took 27 minutes
 and the own checks 17. It is not part of the landing check.
