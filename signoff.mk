@@ -15,13 +15,15 @@ bench:
 	signoff run signoff/achernar_pfe.toml --only design,bench --out $(SIGNOFF_OUT)/bench
 
 # LANDING CHECK
-# Function at both levels, the partition through placement with its gate, the
-# floorplan check and their bad-input tests, and the early sign-off of both levels
-# (the top on its synthesized netlist).
+# Function at both levels (the partition's register bus bench with its planted fault
+# too), the partition through placement with its gate, the floorplan check and their
+# bad-input tests, and the early sign-off of both levels (the top on its synthesized
+# netlist).
 ci: model ci-function ci-flow early-achernar_pfe-synth
 
 ci-function:
-	signoff run signoff/pfe_channel.toml --only lock,design,bench,coverage,mutants \
+	$(MAKE) check-partition-bench
+	signoff run signoff/pfe_channel.toml --only lock,design,bench,coverage,mutants,faults \
 	  --out $(SIGNOFF_OUT)/ci_pfe_channel
 	signoff run signoff/achernar_pfe.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/ci_achernar_pfe

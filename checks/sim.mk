@@ -1,5 +1,5 @@
-# SCAN SHIFT AND FOUR-STATE SIMULATION
-# Both read the final netlists of the two levels. The top's netlist instantiates
+# SCAN SHIFT, FOUR-STATE SIMULATION AND THE PARTITION BENCH
+# Scan shift and four-state read the final netlists of the two levels. The top's netlist instantiates
 # pfe_channel as a module, so the partition's netlist is read with it.
 SIM_PYTHON ?= python3
 SIM_BUILD ?= $(CURDIR)/build/checks/sim
@@ -7,7 +7,7 @@ SIM_CHANNEL_NETLIST ?= $(CURDIR)/build/flow/pfe_channel/results/ihp-sg13g2/pfe_c
 SIM_TOP_NETLIST ?= $(CURDIR)/build/flow/achernar_pfe/results/ihp-sg13g2/achernar_pfe/eco/6_final.v
 
 .PHONY: check-sim check-sim-bad check-scan-shift check-scan-shift-pfe_channel check-scan-shift-achernar_pfe \
-  check-scan-shift-bad check-four-state check-four-state-netlist check-four-state-bad
+  check-scan-shift-bad check-four-state check-four-state-netlist check-four-state-bad check-partition-bench
 
 check-sim: check-scan-shift check-four-state check-four-state-netlist
 check-sim-bad: check-scan-shift-bad check-four-state-bad
@@ -61,3 +61,9 @@ check-four-state-bad:
 	fi
 	grep "UNKNOWN s_axi_bvalid" $(FOUR_STATE_BAD)/check.log
 	grep "FOUR-STATE FAIL" $(FOUR_STATE_BAD)/check.log
+
+# PARTITION BENCH
+# The register bus bench at the partition's ports, on the partition's RTL in Icarus. Its
+# bad input is the planted fault of the partition's sign-off configuration ([[fault]]).
+check-partition-bench:
+	$(SIM_PYTHON) checks/partition_bench.py --build $(SIM_BUILD)/partition_bench

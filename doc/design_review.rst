@@ -6,7 +6,7 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it: ordinary traffic, limits and mode changes, and the timing, area and latency budgets.
 A second review of the plan and the requirements added five cases (R2-1 to R2-5). Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``), script or flow run that
-covers it. Bench runs are those of the top-level testbench.
+covers it. Bench runs are those of the top-level testbench, except where the partition bench is named.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,8 @@ covers it. Bench runs are those of the top-level testbench.
      - The slave sees the core reset, holds AWREADY and ARREADY low for channel addresses and AWREADY for
        COMMIT, answers an outstanding request with SLVERR and drops an answer with nothing outstanding. The
        core side takes a request only after two cycles of valid.
-     - ``reset_core``, ``reset_axi``, ``reset_min``, ``commit_reset``
+     - ``reset_core``, ``reset_axi``, ``reset_min``, ``commit_reset``; at the partition's ports,
+       ``reset_answer`` of the partition bench (a reset over each cycle of an answer)
    * - DR-4
      - In shift mode a zero shifted through the reset pipeline resets a partition and clears its chains.
      - medium

@@ -130,7 +130,7 @@ The register bus runs on core_clk. The top drives one request at a time and wait
      - write enable, word address (byte offset bits 11:2), write data; valid with ``reg_req``
    * - ``reg_ack``, ``reg_rdata[31:0]``
      - out
-     - one-cycle answer strobe and read data (0 for a write), 2 to 8 cycles after the request; a HIST_DATA access during a histogram clear waits for the clear to end (at most 264 cycles)
+     - one-cycle answer strobe and read data (0 for a write), 2 to 8 cycles after the request; a HIST_DATA access during a histogram clear waits for the clear to end (at most 264 cycles). Both are 0 during reset. A request outstanding when the reset takes effect is not answered, and no answer leaves without a request outstanding
 
 Other partition ports:
 

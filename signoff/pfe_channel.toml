@@ -73,6 +73,24 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# BENCH AT THE PARTITION'S PORTS
+# The top's bench tests the partition where it stands. This one drives the register bus ports
+# alone, so that an answer the top would drop (one with no request outstanding, after a reset
+# that takes effect while an answer is under way) still fails a run.
+[[extra_bench]]
+top = "pfe_channel_tb"
+files = ["tb/pfe_channel_tb.sv"]
+plusargs = ["+test=reset_answer"]
+timescale = "1ns/1ps"
+
+# The partition bench's own verdict (make check-partition-bench, in Icarus), which must fail
+# when the answer register of the channel registers loses its reset. Sign-off's coverage and
+# mutants checks run the bench too, but count a failing run as an error, not as a catch.
+[[fault]]
+patch = "tests/faults/regs_ack_reset.patch"
+command = "make check-partition-bench"
+says = "BENCH FAIL: reg_ack"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2103,6 +2103,10 @@ module achernar_pfe_tb;
   // no reset of its own: the first core edge of any reset clears it, and every register that reads
   // it is still held at that edge. The partition's reset is released from a register on core_clk,
   // so it always spans an edge, and no sequence at the ports shows such a register unreset.
+  // A register that holds its value through a reset is another fault: the channel register answer
+  // held over a reset leaves the partition one cycle after the release, and the bridge drops it as
+  // an answer with no request outstanding, so no port of the top shows it either. The partition
+  // bench (tb/pfe_channel_tb.sv) tests that answer at the partition's ports.
   task automatic core_reset_in_traffic();
     int          rel;
     int          c_lo;
