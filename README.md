@@ -119,7 +119,7 @@ TEMPLATE_TAPS from CH_INFO. Sign-off's bench check runs only the top's bench. It
 mutants checks also run this bench, and its faults check plants `tests/faults/regs_ack_reset.patch`
 (the channel registers' answer register holds its value through a reset) and requires this run to
 fail on it. No port of the top shows that fault, since the bridge drops an answer with no request
-outstanding.
+outstanding. The bench runs on the RTL only: sign-off's gatesim runs the top's bench alone.
 
 ## Hand-off
 
